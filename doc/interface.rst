@@ -34,8 +34,8 @@ A reset of one domain alone does the following.
 * ``rst_n`` alone clears the whole core: the offsets FIFO, values staging,
   lanes, collector, control register, status and counters. The pattern store
   keeps its contents, but every lane reloads its pattern before its next batch.
-  ``s_offs_tready`` and ``s_vals_tready`` fall in the cycle that ``rst_n``
-  falls and stay low until the synchronized release. An APB access that is
+  ``s_offs_tready``, ``s_vals_tready`` and ``m_res_tvalid`` fall in the
+  cycle that ``rst_n`` falls and stay low until the synchronized release. An APB access that is
   pending when ``rst_n`` falls, or that starts while the core is in reset,
   ends with ``pslverr`` high and has no effect. The APB side sees the core
   reset within one ``pclk`` cycle through its own synchronizer of ``rst_n``.
@@ -233,16 +233,16 @@ per lane.
 
 Distribution, line channel
 
-====================  =====================================================
-Signal                Description
-====================  =====================================================
-dist_line_lanes[3:0]  manager output, lanes that take the beat (0 = idle)
-dist_line_valid       lane input, the beat is for this lane
-dist_line_pattern     1: a pattern segment; 0: a values line
-dist_line_data[511:0] a values line, byte ``j`` in bits ``8j+7:8j``; or a
-                      segment, ``{control, bytes}`` in bits 95:0 and its
-                      index in bits 99:96
-====================  =====================================================
+======================  =====================================================
+Signal                  Description
+======================  =====================================================
+dist_line_lanes[3:0]    manager output, lanes that take the beat (0 = idle)
+dist_line_valid         lane input, the beat is for this lane
+dist_line_pattern       1: a pattern segment; 0: a values line
+dist_line_data[511:0]   a values line, byte ``j`` in bits ``8j+7:8j``; or a
+                        segment, ``{control, bytes}`` in bits 95:0 and its
+                        index in bits 99:96
+======================  =====================================================
 
 A values line is written at the lane's next line of its loading bank. A line
 that ends one batch and starts the next goes once to both lanes when both
@@ -271,17 +271,21 @@ descriptor.
 
 Results
 
-================  ==========================================================
-Signal            Description
-================  ==========================================================
-res_valid         lane output, a match bit is offered
-res_ready         lane input, the bit is taken
-res_match         the match bit
-res_last          the bit of the batch's last descriptor
-res_bank_free     one-cycle pulse, the lane has released a bank
-================  ==========================================================
+==================  ==========================================================
+Signal              Description
+==================  ==========================================================
+res_valid           lane output, a match bit is offered
+res_ready           lane input, the bit is taken
+res_match           the match bit
+res_last            the bit of the batch's last descriptor
+res_bank_free       one-cycle pulse, the lane has released a bank
+stat_row            one-cycle pulse for each decided row
+stat_match          one-cycle pulse for each row that matched
+stat_parity_error   one-cycle pulse for each row that saw a parity error
+==================  ==========================================================
 
-A lane gives one bit for each descriptor, in descriptor order. The manager
+A lane gives one bit for each descriptor, in descriptor order. A row for
+which any segment word in use fails its parity check gives 0. The manager
 holds two bank credits for each lane, spends one on each batch that it opens
 and regains one with each ``res_bank_free``.
 

@@ -1,0 +1,688 @@
+PME plan
+========
+
+The PME is a four-lane SQL LIKE pattern-match engine for ASAP7 at 900 MHz.
+Rows enter as Arrow offsets and values on two AXI4-Stream inputs at the west
+edge. The lane manager cuts them into batches of at most 4 KB and deals the
+batches to four match lanes, and its collector puts the lanes' match bits back
+in row order and sends 64-bit bitmap words out at the east edge. Software
+loads patterns and reads counters over APB at the south edge. Ports, registers
+and bus formats are in the interface specification.
+
+Matching
+--------
+
+Software compiles a LIKE pattern into segments (see the segment format in the
+interface specification). The pattern is split at every ``%`` into literal
+pieces, and empty pieces are dropped. A piece longer than 8 bytes is split
+into a head segment and CHAIN segments of up to 8 bytes, the last one short.
+``_`` becomes a WILD bit. If the pattern does not start with ``%`` the first
+piece is the prefix (ANCHOR_S), and if it does not end with ``%`` the last
+piece is the suffix (ANCHOR_E). A pattern without any ``%`` is a single piece
+with both marks on its head. ``'%'`` and ``'%%'`` compile to one floating
+segment of length 0, and ``''`` to one segment of length 0 with both marks.
+
+For a valid row of ``n`` bytes, with ``P`` the length of the prefix piece and
+``Q`` the length of the suffix piece (0 where there is none), the row
+matches when all of the following hold.
+
+1. For a pattern without ``%``: ``n`` equals REMAIN of segment 0 and the piece
+   matches at offset 0. Nothing else is checked.
+2. ``n >= P + Q``.
+3. The prefix piece matches at offset 0.
+4. The suffix piece matches at offset ``n - Q``.
+5. The floating pieces are found in order, leftmost first. The search for the
+   first starts at ``P``, and the search for each later one starts where the
+   previous hit ends. A hit at ``h`` counts only if ``h + length <= n - Q``.
+
+A piece matches at ``h`` when each of its segments matches at ``h`` plus 8
+times its place in the piece. A segment matches at ``x`` when, for each of
+its LEN bytes ``i``, WILD bit ``i`` is set or the row byte ``x + i`` equals
+pattern byte ``i`` (after case folding with FOLD). No byte at or past ``n`` is
+ever compared: a hit that would need one does not count. Leftmost-first search
+of the floating pieces gives exactly SQL's result, because taking the earliest
+end for each piece leaves the most room for the rest. A null row gives 0.
+
+Example: ``'www.%.com'`` against ``www.com`` has ``P = 4``, ``Q = 4`` and
+``n = 7``, so rule 2 fails and the row gives 0. ``'abcdefghij'`` against
+``abcdefghxxij`` fails rule 1 because ``n`` is 12 and REMAIN is 10.
+
+The lane
+--------
+
+Each lane works on one row at a time. A lane reads row descriptors ahead into
+a queue of at least 16 entries, so a new row starts in the cycle after the
+previous one is decided. The lane's compare array tests one segment at
+``COMPARE_OFFSETS`` consecutive byte offsets in a cycle, 32 in this plan. The
+sequencer keeps the row's position and segment pointer.
+
+* Segment step. In one cycle the lane compares the current segment at every
+  offset of the current 32-byte window of the row, masks the offsets before the
+  position and those whose hit would pass the row's limit, picks the leftmost
+  hit and updates the position and segment pointer. With no hit the window
+  moves 32 bytes on. The next compare starts where this one's hit ends, so the
+  step is one cycle.
+* Prefix and suffix checks test their piece at one offset, one segment a
+  cycle.
+* A floating piece with CHAIN segments tests each CHAIN segment, one a cycle,
+  at every head hit in the window, 8 bytes further on each time, and keeps the
+  leftmost hit that survives all of them. If none survives, the search goes on
+  in the next window.
+
+A row of ``n`` bytes and ``s`` segments settles in at most
+``ceil(n / 32) + s + 1`` cycles. The windows are counted from the row's first
+byte, so the bound holds at every line alignment. A pattern with CHAIN
+segments spends one extra cycle for each CHAIN segment in every window that
+holds a head hit, so a floating piece longer than 8 bytes can exceed the bound
+on rows over 64 bytes. That case is a listed miss against the requirement:
+its worst case is ``ceil(n / 32) * (1 + c) + s + 1`` cycles for ``c`` CHAIN
+segments.
+
+Batches
+-------
+
+The batch cutter fills a lane's bank with whole lines of values, the rows
+whose bytes they hold, and a close word. A batch holds at most 64 lines and at
+most 128 row descriptors, never spans two chunks, and goes to the next lane in
+round-robin order that has a free bank. Lane order is kept in a queue for the
+collector. A line that holds bytes of two batches goes once to both lanes when
+both lanes have an open bank, and again otherwise. A line is kept in staging
+until no later batch can need it, so a line that is needed by several batches
+(for example because many empty or null rows lie between two short rows) is
+sent to each of them. Lines that hold only bytes of null rows are not sent.
+
+A row that does not fit in one bank continues in further batches to the same
+lane, and the lane keeps its position and segment pointer. The lane keeps the
+previous bank until the row has ended or the position is at least 128 bytes
+into the new bank, because a suffix check or a CHAIN test can reach up to 128
+bytes back. The window reads across the two banks.
+
+A lane's match bits wait in its result buffer, two batches deep, until the
+collector takes them, so a lane can finish a batch before the collector
+reaches it. The collector takes bits from the lane whose batch is next in the
+queue, packs them into words and ends each chunk with ``tlast``.
+
+Segments by example
+-------------------
+
+The table shows the segments that software writes for a few patterns. The
+pattern field is the PAT_HI and PAT_LO pair with byte 0 in the low bits. Bytes
+past LEN are written as zero, and so is a byte under a WILD bit. In the flags
+column S stands for ANCHOR_S, E for ANCHOR_E, C for CHAIN, F for FOLD and L
+for LAST. Segments after the LAST one are not read.
+
+===========================  ===  =========  =====================  ====  ===  ======  =====  ======  ============
+Pattern                      Seg  Bytes      Pattern field          WILD  LEN  REMAIN  Flags  PARITY  Control word
+===========================  ===  =========  =====================  ====  ===  ======  =====  ======  ============
+``'%'``                      0    none       0x0000_0000_0000_0000  0x00  0    0       L      1       0x8100_0000
+``''``                       0    none       0x0000_0000_0000_0000  0x00  0    0       S E L  1       0x8130_0000
+``'abc%'``                   0    abc        0x0000_0000_0063_6261  0x00  3    3       S L    0       0x0110_3300
+``'%xyz'``                   0    xyz        0x0000_0000_007A_7978  0x00  3    3       E L    0       0x0120_3300
+``'www.%.com'``              0    www.       0x0000_0000_2E77_7777  0x00  4    8       S      1       0x8010_8400
+\                            1    .com       0x0000_0000_6D6F_632E  0x00  4    4       E L    1       0x8120_4400
+``'abcdefghij'``             0    abcdefgh   0x6867_6665_6463_6261  0x00  8    10      S E    0       0x0030_A800
+\                            1    ij         0x0000_0000_0000_6A69  0x00  2    2       C L    0       0x0140_2200
+``'%Customer%Complaints%'``  0    Customer   0x7265_6D6F_7473_7543  0x00  8    18      none   1       0x8001_2800
+\                            1    Complain   0x6E69_616C_706D_6F43  0x00  8    10      none   0       0x0000_A800
+\                            2    ts         0x0000_0000_0000_7374  0x00  2    2       C L    1       0x8140_2200
+``'A_c%'`` folded            0    a, any, c  0x0000_0000_0063_0061  0x02  3    3       S F L  1       0x8190_3302
+===========================  ===  =========  =====================  ====  ===  ======  =====  ======  ============
+
+``'%'`` is one floating segment of length 0. It hits at the position, so every
+valid row matches, the empty one included. ``''`` carries both marks, so rule
+1 applies and only a valid row with ``n`` equal to REMAIN, which is 0,
+matches. In ``'www.%.com'`` REMAIN of segment 0 is ``P + Q`` because there is
+no floating piece. ``'abcdefghij'`` is one piece with both marks on its head
+and a CHAIN segment, and a row matches only with ``n = 10``. In
+``'%Customer%Complaints%'`` the second piece is longer than 8 bytes and is
+split into ``Complain`` and a CHAIN segment ``ts``. The last row shows a
+case-insensitive ``'A_c%'``, whose letters are stored in lower case and whose
+``_`` becomes WILD bit 1 over a zero byte.
+
+PARITY is chosen so that the 96 bits of the segment hold an even number of
+ones. For ``'abc%'`` the bytes hold 10 ones (0x61, 0x62 and 0x63 have 3, 3 and
+4) and the control word holds 6 below bit 31, which makes PARITY 0. The lane
+checks parity on each segment word that a row uses. A row that uses a word
+with odd parity gives 0, and the lane pulses ``stat_parity_error`` once for
+that row, which sets STATUS.PARITY_ERR.
+
+The settle bound by example
+---------------------------
+
+The bound ``ceil(n / 32) + s + 1`` counts one cycle for each 32-byte window,
+one for each segment and one more. On the sustained workload (64-byte rows
+against ``'%needle%'``) that is ``2 + 1 + 1 = 4`` cycles a row. Each lane then
+takes 16 bytes per cycle and the four lanes take the input's 64.
+
+The one case that exceeds the bound is a floating piece with CHAIN segments
+and false head hits in several windows. Take ``'%Complaints%'``, which is
+``Complain`` with the CHAIN segment ``ts`` (``s = 2``, ``c = 1``), against a
+128-byte row that holds ``Complained`` at bytes 4, 36 and 68 and
+``Complaints`` at byte 100.
+
+=====  ==========  ===============================  ===================
+Cycle  Window      Test                             Outcome
+=====  ==========  ===============================  ===================
+1      0 to 31     ``Complain`` at offsets 0 to 31  hit at 4
+2      0 to 31     ``ts`` at 12                     fails, next window
+3      32 to 63    ``Complain``                     hit at 36
+4      32 to 63    ``ts`` at 44                     fails, next window
+5      64 to 95    ``Complain``                     hit at 68
+6      64 to 95    ``ts`` at 76                     fails, next window
+7      96 to 127   ``Complain``                     hit at 100
+8      96 to 127   ``ts`` at 108                    passes, row matches
+=====  ==========  ===============================  ===================
+
+With the bound's extra cycle the row takes 9 cycles, where the bound gives ``4
++ 2 + 1 = 7``. Without the three false hits it would take 6. The worst case
+formula gives ``4 * 2 + 2 + 1 = 11`` for this row. Such rows slow their lane
+but do not change a result, and the sustained workload has none.
+
+Collector order and result buffering
+------------------------------------
+
+The batch cutter deals batches round-robin to the lanes that have a free bank
+and writes one entry for each batch into the lane order queue: the lane, the
+number of descriptors and whether the batch ends its chunk. A chunk without
+rows gets an entry too. The collector works through the queue in order. For
+each entry it takes that many bits from that lane, checks that the last one
+carries ``res_last``, and packs them into words, the chunk's row 0 in bit 0. A
+word leaves when it is full or when the chunk ends.
+
+Each lane holds the match bits of two batches, 256 bits in all. A lane that
+decides its batch before the collector reaches it therefore keeps going. The
+sustained workload shows why this matters (Design review, R11). Batch 0 is
+loaded into lane 0 in cycles 0 to 63 and decided one row every four cycles
+from cycle 64 to 320. Batch 1 is loaded into lane 1 in cycles 64 to 127, and
+lane 1 decides its first row at about cycle 132, while the collector is still
+taking batch 0 from lane 0 until cycle 320. With a one-bit result register
+lane 1 would stop from about cycle 136 to 320, and the lanes would end up
+running one after another at a quarter of the rate. With the buffer, lane 1
+holds about 48 bits by cycle 320, and the collector takes them at one bit per
+cycle while lane 1 goes on deciding. The second batch of buffer lets a lane
+start its next batch in its other bank before the collector has taken all bits
+of the current one. A lane stops only when it is two whole batches ahead of
+the collector, which happens when ``m_res_tready`` is held low.
+
+On 64-byte rows the collector's one bit per cycle equals the input rate, and a
+change of lane must not cost a cycle. The top's result pipe for each lane is a
+two-entry skid buffer with a registered ``res_ready``. It holds the next
+lane's first bits while the collector is still busy with the current lane.
+
+Resets
+------
+
+The interface specification (Clocks and resets) gives what each reset clears
+and what the ports do. This section gives the reasoning and the cases that
+verification needs.
+
+==============  ===============================  ============================  ======================
+Case            ``rst_n`` alone                  ``presetn`` alone             Both
+==============  ===============================  ============================  ======================
+Clears          the whole ``clk`` side,          the APB side in ``pclk``      both sides
+                registers and counters included
+Keeps           pattern store contents           all ``clk`` registers and     pattern store contents
+                                                 the traffic in flight
+While held      stream ``tready`` and            ``pready`` low                both
+                ``m_res_tvalid`` low, APB
+                accesses end with ``pslverr``
+After release   streams wait for CTRL.ENABLE,    next access waits for the     order of release free
+                lanes reload their pattern       handshake, at most four
+                                                 ``pclk`` cycles
+Minimum length  30 ns                            30 ns                         30 ns each
+==============  ===============================  ============================  ======================
+
+Both clocks must run while a reset is held. ``s_offs_tready``,
+``s_vals_tready`` and ``m_res_tvalid`` are gated by the asynchronously
+asserted output of the ``clk`` reset synchronizer. No beat or word moves in
+the cycle that ``rst_n`` falls. ``pready`` is gated in the same way by the
+``pclk`` reset synchronizer, and an acknowledgment from the core does not
+reach ``pready`` while the APB side sees the core in reset.
+
+The minimum length of ``rst_n`` is set by the APB side, not by the core.
+
+1. In ``clk`` the synchronizer output falls with ``rst_n`` and each core
+   register takes the reset at the next edge, or the one after if the reset
+   tree is still settling. Wide datapath registers have no reset, but their
+   valid bits do, and the deepest pipeline (the five result stages) clears in
+   that edge too. Two ``clk`` cycles (2.2 ns) are enough.
+2. The APB side sees the core reset through a second synchronizer of
+   ``rst_n``, which also asserts at once, and acts at its next ``pclk`` edge.
+   If ``rst_n`` falls just before an edge, the side acts only at the edge
+   after. This takes up to two ``pclk`` periods (20 ns).
+3. At that edge the APB side ends a pending access with ``pslverr`` and drops
+   its request. The core's request synchronizer is held in reset meanwhile,
+   and first samples again two ``clk`` edges after ``rst_n`` rises, by which
+   time the request is low.
+
+So ``rst_n`` needs 20 ns, and 30 ns (27 ``clk`` and 3 ``pclk`` periods) leaves
+one ``pclk`` period in hand. ``presetn`` needs the same two ``pclk`` edges for
+step 2 in the APB domain. The core does not have to see it, because the
+dropped request reaches the core through the request synchronizer. The
+handshake returns to idle within four ``pclk`` cycles after release, and
+``pready`` stays low until then. With both resets each side clears as above,
+the handshake is idle on both sides, and either may be released first.
+
+Two outcomes at the edges of a core reset are free, because the clocks are
+asynchronous.
+
+* An access that starts in the first three ``pclk`` cycles after ``rst_n``
+  rises either ends with ``pslverr`` and has no effect, or completes normally.
+  A later one completes normally.
+* A PAT_CTRL write that the core has already carried out when ``rst_n`` falls
+  stays in the pattern store, although the access ends with ``pslverr``.
+  Software rewrites a segment whose write ended with ``pslverr``.
+
+Clocks and the clock window
+---------------------------
+
+``clk`` runs at 900 MHz (1,111 ps) and ``pclk`` at 100 MHz, asynchronous to
+it. Both enter at the south edge.
+
+=====  ===========  =============  ==========  ==========
+Mode   ``scan_en``  ``test_mode``  ``clk``     ``pclk``
+=====  ===========  =============  ==========  ==========
+func   0            0              1,111 ps    10 ns
+shift  1            1              10 ns       10 ns
+=====  ===========  =============  ==========  ==========
+
+Every register and SRAM clock pin in the block gets ``clk`` between 510 and
+550 ps after the block's clock pin at SS. The numbers follow from the
+specification's 595 ps cap and 100 ps skew with the 5% derates.
+
+* Late, 550 ps becomes ``550 * 1.05 = 577.5`` ps, which is 17 ps inside the
+  cap. The cap alone would allow 567 ps nominal.
+* Early, 510 ps becomes ``510 * 0.95 = 484.5`` ps, and the skew at the derates
+  is ``577.5 - 484.5 = 93`` ps. The floor may not drop below
+  ``(577.5 - 100) / 0.95 = 503`` ps, and 510 leaves 7 ps.
+
+====================================  =============  ======
+Part of the tree                      Delay at SS    Spread
+====================================  =============  ======
+top's tree to each partition pin      230 to 240 ps  10 ps
+partition tree, pin to its registers  280 to 310 ps  30 ps
+top's registers, delayed branch       510 to 550 ps  40 ps
+all registers and SRAM clock pins     510 to 550 ps  40 ps
+====================================  =============  ======
+
+The top's share is set by the farthest pin. Lane 0's clock pin is about 380 um
+north of the clock port and up to 110 um to the side, and a buffered clock
+wire with BUFx12-size drivers takes roughly 45 ps per 100 um at SS. Lane 0 is
+therefore reached in about 230 ps. The nearer pins are delayed to match,
+within 10 ps. A partition tree for a few thousand registers and five or seven
+SRAMs takes about 300 ps in ASAP7 at SS, and we allow 30 ps of spread for it.
+The sum gives the window. The top's registers sit in the channels and bands
+close to the partition pins, and their branch leaves the top's tree there and
+carries the delay of a partition tree.
+
+The tree builder would put the SRAM clock pins on a separate macro tree, which
+lands well before the registers. Their clock pins are therefore disconnected
+before the tree is built and hung on the register tree afterwards, and they
+fall in the same window. The top's sign-off counts only the top's registers,
+and the window across all levels is measured by a flat script on the routed
+design.
+
+``pclk`` clocks only the APB side of the top in the south band. Its tree is
+short and must meet the same 595 ps cap and 100 ps skew, without a floor.
+
+Sizes and floorplan
+-------------------
+
+Every figure in this section is an estimate made before the first synthesis,
+which replaces the cell counts and areas. The die is fixed from the measured
+figures at RTL freeze, and the table at the end of the section has a column
+for them.
+
+We size with 0.12 um² for each synthesized cell, with plain flops. The kit's
+Liberty gives 0.044 um² for INVx1, 0.058 for NAND2xp5 and NOR2xp33, 0.087 for
+AOI22xp5, 0.131 for XOR2xp5 and AO22x1, and 0.29 for DFFHQNx1. With about one
+cell in six a flop, that averages 0.115 to 0.12. The scan flop SDFHx1 is
+0.36 um². The scan swap later adds about 0.07 um² for each flop, some 8% in a
+lane. Taps add about 2%.
+
+=========  ======  ================================
+Level      Cells   Cell area with taps (um²)
+=========  ======  ================================
+lane       24,000  2,938
+manager    18,000  2,203
+top        9,000   1,102 (without the partitions)
+=========  ======  ================================
+
+The macro sizes are those of the kit's LEF views. Each macro has a 2 um halo.
+
+===================  =============  ===============  ====  =======
+Macro                Size (um)      With halo (um)   Lane  Manager
+===================  =============  ===============  ====  =======
+fakeram7_64x256      33.25 x 46.8   37.25 x 50.8     4     4
+fakeram7_256x32      8.36 x 42.0    12.36 x 46.0     1     1
+fakeram_256x64       16.72 x 42.0   20.72 x 46.0           1
+fakeram_256x128      16.72 x 84.0   20.72 x 88.0           1
+===================  =============  ===============  ====  =======
+
+The macros take 6,576 um² in a lane (8,138 with halos) and 8,682 um² in the
+manager (10,914 with halos). Utilization in this plan is the cell area with
+taps over the core area less the macros and their halos. We take a partition's
+outline as its core, since the edge rows lose under 2%. The core area is then
+the cell area over the utilization plus the macros with halos.
+
+=======  ==================  ============  ================  ================
+Level    Core area (um²)     Outline (um)  Utilization       With macros
+=======  ==================  ============  ================  ================
+lane     2,938 / 0.46        221 x 66      45.6%             65.2%
+         + 8,138 = 14,524
+manager  2,203 / 0.52        146 x 104     51.6%             71.7%
+         + 10,914 = 15,151
+=======  ==================  ============  ================  ================
+
+Sign-off reports the figure with the macros counted, that is cell area plus
+macro area over the outline.
+
+The die is a 2:1 rectangle standing upright, 225 um by 450 um. The top can
+cross a partition only on M7, which is vertical, and a channel of at most
+12 um cannot carry the 554 wires of the distribution bus sideways. The bus
+therefore runs north and south, and the long west and east edges carry the
+stream pins. A lane spans the die's width less 2 um at each side, 221 um,
+which makes it 66 um tall.
+
+========================================  ===========  ===============
+Band, north to south                      Height (um)  From south (um)
+========================================  ===========  ===============
+margin                                    2            448 to 450
+``u_lane0``                               66           382 to 448
+channel, lane 0 pins                      12           370 to 382
+``u_lane1``                               66           304 to 370
+channel, north pipe and lane 1 pins       12           292 to 304
+``u_manager`` and the out stage           104          188 to 292
+channel, south pipe and lane 2 pins       12           176 to 188
+``u_lane2`` (MX)                          66           110 to 176
+channel, lane 3 pins                      12           98 to 110
+``u_lane3`` (MX)                          66           32 to 98
+APB registers, counters, clock entry      32           0 to 32
+========================================  ===========  ===============
+
+Each channel is 12 um wide. One copy of the distribution pipe is about 554
+flops, some 200 um² with its buffers, and the 2,650 um² of a channel holds it
+at about 20%. The top's cells take about 4% of the 27,700 um² outside the
+partitions, and 74% of the die with the partitions counted.
+
+In a lane the four batch buffers stand in two pairs along the long edge away
+from the pins. Each pair holds the same half line of both banks (bytes 0 to
+31, then bytes 32 to 63), and the pair's pin channel carries one write bus and
+the bank select of the read data. Every SRAM has its pins on its west edge, so
+in a pair the MY macro stands on the west and the R0 macro on the east, and
+their pins face one shared channel, where the logic that serves them is
+placed. The channel is about 24 um wide, because 512 nets (the write bus and
+the selected read data) run through it toward the pin edge, which takes about
+21 um of M3 and M5 tracks at half use. The descriptor SRAM ends the row. The
+macros with halos and the two channels take 201 um of the width and 51 um of
+the height, which leaves a logic band of 15 um along the pin edge and 20 um of
+logic beside the macros. Lanes 2 and 3 are mirrored about the x axis and face
+the manager with their pins too.
+
+The manager band must be at least 95 um tall because the offsets FIFO SRAM is
+84 um tall. At 52% the manager is only about 146 um wide, which cannot hold
+the four staging SRAMs in one row (189 um with two pin channels and halos,
+before the FIFO and the pattern store). The staging therefore stands as two
+pairs stacked, 94.5 um wide and 101.6 um tall with halos, and the band is
+104 um tall. The north pair holds bytes 0 to 31 of both banks and the south
+pair bytes 32 to 63. The FIFO (MY) and the pattern store column (256x64 above
+256x32, R0) form a third pair west of the staging, around a pin channel of
+12 um, since they have far fewer pins. The macros then take 144 of the 146 um,
+and most of the manager's logic sits in its two pin channels and above and
+below the FIFO and the pattern store. The first floorplan must show that this
+routes at 52%. The manager sits 5 um in from the west edge to give the top
+room for the port buffers. East of it, 72 um of the band belong to the top and
+hold the out stage and the clock trunk's buffers on their way north.
+
+Pins are placed on alternate tracks, 0.096 um apart on M4 and M5 (pitch
+0.048 um in the technology LEF). The stream pins must face the manager,
+because nothing in the top can run sideways over a lane.
+
+=================  ===========================================  ====  =====  ======  ======
+Edge               Ports                                        Pins  Layer  Needed  Length
+=================  ===========================================  ====  =====  ======  ======
+die, west          ``s_offs_*``, ``s_vals_*``                   730   M4     70 um   104 um
+die, east          ``m_res_*``                                  75    M4     7 um    104 um
+die, south         ``apb_*``, clocks, resets, scan              133   M5     13 um   225 um
+lane, pin edge     ``dist_*`` 548, ``res_*`` 5, ``stat_*`` 3,   568   M5     55 um   221 um
+                   clock, reset and scan 12
+manager, north     line data 255:0, lane masks, pattern flag,   308   M5     30 um   146 um
+                   descriptor channel, results of lanes 0, 1
+manager, south     line data 511:256, results of lanes 2, 3,    396   M5     38 um   146 um
+                   ``cfg_*``, ``stat_*``, clock, reset, scan
+manager, west      stream ports                                 730   M4     70 um   104 um
+manager, east      ``bitmap_*``                                 75    M4     7 um    104 um
+=================  ===========================================  ====  =====  ======  ======
+
+Every edge fits, the tightest being the west edges at 67%. The pins of the
+distribution bus line up in x on the manager and the lanes, and the bus runs
+straight. Each pipe copy takes the half of the line data that leaves from its
+own side of the manager directly and the other half over the manager on M7.
+The ``cfg_*`` and ``stat_*`` wires reach the manager's south edge from the
+south band over lanes 3 and 2 on M7.
+
+=====================================  ================  ========
+Figure                                 Estimate          Measured
+=====================================  ================  ========
+lane cells                             24,000
+lane cell area with taps               2,938 um²
+lane utilization, with macros          45.6%, 65.2%
+manager cells                          18,000
+manager cell area with taps            2,203 um²
+manager utilization, with macros       51.6%, 71.7%
+top's cells                            9,000
+lane outline                           221 x 66 um
+manager outline                        146 x 104 um
+die                                    225 x 450 um
+=====================================  ================  ========
+
+Latency and port budgets
+------------------------
+
+A bitmap word must leave at most six cycles after the lane decision that
+completes it, with ``m_res_tready`` high and no earlier batch in the
+collector's way. It passes five registers, which leaves one cycle in hand
+(Design review, R14).
+
+=====  ==================================  =======
+Stage  Register                            Level
+=====  ==================================  =======
+1      lane result register                lane
+2      result pipe                         top
+3      collector word register             manager
+4      manager output register             manager
+5      east output register                top
+=====  ==================================  =======
+
+Port budgets count from the mean clock arrival at the registers, which the
+clock window keeps within 20 ps of each register on a port path. The time
+inside is what is left of the 1,111 ps cycle after the outside budget and the
+30 ps setup uncertainty, and it includes the capturing register's setup.
+
+=======================================  =======  =======  ====================================
+Port                                     Outside  Inside   Path inside
+=======================================  =======  =======  ====================================
+``s_offs_*`` and ``s_vals_*`` inputs     400 ps   681 ps   pin to the manager's input register
+``s_offs_tready`` and ``s_vals_tready``  400 ps   681 ps   manager's flop through the reset
+                                                           gate to the pin
+``m_res_*`` outputs                      560 ps   521 ps   east output register to the pin
+``m_res_tready``                         560 ps   521 ps   pin to the out stage's skid
+``apb_*``                                4 ns     5.97 ns  ``pclk`` registers (10 ns period)
+=======================================  =======  =======  ====================================
+
+Between the levels each bus goes through a register in the top, and each side
+of a partition boundary gets a budget from the other side's register.
+
+====================================================  =======  ===========
+Partition port                                        Outside  Left inside
+====================================================  =======  ===========
+lane inputs, ``dist_*`` and ``res_ready``             300 ps   781 ps
+lane outputs, ``res_*`` and ``stat_*``                300 ps   781 ps
+manager buses, ``dist_*``, ``res_*``, ``bitmap_*``    300 ps   781 ps
+manager configuration, ``cfg_*`` and ``stat_*``       300 ps   781 ps
+manager stream inputs and ``tready``                  450 ps   631 ps
+====================================================  =======  ===========
+
+300 ps covers the top's longest hop, from the north pipe register over lane 1
+to lane 0's pins, about 100 um of M7 with one repeater (about 150 ps at SS),
+with room for the real skew between the two registers, which flat timing sees.
+The manager's stream budget is the block's 400 ps plus 50 ps for the top's
+port buffer and the 5 um to the manager. All of these ports are registered
+right behind the pin.
+
+Power grid
+----------
+
+The partitions route and strap up to M6 and have their supply pins on their M6
+straps. The top routes to M7 and joins the partitions with M7 straps that
+cross their M6 straps. The chip is assumed to feed the top's M7 straps from M8
+straps, and each crossing of an M8 and an M7 strap of one net is a feed point
+of the top. The specification allows a static drop of 3% per rail at SS
+(18.9 mV of 0.63 V) with 3 mW for each SRAM. Because the drops of the levels
+add, it is shared as 1.0% (6.3 mV) inside a partition and 2.0% (12.6 mV) at
+the top.
+
+=======  ==========  ==========  ===============  =============================
+Layer    Direction   Width (um)  Pitch, per net   Where
+=======  ==========  ==========  ===============  =============================
+M1, M2   horizontal  0.018       0.54 um          rails on all rows
+M5       vertical    0.12        4.32 um          partitions, top's areas
+M6       horizontal  0.288       8.64 um          partitions, top's areas
+M7       vertical    0.544       20 um            top, across the whole die
+M8       horizontal  1.6         30 um            chip, assumed
+=======  ==========  ==========  ===============  =============================
+
+We expect about 25 mW in a lane (15 mW of it in its five SRAMs), 28 mW in the
+manager (21 mW in seven) and 5 mW in the top, about 133 mW in all. That is
+about 2.9 uA/um² at 0.63 V in the partitions. A
+strap with a resistance of ``r`` per um that collects the current ``J`` of a
+stripe ``p`` wide, between feeds ``L`` apart, drops ``J * p * r * L² / 8`` at
+its middle. The sheet resistances are those of the kit's RC settings, 0.46,
+0.38 and 0.40 ohm a square for M5, M6 and M7.
+
+=======================================  ===============================
+Part of the path                         Estimated drop
+=======================================  ===============================
+rails between M5 straps                  0.1 mV
+M5 between M6 straps                     0.45 mV
+M6 between M7 straps, 20 um apart        1.65 mV
+vias from M7 down to M1                  about 0.9 mV
+partition in all                         about 3.1 mV (0.49%, budget 1.0%)
+M7 between M8 straps, 30 um apart        4.8 mV
+V7 at a feed point, 1.7 mA               about 1.2 mV
+top in all                               about 6.0 mV (0.95%, budget 2.0%)
+=======================================  ===============================
+
+The M7 pitch ties the two budgets together. With M7 straps 40 um apart the M6
+span alone would drop 6.6 mV, more than the partition's whole share. For the
+same reason each partition's drop is run with its feed points at the top's M7
+crossings, where the top places it, and not along its whole M6 pins (Design
+review, R17). At 20 um the M7 straps take about 6% of the M7 tracks, which
+leaves room for the buses that cross the partitions, and the sparse M5 and M6
+straps leave the wire-bound lanes their routing. About half of each budget is
+left for the uneven current around the SRAMs and for the power estimate, which
+the sustained workload's activity replaces. The SRAMs' supply pins are M4
+stripes across each macro, and the M5 straps that pass over a macro join them
+at every crossing.
+
+The top's drop run has 11 M7 straps of each net across the die and 15 M8
+straps along it, which gives 165 feed points for each net.
+
+Scan
+----
+
+The design is fully scanned. After synthesis all flops are swapped for the
+scan flop SDFHx1, except the flops of the two reset synchronizers, which need
+an asynchronous reset that no ASAP7 scan flop has. Chains are kept within one
+clock domain, and no lockup latches are needed. Shift runs at 100 MHz on both
+clocks with ``scan_en`` and ``test_mode`` at 1.
+
+=========================  =============  ========
+Scan ports                 Level          Domain
+=========================  =============  ========
+``scan_in/scan_out[3:0]``  ``u_lane0``    ``clk``
+``[7:4]``                  ``u_lane1``    ``clk``
+``[11:8]``                 ``u_lane2``    ``clk``
+``[15:12]``                ``u_lane3``    ``clk``
+``[19:16]``                ``u_manager``  ``clk``
+``[21:20]``                top            ``clk``
+``[22]``                   top            ``pclk``
+=========================  =============  ========
+
+That makes 23 chains, four in each partition and three in the top. The
+partitions declare their scan ports in the RTL, so that their LEF and RTL
+agree, and the chains are stitched by location after placement. No chain ends
+on a synchronizer's first stage, because that flop samples an asynchronous
+input in capture and the crossing check fails a chain that takes it straight
+to a scan output. Clock gates are the kit's ICG cell behind
+``pme_clock_gate``, with ``scan_en`` on its test enable, which lets the gated
+registers shift. SDFHx1 has only an inverted output. A chain can therefore
+invert between stages, and the scan netlist gives each chain's polarity.
+
+Spare cells
+-----------
+
+Each partition carries spare groups of 22 cells: 4 INVx1, 3 NAND2xp5,
+3 NOR2xp33, 2 AOI21xp5, 2 OAI21xp5, 2 AOI22xp5, 2 XOR2xp5, 2 XNOR2xp5 and
+2 SDFHx1. Their inputs are tied. The gates cover what the respin needs, adder
+bits and an inversion. The spare flops hang on existing clock leaves and sit
+in the scan chains. A flop taken into use is then clocked and tested without
+new clock wiring.
+
+The groups stand on a grid with at most 28 um between neighbours, which keeps
+all cells within 20 um of a group (half the diagonal of a 28 um square is
+19.8 um). A grid point on a macro moves to the macro's edge.
+
+===================  =====  ======  ===========  ==================
+Partition            Grid   Groups  Spare cells  Share of instances
+===================  =====  ======  ===========  ==================
+lane, 221 x 66 um    8 x 3  24      528          2.2%
+manager, 146 x 104   6 x 4  24      528          2.9%
+===================  =====  ======  ===========  ==================
+
+The top's logic changes in no planned respin and has no spare groups.
+
+Respin
+------
+
+The second stepping changes the lane only, in two ways. Each uses at most 30
+spare gates and new metal, with no instance added, moved or resized. All
+layers through M1 must XOR clean against the base GDS.
+
+* Early exit. The sequencer gives up on a row once the position passes ``n``
+  minus REMAIN of the current segment, in place of ``n`` minus its LEN. Only
+  the done term of the segment step changes.
+* NOT LIKE. NOT, bit 25 of segment 0's control word, inverts the match bit of
+  a valid row. Null rows stay 0, and so does a row with a parity error.
+
+Changes this small are possible only if the base lane already holds, as
+working logic, each flop and net that they connect to, since synthesis removes
+whatever nothing reads. The parity check makes sure of that. It reads all bits
+of each segment word that a row uses, REMAIN and NOT included. All 96 flops of
+each segment copy stay, the current segment's REMAIN reaches the sequencer as
+a real net, and segment 0's NOT flop has a reader. The done term is built for
+the swap. Its operand path is already as wide as REMAIN and carries working
+logic in the base. Replacing LEN by REMAIN then changes a few gates and adds
+no adder stage. The term keeps enough slack at SS for the added gates. No cell
+is kept by attribute alone, and no software switch selects the new behaviour.
+
+Each change is a script on the routed lane database, with its RTL change kept
+as a patch that make applies to a copy. The changed lane is proved equivalent
+to the patched RTL and signed off again with the same limits. The manager does
+not change, and its base sign-off stands for both revisions.
+
+Verification
+------------
+
+This section will describe the reference model, the testbench and its runs,
+with the sustained workload's figure, once they are complete.
+
+Sign-off is the installed ``signoff`` command, configured for each hardened
+partition and for the top, with the targets in the locked limits files, and
+for the respin's lane and top. The project's scripts cover what the command
+does not measure: a scan shift simulation through each chain, a short
+four-state simulation in Icarus in which no control output is unknown after
+reset, flat timing across the hierarchy, and the clock window across all
+levels. A script in CI holds the placed design to the floorplan and scan
+targets of this plan. ``make signoff`` rebuilds all levels from a clean
+checkout, the respin included, and runs the command and those scripts.
