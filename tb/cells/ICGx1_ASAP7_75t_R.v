@@ -1,5 +1,4 @@
-// Simulation model of the kit's integrated clock gate for the project's own
-// Verilator and Icarus runs: a latch open while CLK is low, then an AND
+// Simulation model of the kit's clock gate for the project's own simulations
 module ICGx1_ASAP7_75t_R (
     output GCLK,
     input ENA,
@@ -9,6 +8,7 @@ module ICGx1_ASAP7_75t_R (
 
     reg enable_latched;
 
+    // Latch open while CLK is low, then an AND
     always @(CLK or ENA or SE) begin
         if (!CLK) begin
             enable_latched = ENA | SE;
