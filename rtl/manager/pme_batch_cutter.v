@@ -1,0 +1,562 @@
+// Batch cutter: turns planned rows into the lines, descriptors, close words
+// and pattern beats that fill the lanes' banks. It works on the current row
+// while it looks at the next, opens batches on the lanes in round-robin order
+// against two bank credits each, and continues a row that runs past a bank
+// on the same lane. A line that ends one batch and starts the next goes once
+// to both lanes when the next batch can be opened early.
+module pme_batch_cutter (
+    input clk,
+    input rst_n,
+    input scan_en,
+    input word_valid,
+    input [106:0] word_data,
+    output word_pop,
+    output stage_read,
+    output stage_reread,
+    output stage_drop,
+    output stage_release,
+    input stage_avail,
+    input stage_head_last,
+    input [511:0] stage_data,
+    output pattern_read,
+    output [7:0] pattern_addr,
+    input [95:0] pattern_data,
+    input pattern_write_event,
+    input [3:0] pattern_write_slot,
+    input pattern_write_waiting,
+    output reg [3:0] dist_line_lanes,
+    output reg dist_line_pattern,
+    output reg [511:0] dist_line_data,
+    output reg [3:0] dist_desc_lanes,
+    output reg dist_desc_close,
+    output reg [31:0] dist_desc_data,
+    input [3:0] res_bank_free,
+    output batch_push,
+    output [1:0] batch_lane,
+    output [7:0] batch_count,
+    output batch_end,
+    input batch_room,
+    output idle
+);
+
+    // Planned rows
+    wire op_valid;
+    wire [84:0] op_data;
+    wire op_pop;
+    wire rows_idle;
+
+    pme_cutter_rows u_rows (
+        .clk(clk),
+        .rst_n(rst_n),
+        .word_valid(word_valid),
+        .word_data(word_data),
+        .word_pop(word_pop),
+        .op_valid(op_valid),
+        .op_data(op_data),
+        .op_pop(op_pop),
+        .idle(rows_idle)
+    );
+
+    // Current row (R) and next row (N)
+    reg row_valid;
+    reg [31:0] row_desc;
+    reg [25:0] row_skip;
+    reg [13:0] row_lines;
+    reg row_new_batch;
+    reg row_reread;
+    reg row_skip_zero;
+    reg row_skip_one;
+    reg row_lines_zero;
+    reg row_lines_one;
+    reg row_chunk_last;
+    reg row_no_row;
+    reg [3:0] row_slot;
+    reg row_desc_done;
+
+    reg next_valid;
+    reg [84:0] next_op;
+    reg next_reread;
+
+    wire next_new_batch = next_op[72];
+    wire next_chunk_first = next_op[78];
+    wire next_no_row = next_op[80];
+    wire [3:0] next_slot = next_op[84:81];
+
+    // Open batch
+    reg batch_open;
+    reg [1:0] batch_lane_q;
+    reg [6:0] batch_lines;
+    reg batch_full;
+    reg [7:0] batch_descs;
+    reg batch_empty;
+    reg batch_continued;
+    reg batch_has_end;
+    reg batch_done;
+    reg continue_pending;
+    reg early_valid;
+    reg [1:0] early_lane;
+    reg [1:0] turn;
+
+    // Lane credits and patterns
+    reg [1:0] credit0;
+    reg [1:0] credit1;
+    reg [1:0] credit2;
+    reg [1:0] credit3;
+    reg [3:0] bank_free_q;
+    reg [3:0] loaded;
+    reg [3:0] stale;
+    reg [3:0] lane_slot0;
+    reg [3:0] lane_slot1;
+    reg [3:0] lane_slot2;
+    reg [3:0] lane_slot3;
+    reg [3:0] row_needs;
+    reg [3:0] next_needs;
+    reg [3:0] load_left;
+    reg [3:0] load_index;
+    reg [3:0] load_slot;
+    reg [3:0] load_lanes;
+
+    // Chunk values
+    reg draining;
+    reg consumed;
+
+    wire [3:0] credit_any = {credit3 != 2'd0, credit2 != 2'd0, credit1 != 2'd0, credit0 != 2'd0};
+    wire [3:0] credit_full = {credit3 == 2'd2, credit2 == 2'd2, credit1 == 2'd2, credit0 == 2'd2};
+    wire load_busy = (load_left != 4'd0);
+
+    // Row readiness
+    wire row_ready = row_valid && !draining;
+    wire row_work = row_ready && !row_no_row;
+    wire stage_ok = stage_avail || consumed;
+    wire room_ok = batch_room || batch_empty;
+
+    // Close. A chunk always begins with a new batch, so a row that stays in
+    // the open batch never meets a chunk end.
+    wire close_for_end = batch_open && batch_done;
+    wire close_for_next = batch_open && row_work && row_new_batch;
+    wire continue_due = batch_open && row_work && !row_new_batch && row_desc_done &&
+                        row_skip_zero && !row_reread && !row_lines_zero && batch_full;
+    wire close_now = (close_for_end || close_for_next || continue_due) && room_ok;
+    wire [31:0] close_word = {14'd0, batch_continued, continue_due, 1'b0, batch_lines, batch_descs};
+
+    // Open, continue and load
+    wire turn_ok = credit_any[turn] && !row_needs[turn] && !load_busy;
+    wire open_want = row_work && row_new_batch && (!batch_open || room_ok);
+    wire open_now = open_want && (early_valid || turn_ok);
+    wire [1:0] open_lane = early_valid ? early_lane : turn;
+    wire lane_credit = credit_any[batch_lane_q];
+    wire continue_open = ((continue_due && room_ok) || continue_pending) && lane_credit;
+    wire load_start = open_want && !early_valid && !load_busy && row_needs[turn] &&
+                      credit_full[turn] && !pattern_write_waiting;
+    wire [3:0] load_mask = credit_full & row_needs;
+
+    // Target batch of the current row this cycle
+    wire in_batch = !row_new_batch && batch_open;
+    wire reopened = continue_pending && lane_credit;
+    wire target_valid = open_now || in_batch || reopened;
+    wire [1:0] target_lane = open_now ? open_lane : batch_lane_q;
+    wire target_full = in_batch && batch_full;
+
+    // Descriptor, which waits while the old batch is closed
+    wire desc_now = row_work && !row_desc_done && target_valid && !(row_new_batch && batch_open);
+
+    // Line work
+    wire drop_now = row_work && !row_skip_zero && stage_ok;
+    wire reread_now = row_work && row_skip_zero && row_reread && target_valid && !load_busy;
+    wire read_now = row_work && row_skip_zero && !row_reread && !row_lines_zero &&
+                    target_valid && !target_full && !load_busy && stage_ok;
+    wire line_now = reread_now || read_now;
+    wire final_line = (reread_now && row_lines_zero) || (read_now && row_lines_one);
+
+    // Early open of the next batch on a shared line
+    wire early_now = final_line && next_valid && next_new_batch && next_reread && !next_chunk_first &&
+                     !next_no_row && !early_valid && !open_now && credit_any[turn] && !next_needs[turn];
+
+    // Row completion
+    wire desc_ok = row_desc_done || desc_now;
+    wire skip_ok = row_skip_zero || (drop_now && row_skip_one);
+    wire lines_ok = (!row_reread || reread_now) && (row_lines_zero || (read_now && row_lines_one));
+    wire no_row_now = row_ready && row_no_row && !batch_open && !continue_pending && batch_room;
+    wire row_complete = (row_work && desc_ok && skip_ok && lines_ok) || no_row_now;
+    wire chunk_over = row_complete && row_chunk_last;
+
+    // Staging commands
+    wire drain_drop = draining && stage_avail;
+    assign stage_read = read_now && !consumed;
+    assign stage_reread = reread_now || (read_now && consumed);
+    assign stage_drop = (drop_now && !consumed) || drain_drop;
+    wire line_taken = (stage_read || (drop_now && !consumed)) && stage_head_last;
+    wire consumed_after = consumed || line_taken;
+    assign stage_release = chunk_over && consumed_after;
+
+    // Collector order
+    assign batch_push = (close_now && !batch_empty) || no_row_now;
+    assign batch_lane = batch_lane_q;
+    assign batch_count = no_row_now ? 8'd0 : batch_descs;
+    assign batch_end = no_row_now || batch_has_end;
+
+    // Row registers
+    wire row_take = !row_valid || row_complete;
+    wire next_to_row = row_take && next_valid;
+    wire next_take = !next_valid || next_to_row;
+    assign op_pop = next_take && op_valid;
+
+    wire [25:0] skip_after;
+    wire [13:0] lines_after;
+
+    pme_manager_decrement #(.WIDTH(26)) u_skip (
+        .value(row_skip),
+        .result(skip_after)
+    );
+
+    pme_manager_decrement #(.WIDTH(14)) u_lines (
+        .value(row_lines),
+        .result(lines_after)
+    );
+
+    wire skip_after_zero = row_skip_one;
+    wire skip_after_one = (row_skip == 26'd2);
+    wire lines_after_zero = row_lines_one;
+    wire lines_after_one = (row_lines == 14'd2);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            row_valid <= 1'b0;
+            next_valid <= 1'b0;
+        end else begin
+            if (next_to_row) begin
+                row_valid <= 1'b1;
+            end else if (row_complete) begin
+                row_valid <= 1'b0;
+            end
+            if (op_pop) begin
+                next_valid <= 1'b1;
+            end else if (next_to_row) begin
+                next_valid <= 1'b0;
+            end
+        end
+    end
+
+    // Fields that stay fixed while a row is current load through a gated
+    // clock, so the late row_complete drives one gate and not a mux per bit.
+    wire gclk_row;
+    wire gclk_next;
+
+    pme_clock_gate u_gate_row (
+        .clk(clk),
+        .enable(next_to_row),
+        .scan_en(scan_en),
+        .gclk(gclk_row)
+    );
+
+    pme_clock_gate u_gate_next (
+        .clk(clk),
+        .enable(op_pop),
+        .scan_en(scan_en),
+        .gclk(gclk_next)
+    );
+
+    always @(posedge gclk_row) begin
+        row_desc <= next_op[31:0];
+        row_chunk_last <= next_op[79];
+        row_no_row <= next_op[80];
+        row_slot <= next_op[84:81];
+    end
+
+    always @(posedge gclk_next) begin
+        next_op <= op_data;
+    end
+
+    always @(posedge clk) begin
+        if (next_to_row) begin
+            row_skip <= next_op[57:32];
+            row_lines <= next_op[71:58];
+            row_new_batch <= next_op[72];
+            row_reread <= next_reread && !early_now;
+            row_skip_zero <= next_op[74];
+            row_skip_one <= next_op[75];
+            row_lines_zero <= next_op[76];
+            row_lines_one <= next_op[77];
+            row_desc_done <= 1'b0;
+        end else begin
+            if (drop_now) begin
+                row_skip <= skip_after;
+                row_skip_zero <= skip_after_zero;
+                row_skip_one <= skip_after_one;
+            end
+            if (read_now) begin
+                row_lines <= lines_after;
+                row_lines_zero <= lines_after_zero;
+                row_lines_one <= lines_after_one;
+            end
+            if (reread_now) begin
+                row_reread <= 1'b0;
+            end
+            if (open_now) begin
+                row_new_batch <= 1'b0;
+            end
+            if (desc_now) begin
+                row_desc_done <= 1'b1;
+            end
+        end
+        if (op_pop) begin
+            next_reread <= op_data[73];
+        end else if (early_now) begin
+            next_reread <= 1'b0;
+        end
+    end
+
+    // Batch state
+    wire [6:0] lines_more = batch_lines + 7'd1;
+    wire [7:0] descs_more = batch_descs + 8'd1;
+    wire lines_last = (batch_lines == 7'd63);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            batch_open <= 1'b0;
+            batch_lane_q <= 2'd0;
+            batch_lines <= 7'd0;
+            batch_full <= 1'b0;
+            batch_descs <= 8'd0;
+            batch_empty <= 1'b1;
+            batch_continued <= 1'b0;
+            batch_has_end <= 1'b0;
+            batch_done <= 1'b0;
+            continue_pending <= 1'b0;
+            early_valid <= 1'b0;
+            early_lane <= 2'd0;
+            turn <= 2'd0;
+        end else begin
+            if (open_now) begin
+                batch_open <= 1'b1;
+                batch_lane_q <= open_lane;
+                batch_lines <= {6'd0, early_valid} + {6'd0, line_now};
+                batch_full <= 1'b0;
+                batch_descs <= {7'd0, desc_now};
+                batch_empty <= !desc_now;
+                batch_continued <= 1'b0;
+                batch_has_end <= desc_now && row_chunk_last;
+                batch_done <= chunk_over;
+            end else if (continue_open) begin
+                batch_open <= 1'b1;
+                batch_lines <= {6'd0, line_now};
+                batch_full <= 1'b0;
+                batch_descs <= 8'd0;
+                batch_empty <= 1'b1;
+                batch_continued <= 1'b1;
+                batch_has_end <= 1'b0;
+                batch_done <= chunk_over;
+                continue_pending <= 1'b0;
+            end else if (close_now) begin
+                batch_open <= 1'b0;
+                batch_done <= 1'b0;
+                continue_pending <= continue_due;
+            end else if (batch_open) begin
+                if (line_now) begin
+                    batch_lines <= lines_more;
+                end
+                batch_full <= batch_full || (line_now && lines_last);
+                if (desc_now) begin
+                    batch_descs <= descs_more;
+                end
+                batch_empty <= batch_empty && !desc_now;
+                batch_has_end <= batch_has_end || (desc_now && row_chunk_last);
+                batch_done <= batch_done || chunk_over;
+            end
+            if (early_now) begin
+                early_valid <= 1'b1;
+                early_lane <= turn;
+            end else if (open_now) begin
+                early_valid <= 1'b0;
+            end
+            if ((open_now && !early_valid) || early_now) begin
+                turn <= turn + 2'd1;
+            end
+        end
+    end
+
+    // Credits
+    wire open_on_turn = (open_now && !early_valid) || early_now;
+    wire [3:0] spend = ({3'd0, open_on_turn} << turn) | ({3'd0, continue_open} << batch_lane_q);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            bank_free_q <= 4'd0;
+            credit0 <= 2'd2;
+            credit1 <= 2'd2;
+            credit2 <= 2'd2;
+            credit3 <= 2'd2;
+        end else begin
+            bank_free_q <= res_bank_free;
+            credit0 <= credit0 + {1'b0, bank_free_q[0]} - {1'b0, spend[0]};
+            credit1 <= credit1 + {1'b0, bank_free_q[1]} - {1'b0, spend[1]};
+            credit2 <= credit2 + {1'b0, bank_free_q[2]} - {1'b0, spend[2]};
+            credit3 <= credit3 + {1'b0, bank_free_q[3]} - {1'b0, spend[3]};
+        end
+    end
+
+    // Pattern loads
+    wire [3:0] written = {4{pattern_write_event}} & loaded &
+                         {lane_slot3 == pattern_write_slot, lane_slot2 == pattern_write_slot,
+                          lane_slot1 == pattern_write_slot, lane_slot0 == pattern_write_slot};
+    wire [3:0] loading = {4{load_start}} & load_mask;
+
+    // Lanes that need a load for a slot after this cycle's loads and writes
+    wire [3:0] unready = ~loaded | stale | written;
+    wire [3:0] stay_needs = ~loading & (unready | {lane_slot3 != row_slot, lane_slot2 != row_slot,
+                                                   lane_slot1 != row_slot, lane_slot0 != row_slot});
+    wire [3:0] move_needs = (loading & {4{row_slot != next_slot}}) |
+                            (~loading & (unready | {lane_slot3 != next_slot, lane_slot2 != next_slot,
+                                                    lane_slot1 != next_slot, lane_slot0 != next_slot}));
+    wire [3:0] op_slot = op_data[84:81];
+    wire [3:0] new_needs = (loading & {4{row_slot != op_slot}}) |
+                           (~loading & (unready | {lane_slot3 != op_slot, lane_slot2 != op_slot,
+                                                   lane_slot1 != op_slot, lane_slot0 != op_slot}));
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            loaded <= 4'd0;
+            stale <= 4'd0;
+            load_left <= 4'd0;
+            load_index <= 4'd0;
+            row_needs <= 4'hf;
+            next_needs <= 4'hf;
+        end else begin
+            loaded <= loaded | loading;
+            stale <= (stale | written) & ~loading;
+            if (load_start) begin
+                load_left <= 4'd15;
+                load_index <= 4'd1;
+            end else if (load_busy) begin
+                load_left <= load_left - 4'd1;
+                load_index <= load_index + 4'd1;
+            end
+            row_needs <= next_to_row ? move_needs : stay_needs;
+            next_needs <= op_pop ? new_needs : move_needs;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (load_start) begin
+            load_slot <= row_slot;
+            load_lanes <= load_mask;
+        end
+        if (loading[0]) begin
+            lane_slot0 <= row_slot;
+        end
+        if (loading[1]) begin
+            lane_slot1 <= row_slot;
+        end
+        if (loading[2]) begin
+            lane_slot2 <= row_slot;
+        end
+        if (loading[3]) begin
+            lane_slot3 <= row_slot;
+        end
+    end
+
+    assign pattern_read = load_start || load_busy;
+    assign pattern_addr = load_start ? {row_slot, 4'd0} : {load_slot, load_index};
+
+    // Chunk values. At a chunk end the lines up to the values tlast are
+    // dropped, and once tlast has gone by, reads only repeat a line, so a
+    // values packet of the wrong length cannot shift the next chunk.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            draining <= 1'b0;
+            consumed <= 1'b0;
+        end else begin
+            if (chunk_over) begin
+                draining <= !consumed_after;
+                consumed <= 1'b0;
+            end else if (drain_drop && stage_head_last) begin
+                draining <= 1'b0;
+            end else begin
+                consumed <= consumed_after;
+            end
+        end
+    end
+
+    // Output pipeline: two stages to line up with the staging SRAM read
+    reg line1_valid;
+    reg [3:0] line1_lanes;
+    reg line1_pattern;
+    reg [3:0] line1_index;
+    reg line2_valid;
+    reg [3:0] line2_lanes;
+    reg line2_pattern;
+    reg [3:0] line2_index;
+    reg desc1_valid;
+    reg [1:0] desc1_lane;
+    reg desc1_close;
+    reg [31:0] desc1_data;
+    reg desc2_valid;
+    reg [1:0] desc2_lane;
+    reg desc2_close;
+    reg [31:0] desc2_data;
+
+    wire [3:0] target_mask = 4'd1 << target_lane;
+    wire [3:0] early_mask = {3'd0, early_now} << turn;
+    wire [3:0] line_lanes = pattern_read ? (load_start ? load_mask : load_lanes) : (target_mask | early_mask);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            line1_valid <= 1'b0;
+            line2_valid <= 1'b0;
+            desc1_valid <= 1'b0;
+            desc2_valid <= 1'b0;
+            dist_line_lanes <= 4'd0;
+            dist_line_pattern <= 1'b0;
+            dist_desc_lanes <= 4'd0;
+            dist_desc_close <= 1'b0;
+        end else begin
+            line1_valid <= line_now || pattern_read;
+            line2_valid <= line1_valid;
+            desc1_valid <= desc_now || close_now;
+            desc2_valid <= desc1_valid;
+            dist_line_lanes <= line2_valid ? line2_lanes : 4'd0;
+            dist_line_pattern <= line2_valid && line2_pattern;
+            dist_desc_lanes <= desc2_valid ? (4'd1 << desc2_lane) : 4'd0;
+            dist_desc_close <= desc2_valid && desc2_close;
+        end
+    end
+
+    always @(posedge clk) begin
+        line1_lanes <= line_lanes;
+        line1_pattern <= pattern_read;
+        line1_index <= pattern_addr[3:0];
+        line2_lanes <= line1_lanes;
+        line2_pattern <= line1_pattern;
+        line2_index <= line1_index;
+        desc1_lane <= close_now ? batch_lane_q : target_lane;
+        desc1_close <= close_now;
+        desc1_data <= close_now ? close_word : row_desc;
+        desc2_lane <= desc1_lane;
+        desc2_close <= desc1_close;
+        desc2_data <= desc1_data;
+    end
+
+    wire gclk_data;
+
+    pme_clock_gate u_gate_data (
+        .clk(clk),
+        .enable(line2_valid),
+        .scan_en(scan_en),
+        .gclk(gclk_data)
+    );
+
+    always @(posedge gclk_data) begin
+        dist_line_data <= line2_pattern ? {412'd0, line2_index, pattern_data} : stage_data;
+    end
+
+    always @(posedge clk) begin
+        if (desc2_valid) begin
+            dist_desc_data <= desc2_data;
+        end
+    end
+
+    assign idle = rows_idle && !row_valid && !next_valid && !batch_open && !continue_pending &&
+                  !early_valid && !draining && !load_busy && !line1_valid && !line2_valid &&
+                  !desc1_valid && !desc2_valid && (credit_full == 4'hf);
+
+endmodule
