@@ -1,0 +1,49 @@
+# Power grid: M1 and M2 rails, M5 and M6 straps, M7 straps at the top
+source flow/load.tcl
+open_checkpoint $build_dir/taps.odb
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Standard cell grid. A partition's supply pins are its M6 straps, the top's
+# its M7 straps.
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch_m5 -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch_m6 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+if {$supply_pin_layer eq "M7"} {
+    # Via arrays between M6 and M7 are spread to the deck's cut spacing
+    add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch $strap_pitch_m7 -offset 1.0
+    add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+}
+
+# SRAM supply pins are M4 bars under the M5 straps
+set sram_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {$master_name in $sram_masters && $master_name ni $sram_cells} {
+        lappend sram_cells $master_name
+    }
+}
+if {[llength $sram_cells]} {
+    define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_cells \
+        -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+    add_pdn_connect -grid sram -layers {M4 M5}
+}
+
+# Partitions join the top's M7 straps at their M6 supply pins
+if {[llength $partition_views]} {
+    define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition_cells \
+        -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+    add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+}
+
+pdngen
+
+save_checkpoint $build_dir/pdn.odb

@@ -1,0 +1,51 @@
+# ASAP7 views, read in place from the platform folder
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set lef_dir $platform_dir/lef
+
+# Threshold flavours, RVT first: flops, clock buffers, ties and taps are RVT
+set vt_tags {R L SL}
+set vt_names {RVT LVT SLVT}
+
+# Technology and cell LEFs
+set tech_lef $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach tag $vt_tags {
+    lappend cell_lefs $lef_dir/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+
+# SRAM macros
+set sram_masters {fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeram7_256x32}
+set sram_lefs {}
+set sram_libs {}
+foreach master $sram_masters {
+    lappend sram_lefs $lef_dir/$master.lef
+    lappend sram_libs $lib_dir/$master.lib
+}
+
+# Standard cell Liberty by corner: ss is 0.63 V and 100 C, ff 0.77 V and 25 C
+proc corner_libs {corner} {
+    global lib_dir vt_names
+    set process [dict get {ss SS ff FF tt TT} $corner]
+    set files {}
+    foreach vt $vt_names {
+        foreach group {AO_211120 INVBUF_220122 OA_211120 SIMPLE_211120} {
+            lassign [split $group _] name date
+            lappend files $lib_dir/asap7sc7p5t_${name}_${vt}_${process}_nldm_$date.lib.gz
+        }
+        lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+    }
+    return $files
+}
+
+# Cells kept out of mapping and repair. The xp cells are the weakest drives,
+# SDF and ICG only come from the scan swap and the RTL, and DFFHQx4 and DFFLQx4
+# have no scan twin.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+set tie_low {TIELOx1_ASAP7_75t_R L}
+set tie_high {TIEHIx1_ASAP7_75t_R H}
+set port_buffer BUFx4_ASAP7_75t_R

@@ -1,0 +1,43 @@
+# Match lane partition settings
+
+# Synthesis
+set top pme_lane
+set rtl_files [concat [lsort [glob rtl/common/*.v]] [lsort [glob rtl/lane/*.v]]]
+set blackbox_rtl {}
+set clock_period 1111
+set partition_views {}
+
+# Constraints
+set sdc_func constraints/pme_lane.func.sdc
+set sdc_shift constraints/pme_lane.shift.sdc
+
+# Floorplan: the width is the die's core width, the height follows from
+# the utilization
+set fixed_side width
+set min_core_height 60.0
+set die_width 225.072
+set core_margin 1.08
+set utilization 0.46
+set macro_halo 2.0
+set pin_channel 30.0
+# Two halos, so that no row is left between the backs of two pairs
+set pair_gap 4.0
+
+# Scan chains in the clk domain, stitched in a later stage
+set scan_enable_port scan_en
+set unstitched_scan_outputs {}
+
+# Power grid: M5 and M6 straps, supply pins on M6
+set supply_pin_layer M6
+set strap_pitch_m5 5.4
+set strap_pitch_m6 5.4
+
+# Spare cell groups
+set spare_reach 16.0
+# Sized before placement, whose buffers dilute the share, so aim above 2%
+set spare_share 0.025
+
+# Placement and routing
+set min_routing_layer M2
+set max_routing_layer M6
+set place_density 0.60

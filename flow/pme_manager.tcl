@@ -1,0 +1,45 @@
+# Lane manager partition settings
+
+# Synthesis
+set top pme_manager
+set rtl_files [concat [lsort [glob rtl/common/*.v]] [lsort [glob rtl/manager/*.v]]]
+set blackbox_rtl {}
+set clock_period 1111
+set partition_views {}
+
+# Constraints
+set sdc_func constraints/pme_manager.func.sdc
+set sdc_shift constraints/pme_manager.shift.sdc
+
+# Floorplan: the height holds two staging SRAMs and their halos, and the
+# width follows from the utilization
+set fixed_side height
+set core_margin 1.08
+set utilization 0.52
+set macro_halo 2.0
+set min_core_height 97.74
+set west_band 12.0
+set east_band 8.0
+set pin_channel 18.0
+set fifo_channel 10.0
+set min_core_width [expr {$west_band + 2 * 33.25 + $pin_channel + 2 * $macro_halo
+    + 2 * 16.72 + $fifo_channel + $east_band + 8.0}]
+
+# Scan chains in the clk domain, stitched in a later stage
+set scan_enable_port scan_en
+set unstitched_scan_outputs {}
+
+# Power grid: M5 and M6 straps, supply pins on M6
+set supply_pin_layer M6
+set strap_pitch_m5 5.4
+set strap_pitch_m6 5.4
+
+# Spare cell groups
+set spare_reach 16.0
+# Sized before placement, whose buffers dilute the share, so aim above 2%
+set spare_share 0.025
+
+# Placement and routing
+set min_routing_layer M2
+set max_routing_layer M6
+set place_density 0.60
