@@ -257,6 +257,8 @@ Signal                Description
 dist_desc_lanes[3:0]  manager output, one-hot lane (0 = idle)
 dist_desc_valid       lane input
 dist_desc_close       1: closes the batch; 0: a row descriptor
+dist_desc_end         with a row descriptor, 1: the batch's last descriptor,
+                      which also closes the batch
 dist_desc_data[31:0]  descriptor or close word
 ====================  =====================================================
 
@@ -266,8 +268,16 @@ A row descriptor holds ``[11:0]`` the row's first byte in the bank,
 (0 to 64), ``[16]`` the last row continues in the lane's next batch and
 ``[17]`` the first row continues from the lane's previous batch. A continued
 row has its descriptor only in its first batch, and its continuation starts at
-byte 0 of the next bank. The close follows the batch's last line and
-descriptor.
+byte 0 of the next bank.
+
+A batch with descriptors is closed by its last descriptor, which has
+``dist_desc_end`` set. It comes in the cycle of the batch's last line or
+later, and before any line of the lane's next batch, so a line beside it
+belongs to the closing batch. The lane then counts the descriptors and lines
+itself, and the last row continues when its length is not 0 and its first
+byte plus its length is more than 64 times the number of lines. A close word
+closes a batch without descriptors and may close any other batch. It follows
+the batch's last line and descriptor.
 
 Results
 

@@ -82,7 +82,10 @@ Batches
 -------
 
 The batch cutter fills a lane's bank with whole lines of values, the rows
-whose bytes they hold, and a close word. A batch holds at most 64 lines and at
+whose bytes they hold, and a close word. The last descriptor of a batch
+carries the end flag and closes the batch in place of the close word, which
+only a batch without descriptors needs, so a batch of 64 rows takes 64 cycles
+of the descriptor channel and not 65. A batch holds at most 64 lines and at
 most 128 row descriptors, never spans two chunks, and goes to the next lane in
 round-robin order that has a free bank. Lane order is kept in a queue for the
 collector. A line that holds bytes of two batches goes once to both lanes when
@@ -379,7 +382,7 @@ macro area over the outline.
 
 The die is a 2:1 rectangle standing upright, 225 um by 450 um. The top can
 cross a partition only on M7, which is vertical, and a channel of at most
-12 um cannot carry the 554 wires of the distribution bus sideways. The bus
+12 um cannot carry the 555 wires of the distribution bus sideways. The bus
 therefore runs north and south, and the long west and east edges carry the
 stream pins. A lane spans the die's width less 2 um at each side, 221 um,
 which makes it 66 um tall.
@@ -400,7 +403,7 @@ channel, lane 3 pins                      12           98 to 110
 APB registers, counters, clock entry      32           0 to 32
 ========================================  ===========  ===============
 
-Each channel is 12 um wide. One copy of the distribution pipe is about 554
+Each channel is 12 um wide. One copy of the distribution pipe is about 555
 flops, some 200 um² with its buffers, and the 2,650 um² of a channel holds it
 at about 20%. The top's cells take about 4% of the 27,700 um² outside the
 partitions, and 74% of the die with the partitions counted.
@@ -444,9 +447,9 @@ Edge               Ports                                        Pins  Layer  Nee
 die, west          ``s_offs_*``, ``s_vals_*``                   730   M4     70 um   104 um
 die, east          ``m_res_*``                                  75    M4     7 um    104 um
 die, south         ``apb_*``, clocks, resets, scan              133   M5     13 um   225 um
-lane, pin edge     ``dist_*`` 548, ``res_*`` 5, ``stat_*`` 3,   568   M5     55 um   221 um
+lane, pin edge     ``dist_*`` 549, ``res_*`` 5, ``stat_*`` 3,   569   M5     55 um   221 um
                    clock, reset and scan 12
-manager, north     line data 255:0, lane masks, pattern flag,   308   M5     30 um   146 um
+manager, north     line data 255:0, lane masks, pattern flag,   309   M5     30 um   146 um
                    descriptor channel, results of lanes 0, 1
 manager, south     line data 511:256, results of lanes 2, 3,    396   M5     38 um   146 um
                    ``cfg_*``, ``stat_*``, clock, reset, scan

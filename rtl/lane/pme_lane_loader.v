@@ -2,9 +2,10 @@
 // Lines are written straight into the loading bank. Descriptor writes and
 // close words wait in an eight-entry buffer, because the descriptor SRAM
 // port also serves the read-ahead queue, which has priority until the buffer
-// holds six entries. A bank counts as closed once its close word leaves the
-// buffer, after all its descriptors are written, and banks are released
-// oldest first when the sequencer no longer needs the oldest one.
+// holds six entries. A batch ends with a close word or with a descriptor
+// that carries the end flag, and a bank counts as closed once that entry
+// leaves the buffer, after all its descriptors are written. Banks are
+// released oldest first when the sequencer no longer needs the oldest one.
 module pme_lane_loader (
     input clk,
     input rst_n,
@@ -14,6 +15,7 @@ module pme_lane_loader (
     input [511:0] dist_line_data,
     input dist_desc_valid,
     input dist_desc_close,
+    input dist_desc_end,
     input [31:0] dist_desc_data,
     output line_write,
     output line_bank,
@@ -46,6 +48,7 @@ module pme_lane_loader (
     reg line_pattern_q;
     reg desc_valid_q;
     reg desc_close_q;
+    reg desc_end_q;
     reg [31:0] desc_data_q;
     reg [511:0] line_data_q;
     wire line_clock;
@@ -67,11 +70,13 @@ module pme_lane_loader (
             line_pattern_q <= 1'b0;
             desc_valid_q <= 1'b0;
             desc_close_q <= 1'b0;
+            desc_end_q <= 1'b0;
         end else begin
             line_valid_q <= dist_line_valid;
             line_pattern_q <= dist_line_pattern;
             desc_valid_q <= dist_desc_valid;
             desc_close_q <= dist_desc_close;
+            desc_end_q <= dist_desc_end;
         end
     end
 
@@ -91,11 +96,15 @@ module pme_lane_loader (
 
     wire close_now = desc_valid_q && desc_close_q;
     wire row_now = desc_valid_q && !desc_close_q;
+    wire end_now = row_now && desc_end_q;
     wire line_now = line_valid_q && !line_pattern_q;
     wire [6:0] close_lines = desc_data_q[14:8];
+    wire [7:0] rows_more = load_row + 8'd1;
+    wire [6:0] lines_more = load_line + 7'd1;
 
     // A line beside the close word belongs to the closing batch only while
-    // that batch still lacks lines.
+    // that batch still lacks lines. A line beside an end descriptor always
+    // belongs to the closing batch.
     wire line_after_close = close_now && (load_line == close_lines);
 
     assign line_write = line_now;
@@ -109,22 +118,34 @@ module pme_lane_loader (
             load_line <= 7'd0;
             load_row <= 8'd0;
         end else begin
-            if (close_now) begin
+            if (close_now || end_now) begin
                 load_batch <= load_batch + 2'd1;
                 load_row <= 8'd0;
                 load_line <= (line_now && line_after_close) ? 7'd1 : 7'd0;
             end else begin
                 if (row_now) begin
-                    load_row <= load_row + 8'd1;
+                    load_row <= rows_more;
                 end
                 if (line_now) begin
-                    load_line <= load_line + 7'd1;
+                    load_line <= lines_more;
                 end
             end
         end
     end
 
-    // Bank records, written as the close word arrives
+    // Bank records, written as the close word or end descriptor arrives.
+    // After an end descriptor the lane counts the rows and lines itself, and
+    // the last row continues exactly when it has bytes and its first byte
+    // plus its length passes the bank's lines.
+    wire [6:0] end_lines = line_now ? lines_more : load_line;
+    wire [18:0] end_length = desc_data_q[30:12];
+    wire [19:0] end_reach = {8'd0, desc_data_q[11:0]} + {1'b0, end_length};
+    wire end_continues = (end_length != 19'd0) && (end_reach > {7'd0, end_lines, 6'd0});
+    wire record_now = close_now || end_now;
+    wire [7:0] record_rows = close_now ? desc_data_q[7:0] : rows_more;
+    wire [6:0] record_lines = close_now ? close_lines : end_lines;
+    wire record_continues = close_now ? desc_data_q[16] : end_continues;
+
     reg [1:0] closed;
     reg [1:0] batch0;
     reg [1:0] batch1;
@@ -135,22 +156,22 @@ module pme_lane_loader (
     reg [1:0] continues;
 
     always @(posedge clk) begin
-        if (close_now && !load_batch[0]) begin
+        if (record_now && !load_batch[0]) begin
             batch0 <= load_batch;
-            lines0 <= close_lines;
-            rows0 <= desc_data_q[7:0];
-            continues[0] <= desc_data_q[16];
+            lines0 <= record_lines;
+            rows0 <= record_rows;
+            continues[0] <= record_continues;
         end
-        if (close_now && load_batch[0]) begin
+        if (record_now && load_batch[0]) begin
             batch1 <= load_batch;
-            lines1 <= close_lines;
-            rows1 <= desc_data_q[7:0];
-            continues[1] <= desc_data_q[16];
+            lines1 <= record_lines;
+            rows1 <= record_rows;
+            continues[1] <= record_continues;
         end
     end
 
-    // Descriptor write buffer: {close, bank, index, descriptor}
-    wire [41 * 8 - 1:0] pending_write;
+    // Descriptor write buffer: {close, end, bank, index, descriptor}
+    wire [42 * 8 - 1:0] pending_write;
     reg [2:0] pending_head;
     reg [2:0] pending_tail;
     reg [3:0] pending_count;
@@ -159,7 +180,7 @@ module pme_lane_loader (
     generate
         for (e = 0; e < 8; e = e + 1) begin : entry
             wire entry_clock;
-            reg [40:0] value;
+            reg [41:0] value;
 
             pme_clock_gate u_gate (
                 .clk(clk),
@@ -169,19 +190,20 @@ module pme_lane_loader (
             );
 
             always @(posedge entry_clock) begin
-                value <= {desc_close_q, load_batch[0], load_row[6:0], desc_data_q};
+                value <= {desc_close_q, end_now, load_batch[0], load_row[6:0], desc_data_q};
             end
 
-            assign pending_write[41 * e +: 41] = value;
+            assign pending_write[42 * e +: 42] = value;
         end
     endgenerate
 
-    wire [40:0] head = pending_write[41 * pending_head +: 41];
+    wire [41:0] head = pending_write[42 * pending_head +: 42];
     wire head_valid = (pending_count != 4'd0);
-    wire head_close = head_valid && head[40];
-    wire head_row = head_valid && !head[40];
+    wire head_close = head_valid && head[41];
+    wire head_row = head_valid && !head[41];
     wire write_grant = head_row && (!read_request || (pending_count >= 4'd7) || ((pending_count >= 4'd6) && !read_urgent));
     wire head_pop = head_close || write_grant;
+    wire head_closes = head_close || (write_grant && head[40]);
 
     assign read_grant = read_request && !write_grant;
     assign desc_enable = write_grant || read_grant;
@@ -223,12 +245,12 @@ module pme_lane_loader (
             if (releasing) begin
                 oldest <= oldest + 2'd1;
             end
-            if (head_close && !head[39]) begin
+            if (head_closes && !head[39]) begin
                 closed[0] <= 1'b1;
             end else if (releasing && !oldest_bank) begin
                 closed[0] <= 1'b0;
             end
-            if (head_close && head[39]) begin
+            if (head_closes && head[39]) begin
                 closed[1] <= 1'b1;
             end else if (releasing && oldest_bank) begin
                 closed[1] <= 1'b0;

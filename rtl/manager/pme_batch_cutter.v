@@ -3,7 +3,8 @@
 // while it looks at the next, opens batches on the lanes in round-robin order
 // against two bank credits each, and continues a row that runs past a bank
 // on the same lane. A line that ends one batch and starts the next goes once
-// to both lanes when the next batch can be opened early.
+// to both lanes when the next batch can be opened early. A batch's last
+// descriptor carries the end flag and closes it.
 module pme_batch_cutter (
     input clk,
     input rst_n,
@@ -29,6 +30,7 @@ module pme_batch_cutter (
     output reg [511:0] dist_line_data,
     output reg [3:0] dist_desc_lanes,
     output reg dist_desc_close,
+    output reg dist_desc_end,
     output reg [31:0] dist_desc_data,
     input [3:0] res_bank_free,
     output batch_push,
@@ -157,8 +159,9 @@ module pme_batch_cutter (
     wire [1:0] target_lane = open_now ? open_lane : batch_lane_q;
     wire target_full = in_batch && batch_full;
 
-    // Descriptor, which waits while the old batch is closed
-    wire desc_now = row_work && !row_desc_done && target_valid && !(row_new_batch && batch_open);
+    // Descriptor. It goes to the held register, so it can be taken in the
+    // cycle that closes the old batch.
+    wire desc_now = row_work && !row_desc_done && target_valid;
 
     // Line work
     wire drop_now = row_work && !row_skip_zero && stage_ok;
@@ -188,6 +191,32 @@ module pme_batch_cutter (
     wire line_taken = (stage_read || (drop_now && !consumed)) && stage_head_last;
     wire consumed_after = consumed || line_taken;
     assign stage_release = chunk_over && consumed_after;
+
+    // Held descriptor. Each descriptor waits for the next one of its batch,
+    // and the last one leaves with the end flag as the batch closes, in
+    // place of a close word, so a batch of 64 rows takes 64 cycles of the
+    // descriptor channel. Only a batch without descriptors gets a close
+    // word. A held descriptor always belongs to the open batch.
+    reg held_valid;
+    reg [31:0] held_desc;
+    wire held_end = close_now && held_valid;
+    wire desc_send = close_now || (desc_now && held_valid);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            held_valid <= 1'b0;
+        end else if (desc_now) begin
+            held_valid <= 1'b1;
+        end else if (close_now) begin
+            held_valid <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (desc_now) begin
+            held_desc <= row_desc;
+        end
+    end
 
     // Collector order
     assign batch_push = (close_now && !batch_empty) || no_row_now;
@@ -489,10 +518,12 @@ module pme_batch_cutter (
     reg desc1_valid;
     reg [1:0] desc1_lane;
     reg desc1_close;
+    reg desc1_end;
     reg [31:0] desc1_data;
     reg desc2_valid;
     reg [1:0] desc2_lane;
     reg desc2_close;
+    reg desc2_end;
     reg [31:0] desc2_data;
 
     wire [3:0] target_mask = 4'd1 << target_lane;
@@ -509,15 +540,17 @@ module pme_batch_cutter (
             dist_line_pattern <= 1'b0;
             dist_desc_lanes <= 4'd0;
             dist_desc_close <= 1'b0;
+            dist_desc_end <= 1'b0;
         end else begin
             line1_valid <= line_now || pattern_read;
             line2_valid <= line1_valid;
-            desc1_valid <= desc_now || close_now;
+            desc1_valid <= desc_send;
             desc2_valid <= desc1_valid;
             dist_line_lanes <= line2_valid ? line2_lanes : 4'd0;
             dist_line_pattern <= line2_valid && line2_pattern;
             dist_desc_lanes <= desc2_valid ? (4'd1 << desc2_lane) : 4'd0;
             dist_desc_close <= desc2_valid && desc2_close;
+            dist_desc_end <= desc2_valid && desc2_end;
         end
     end
 
@@ -528,11 +561,13 @@ module pme_batch_cutter (
         line2_lanes <= line1_lanes;
         line2_pattern <= line1_pattern;
         line2_index <= line1_index;
-        desc1_lane <= close_now ? batch_lane_q : target_lane;
-        desc1_close <= close_now;
-        desc1_data <= close_now ? close_word : row_desc;
+        desc1_lane <= batch_lane_q;
+        desc1_close <= close_now && !held_valid;
+        desc1_end <= held_end;
+        desc1_data <= (close_now && !held_valid) ? close_word : held_desc;
         desc2_lane <= desc1_lane;
         desc2_close <= desc1_close;
+        desc2_end <= desc1_end;
         desc2_data <= desc1_data;
     end
 
@@ -555,7 +590,7 @@ module pme_batch_cutter (
         end
     end
 
-    assign idle = rows_idle && !row_valid && !next_valid && !batch_open && !continue_pending &&
+    assign idle = rows_idle && !row_valid && !next_valid && !batch_open && !held_valid && !continue_pending &&
                   !early_valid && !draining && !load_busy && !line1_valid && !line2_valid &&
                   !desc1_valid && !desc2_valid && (credit_full == 4'hf);
 

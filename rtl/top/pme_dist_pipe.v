@@ -10,12 +10,14 @@ module pme_dist_pipe (
     input [511:0] line_data,
     input [1:0] desc_lanes,
     input desc_close,
+    input desc_end,
     input [31:0] desc_data,
     output [1:0] lane_line_valid,
     output lane_line_pattern,
     output [511:0] lane_line_data,
     output [1:0] lane_desc_valid,
     output lane_desc_close,
+    output lane_desc_end,
     output [31:0] lane_desc_data
 );
 
@@ -24,6 +26,7 @@ module pme_dist_pipe (
     reg pattern;
     reg [511:0] line;
     reg close;
+    reg last;
     reg [31:0] desc;
 
     wire line_clk;
@@ -62,6 +65,7 @@ module pme_dist_pipe (
 
     always @(posedge desc_clk) begin
         close <= desc_close;
+        last <= desc_end;
         desc <= desc_data;
     end
 
@@ -70,6 +74,7 @@ module pme_dist_pipe (
     assign lane_line_data = line;
     assign lane_desc_valid = desc_valid;
     assign lane_desc_close = close;
+    assign lane_desc_end = last;
     assign lane_desc_data = desc;
 
 endmodule

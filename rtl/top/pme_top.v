@@ -50,6 +50,7 @@ module pme_top (
     wire [511:0] dist_line_data;
     wire [3:0] dist_desc_lanes;
     wire dist_desc_close;
+    wire dist_desc_end;
     wire [31:0] dist_desc_data;
 
     wire [3:0] lane_line_valid;
@@ -57,10 +58,12 @@ module pme_top (
     wire [511:0] north_line_data;
     wire [3:0] lane_desc_valid;
     wire north_desc_close;
+    wire north_desc_end;
     wire [31:0] north_desc_data;
     wire south_line_pattern;
     wire [511:0] south_line_data;
     wire south_desc_close;
+    wire south_desc_end;
     wire [31:0] south_desc_data;
 
     wire [3:0] lane_res_valid;
@@ -163,6 +166,7 @@ module pme_top (
         .dist_line_data(dist_line_data),
         .dist_desc_lanes(dist_desc_lanes),
         .dist_desc_close(dist_desc_close),
+        .dist_desc_end(dist_desc_end),
         .dist_desc_data(dist_desc_data),
         .res_valid(res_valid),
         .res_ready(res_ready),
@@ -203,12 +207,14 @@ module pme_top (
         .line_data(dist_line_data),
         .desc_lanes(dist_desc_lanes[1:0]),
         .desc_close(dist_desc_close),
+        .desc_end(dist_desc_end),
         .desc_data(dist_desc_data),
         .lane_line_valid(lane_line_valid[1:0]),
         .lane_line_pattern(north_line_pattern),
         .lane_line_data(north_line_data),
         .lane_desc_valid(lane_desc_valid[1:0]),
         .lane_desc_close(north_desc_close),
+        .lane_desc_end(north_desc_end),
         .lane_desc_data(north_desc_data)
     );
 
@@ -222,12 +228,14 @@ module pme_top (
         .line_data(dist_line_data),
         .desc_lanes(dist_desc_lanes[3:2]),
         .desc_close(dist_desc_close),
+        .desc_end(dist_desc_end),
         .desc_data(dist_desc_data),
         .lane_line_valid(lane_line_valid[3:2]),
         .lane_line_pattern(south_line_pattern),
         .lane_line_data(south_line_data),
         .lane_desc_valid(lane_desc_valid[3:2]),
         .lane_desc_close(south_desc_close),
+        .lane_desc_end(south_desc_end),
         .lane_desc_data(south_desc_data)
     );
 
@@ -244,6 +252,7 @@ module pme_top (
         .dist_line_data(north_line_data),
         .dist_desc_valid(lane_desc_valid[0]),
         .dist_desc_close(north_desc_close),
+        .dist_desc_end(north_desc_end),
         .dist_desc_data(north_desc_data),
         .res_valid(lane_res_valid[0]),
         .res_ready(lane_res_ready[0]),
@@ -267,6 +276,7 @@ module pme_top (
         .dist_line_data(north_line_data),
         .dist_desc_valid(lane_desc_valid[1]),
         .dist_desc_close(north_desc_close),
+        .dist_desc_end(north_desc_end),
         .dist_desc_data(north_desc_data),
         .res_valid(lane_res_valid[1]),
         .res_ready(lane_res_ready[1]),
@@ -290,6 +300,7 @@ module pme_top (
         .dist_line_data(south_line_data),
         .dist_desc_valid(lane_desc_valid[2]),
         .dist_desc_close(south_desc_close),
+        .dist_desc_end(south_desc_end),
         .dist_desc_data(south_desc_data),
         .res_valid(lane_res_valid[2]),
         .res_ready(lane_res_ready[2]),
@@ -313,6 +324,7 @@ module pme_top (
         .dist_line_data(south_line_data),
         .dist_desc_valid(lane_desc_valid[3]),
         .dist_desc_close(south_desc_close),
+        .dist_desc_end(south_desc_end),
         .dist_desc_data(south_desc_data),
         .res_valid(lane_res_valid[3]),
         .res_ready(lane_res_ready[3]),
