@@ -5,7 +5,7 @@ PYTHON ?= python3
 LEVELS := pme_lane pme_manager pme_top
 THREADS ?= 4
 
-.PHONY: all model cases ci signoff clean
+.PHONY: all model cases ci signoff clean pictures
 
 all: model
 
@@ -20,6 +20,22 @@ cases:
 	$(PYTHON) model/gen_cases.py
 
 -include flow/flow.mk
+
+# Pictures of each level's placed checkpoint
+KIT_LEFS := --lef '$$FLOW_HOME/platforms/asap7/lef/asap7_tech_1x_201209.lef' \
+	--lef '$$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef' \
+	--lef '$$FLOW_HOME/platforms/asap7/lef/fakeram*.lef' \
+	--lef 'build/pme_lane/pme_lane.lef' --lef 'build/pme_manager/pme_manager.lef'
+PICTURE_STAGE ?= place
+
+pictures:
+	mkdir -p build/pictures
+	for level in $(LEVELS); do \
+		DB=build/$$level/$(PICTURE_STAGE).odb DEF=build/pictures/$$level.def \
+			openroad -exit -no_init flow/write_def.tcl > build/pictures/$$level.log 2>&1 || exit 1; \
+		$${PYTHON_EXE:-python3} scripts/layout_picture.py build/pictures/$$level.def \
+			build/pictures/$${level}_$(PICTURE_STAGE).png $(KIT_LEFS) || exit 1; \
+	done
 
 # Checks run on every landing
 ci:

@@ -39,6 +39,15 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_256x32.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib" }
 model = ["rtl/macros/fakeram7_256x32.v"]
 
+# The manager's memories, which the top's testbench also simulates here
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.v"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -217,25 +217,33 @@ module pme_collector (
                   !out0_valid && !out1_valid;
 
     // Checks
+    // Each check is first registered as an error flop and then asserted, so
+    // that a simulator that samples the assertion before or after the clock
+    // edge sees the same verdict.
     reg latency_armed;
     reg latency_check;
+    reg latency_error;
+    reg last_error;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             latency_armed <= 1'b0;
             latency_check <= 1'b0;
+            latency_error <= 1'b0;
+            last_error <= 1'b0;
         end else begin
             latency_armed <= word_done && (out_pop || !out0_valid) && !out1_valid && !word_move;
             latency_check <= latency_armed;
             // A word completed with the output queue empty is offered two
             // cycles later: two register stages from res_* to bitmap_tvalid.
-            if (latency_check) begin
-                assert (bitmap_tvalid);
-            end
-            if (take) begin
-                assert (last == active_one);
-            end
+            latency_error <= latency_check && !bitmap_tvalid;
+            last_error <= take && (last != active_one);
         end
+    end
+
+    always @(posedge clk) begin
+        assert (!latency_error);
+        assert (!last_error);
     end
 
 endmodule
