@@ -44,6 +44,11 @@ A reset of one domain alone does the following.
   acknowledgment is dropped. The next access waits until the handshake has
   returned to idle, which takes at most four ``pclk`` cycles after release.
 
+The APB master is in the ``presetn`` domain, so a transfer in progress when
+``presetn`` falls is abandoned and ``psel`` falls with the reset. A master
+that holds ``psel`` and ``penable`` high through ``presetn`` is outside the
+protocol, and the block may then carry the transfer out after the release.
+
 Streams
 -------
 

@@ -1,0 +1,23 @@
+Function checks 1
+=================
+
+``signoff run signoff/pme_top.toml --only bench`` at commit c272d49, with the
+testbench as it then stood, passed 13 of its 15 items in 112 s and measured
+``bench_values_bytes_per_cycle`` at 64. Two runs failed::
+
+    fail run/test=reset_both: BENCH FAIL an offsets beat was accepted while CTRL.ENABLE is 0
+    fail run/test=reset_cdc: BENCH FAIL CTRL reads 0x00000010 in the first access after rst_n
+
+In reset_both the testbench drives random traffic before the first reset and
+its record of CTRL.ENABLE lags the register, which is 1. In reset_cdc, sweep 2
+asserts both resets at once 0.05 ns into a CTRL write and keeps ``psel`` and
+``penable`` high through ``presetn``. The APB side, once out of reset, sees an
+access in progress and carries it out, so CTRL holds the written slot. The
+interface specification did not say what a transfer held through ``presetn``
+does.
+
+The mutation check could not start at either partition. It first runs every
+testbench run on the RTL as Yosys reads it, with no mutant in. At pme_lane,
+run patterns then failed in the collector's check that ``res_last`` comes on
+the bit its count expects, so the lane as Yosys reads it does not behave as
+the RTL simulates. At pme_manager, run reset_both stopped as above.

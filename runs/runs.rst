@@ -1,0 +1,38 @@
+Runs
+====
+
+One row for each run that decided something. WNS, TNS and hold are the func
+mode at SS in ps, from placement with ideal clocks, placement parasitics, 5%
+OCV, the 10% SRAM derate and 30 ps setup uncertainty; hold is at FF. Overflow
+and DRC count wait for routing. Area is the placed standard-cell area with
+taps and spares. The SRAM views are typical only, so every timing figure is
+an estimate.
+
+=======================  ============  ==============  ======  ====  ======  ========  =====  ========
+Run                      Commit        Level           Stage   WNS   TNS     Hold FF   DRC    Area um2
+=======================  ============  ==============  ======  ====  ======  ========  =====  ========
+placement-1              71ae239 [#]_  pme_lane        placed  +2.9  0       -1.9      --     4,905
+placement-1              71ae239       pme_manager     placed  +2.7  0       -29.9     --     3,397
+placement-1              71ae239       pme_top         placed  +39.9 0       +7.4      --     1,425
+placement-2              c272d49       pme_lane        placed  +0.4  0       -3.6      --     5,007
+placement-2              c272d49       pme_manager     placed  +4.3  0       -29.8     --     3,397
+placement-2              c272d49       pme_top         placed  +50.8 0       +7.0      --     1,411
+=======================  ============  ==============  ======  ====  ======  ========  =====  ========
+
+.. [#] The flow scripts of this commit, before the spare mix and routing-layer
+   settings were added; the RTL had not yet gained ``dist_desc_end``.
+
+Checks of the function and the constraints:
+
+==================  ============  ===================================================================
+Run                 Commit        Result
+==================  ============  ===================================================================
+bench-1             c272d49 [#]_  ``signoff --only bench`` at pme_top: 13 of 15 items, runs
+                                  reset_both and reset_cdc fail; figure values_bytes_per_cycle 64
+floorplan-check-1   71ae239       lane 3 failed, manager 2, top 2 (routing layer, spare mix and share,
+                                  reset synchronizers); all pass at c272d49
+mutants-1           c272d49       not measured: with no mutant in, the lane as Yosys reads it fails
+                                  run patterns, and the manager level stops on run reset_both
+==================  ============  ===================================================================
+
+.. [#] With the testbench as it stood at that time, which is committed with it.
