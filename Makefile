@@ -14,7 +14,7 @@ model:
 	$(PYTHON) model/check_model.py
 	rm -rf build/cases
 	$(PYTHON) model/gen_cases.py --out build/cases
-	diff -r build/cases tests/cases
+	diff -r -x floorplan build/cases tests/cases
 
 cases:
 	$(PYTHON) model/gen_cases.py

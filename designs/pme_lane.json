@@ -81,7 +81,9 @@
   "model": "model/pme_model.py",
   "macros": [
     "fakeram7_64x256",
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "fakeram_256x128",
+    "fakeram_256x64"
   ],
   "platform": "asap7",
   "flow": {

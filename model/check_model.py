@@ -12,6 +12,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import pme_model as model
 import pme_stimulus as stimulus
+import gen_cases
 
 SEED = 20240611
 RANDOM_PATTERNS = 2500
@@ -385,10 +386,8 @@ def slot_tokens(lines):
 
 def case_files(tally, oracle, root):
     """Every case folder read back and its results recomputed with SQLite alone."""
-    for name in sorted(os.listdir(root)):
+    for name in gen_cases.CASE_NAMES:
         folder = os.path.join(root, name)
-        if not os.path.isdir(folder):
-            continue
         patterns = read_hex(folder, "pattern.hex")
         offsets = read_hex(folder, "offsets.hex")
         values = read_hex(folder, "values.hex")

@@ -503,6 +503,9 @@ def random_case():
 
 CASES = [basic, patterns, long_rows, sparse, workload, random_case]
 
+# Folders of tests/cases that this generator owns
+CASE_NAMES = ("basic", "patterns", "long", "sparse", "workload", "random")
+
 
 # Writer
 
@@ -589,6 +592,8 @@ def main():
     total = 0
     for build in CASES:
         case = build()
+        if case.name not in CASE_NAMES:
+            raise SystemExit("case %s is missing from CASE_NAMES" % case.name)
         if arguments.cases and case.name not in arguments.cases:
             continue
         total += write_case(case, arguments.out)
