@@ -464,20 +464,28 @@ own side of the manager directly and the other half over the manager on M7.
 The ``cfg_*`` and ``stat_*`` wires reach the manager's south edge from the
 south band over lanes 3 and 2 on M7.
 
-=====================================  ================  ========
+=====================================  ================  ==================
 Figure                                 Estimate          Measured
-=====================================  ================  ========
-lane cells                             24,000
-lane cell area with taps               2,938 um²
-lane utilization, with macros          45.6%, 65.2%
-manager cells                          18,000
-manager cell area with taps            2,203 um²
-manager utilization, with macros       51.6%, 71.7%
-top's cells                            9,000
-lane outline                           221 x 66 um
-manager outline                        146 x 104 um
-die                                    225 x 450 um
-=====================================  ================  ========
+=====================================  ================  ==================
+lane cells                             24,000            27,170
+lane cell area with taps               2,938 um²         4,039 um²
+lane utilization, with macros          45.6%, 65.2%      45.6%, 64.3%
+manager cells                          18,000            19,933
+manager cell area with taps            2,203 um²         2,849 um²
+manager utilization, with macros       51.6%, 71.7%      52.2%, 72.0%
+top's cells                            9,000             6,443
+lane outline                           221 x 66 um       225.072 x 76.140 um
+manager outline                        146 x 104 um      165.996 x 99.900 um
+die                                    225 x 450 um      229.392 x 458.730 um
+=====================================  ================  ==================
+
+The measured column is the first synthesis and floorplan of every level at
+commit c272d49 (the runs record placement-2). Cells average 0.149 um² rather
+than 0.12, because the lane's compare array and window use wide AND-OR cells
+and the flow's synthesis maps for delay. ``COMPARE_OFFSETS`` stays at 32: a
+quick synthesis at 24 gave 23,749 lane cells, nearer the estimate, but 24
+offsets a cycle cannot keep the settle bound of ``ceil(n / 32)`` windows, and
+40 gave 25,971. The die is not fixed until RTL freeze.
 
 Latency and port budgets
 ------------------------
