@@ -77,9 +77,16 @@ module pme_lane_results (
     wire [15:0] head_word = head_in_tail ? tail_word : words[16 * store_head[7:3] +: 16];
     wire [1:0] head_entry = head_word[2 * store_head[2:0] +: 2];
 
+    // Tail word entries, each with its own decoded enable. We avoid a write
+    // through a variable part-select here because Yosys turns it into a shift
+    // by a negative amount, which Verilator evaluates wrongly in the netlist.
+    integer t;
+
     always @(posedge clk) begin
-        if (stage_to_store) begin
-            tail_word[2 * store_tail[2:0] +: 2] <= {stage_last, stage_match};
+        for (t = 0; t < 8; t = t + 1) begin
+            if (stage_to_store && (store_tail[2:0] == t[2:0])) begin
+                tail_word[2 * t +: 2] <= {stage_last, stage_match};
+            end
         end
     end
 
