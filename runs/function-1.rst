@@ -21,3 +21,18 @@ testbench run on the RTL as Yosys reads it, with no mutant in. At pme_lane,
 run patterns then failed in the collector's check that ``res_last`` comes on
 the bit its count expects, so the lane as Yosys reads it does not behave as
 the RTL simulates. At pme_manager, run reset_both stopped as above.
+
+The lane's mismatch came from one line of ``pme_lane_results``, which wrote
+a 2-bit entry of the tail word through a variable part-select. Yosys writes
+that as a select at a negative offset, and Verilator evaluates such a select
+as if its offset were 0, so entries 1 to 7 of every tail word were written as
+zero. Run side by side, the RTL and the Yosys-read lane first differed at
+10.059 us in lane 2 (``tail_word`` 0101 against 0001); Icarus simulates the
+same Yosys output correctly, so the synthesized lane was never wrong. The
+entries now have decoded enables, which Yosys proves equal to the old module,
+and the two readings of the lane agree in all eleven runs (commit 6571e70).
+
+With run reset_both left out of a trial copy of the design file, the lane
+level then got past the check's first step and caught 24 of 30 mutants, below
+the 85% bar, with 7 survivors. Those survivors have not been answered by
+tests yet, and the mutation check stays pending until run reset_both passes.
