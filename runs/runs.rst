@@ -33,6 +33,10 @@ floorplan-check-1   71ae239       lane 3 failed, manager 2, top 2 (routing layer
                                   reset synchronizers); all pass at c272d49
 mutants-1           c272d49       not measured: with no mutant in, the lane as Yosys reads it fails
                                   run patterns, and the manager level stops on run reset_both
+mutants-2           6571e70       not measured: the lane as Yosys reads it now passes every run but
+                                  reset_both; a trial without that run caught 24 of 30 at the lane
+ci-1                bebc2ab       ``make ci`` in a fresh clone with an empty HOME: 12 passed, 0 failed,
+                                  24 minutes, with the open items of ``signoff/pending``
 ==================  ============  ===================================================================
 
 .. [#] With the testbench as it stood at that time, which is committed with it.
