@@ -8,16 +8,16 @@ and DRC count wait for routing. Area is the placed standard-cell area with
 taps and spares. The SRAM views are typical only, so every timing figure is
 an estimate.
 
-=======================  ============  ==============  ======  ====  ======  ========  =====  ========
-Run                      Commit        Level           Stage   WNS   TNS     Hold FF   DRC    Area um2
-=======================  ============  ==============  ======  ====  ======  ========  =====  ========
-placement-1              71ae239 [#]_  pme_lane        placed  +2.9  0       -1.9      --     4,905
-placement-1              71ae239       pme_manager     placed  +2.7  0       -29.9     --     3,397
-placement-1              71ae239       pme_top         placed  +39.9 0       +7.4      --     1,425
-placement-2              c272d49       pme_lane        placed  +0.4  0       -3.6      --     5,007
-placement-2              c272d49       pme_manager     placed  +4.3  0       -29.8     --     3,397
-placement-2              c272d49       pme_top         placed  +50.8 0       +7.0      --     1,411
-=======================  ============  ==============  ======  ====  ======  ========  =====  ========
+=======================  ============  ==============  ======  ======  ======  ========  =====  ========
+Run                      Commit        Level           Stage   WNS     TNS     Hold FF   DRC    Area um2
+=======================  ============  ==============  ======  ======  ======  ========  =====  ========
+placement-1              71ae239 [#]_  pme_lane        placed  +2.9    0       -1.9      --     4,905
+placement-1              71ae239       pme_manager     placed  +2.7    0       -29.9     --     3,397
+placement-1              71ae239       pme_top         placed  +39.9   0       +7.4      --     1,425
+placement-2              c272d49       pme_lane        placed  +0.4    0       -3.6      --     5,007
+placement-2              c272d49       pme_manager     placed  +4.3    0       -29.8     --     3,397
+placement-2              c272d49       pme_top         placed  +50.8   0       +7.0      --     1,411
+=======================  ============  ==============  ======  ======  ======  ========  =====  ========
 
 .. [#] The flow scripts of this commit, before the spare mix and routing-layer
    settings were added; the RTL had not yet gained ``dist_desc_end``.
