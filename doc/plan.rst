@@ -685,8 +685,47 @@ not change, and its base sign-off stands for both revisions.
 Verification
 ------------
 
-This section will describe the reference model, the testbench and its runs,
-with the sustained workload's figure, once they are complete.
+The reference model (``model/``) compiles LIKE text into segments, matches
+rows by the lane's algorithm and packs the streams and bitmaps. Its check
+compares the matcher with SQLite's LIKE on random cases and on the review's
+boundary cases, and ``model/gen_cases.py`` writes the testbench's cases into
+``tests/cases``.
+
+The testbench (``tb/pme_tb.sv``) drives ``pme_top`` at its ports only. It loads
+the pattern slots of a case over APB, sends both streams with random gaps,
+writes ``CTRL.SLOT`` before the first offsets beat of each chunk and compares
+every result word with the case's words in order. Its own scoreboard checks
+the words, ``tlast`` and ``tkeep`` of each chunk from the offsets, and that
+unused bits and the bits of null rows are 0. After each pass it compares the
+counters with the case and reads ``STATUS``. Assertions at every edge check
+that no handshake completes while its reset is asserted, that a stalled result
+word holds, that nothing is accepted while ``CTRL.ENABLE`` is 0 and that APB
+outputs are known when ``pready`` is high. The result latency cannot be seen
+at the ports, so an assertion in the collector checks its part of it.
+
+=================  ==============================================================
+Run                What it does
+=================  ==============================================================
+basic, patterns,   one checked pass over the case of that name, with random gaps
+long, sparse,      on both streams and on ``m_res_tready``
+random
+backpressure       ``m_res_tready`` low for long stretches, and the two streams
+                   at very different rates
+workload           64-byte rows against one floating segment, aligned and then
+                   8 bytes into a line, streams and result port always ready;
+                   prints ``FIGURE values_bytes_per_cycle``
+reset_core,        each reset alone and both together, at the minimum length,
+reset_apb,         in mid-traffic and from a random start, with an access in the
+reset_both         first cycle after each reset ends and the case run again
+reset_cdc          each reset swept across an APB access one ``clk`` period
+                   plus 13 ps at a time
+=================  ==============================================================
+
+Where the interface specification leaves a window open, the testbench
+accepts either outcome. An access pending when ``rst_n`` falls must end with
+``pslverr`` only when it ends two or more ``pclk`` cycles later, and an access
+in the first four ``pclk`` cycles after ``rst_n`` is released may end either
+way, but must be consistent.
 
 Sign-off is the installed ``signoff`` command, configured for each hardened
 partition and for the top, with the targets in the locked limits files, and

@@ -36,3 +36,21 @@ With run reset_both left out of a trial copy of the design file, the lane
 level then got past the check's first step and caught 24 of 30 mutants, below
 the 85% bar, with 7 survivors. Those survivors have not been answered by
 tests yet, and the mutation check stays pending until run reset_both passes.
+
+The finished testbench passes all eleven runs at every level (seeds 1 to 40
+too), so both pending rows on the bench went. Its first version inlined every
+task call and took 18 minutes to compile; the APB master and the case pass now
+each run in one process, and a build takes about 40 s. The mutation check then
+ran at every level (``--only bench,mutants -j 4``):
+
+=============  ==========  ======================================  ==========
+Level          Caught      Survivors                               Time
+=============  ==========  ======================================  ==========
+pme_lane       24 of 30    7, in the lane's fetcher, bank count,   423 s
+                           one compare bit and the limit window
+pme_manager    over bars   3                                       214 s
+pme_top        over bars   4 (three in the lane, one in the APB    648 s
+                           side's reset synchronizer)
+=============  ==========  ======================================  ==========
+
+The lane's result stays pending until its survivors get directed tests.

@@ -35,8 +35,13 @@ mutants-1           c272d49       not measured: with no mutant in, the lane as Y
                                   run patterns, and the manager level stops on run reset_both
 mutants-2           6571e70       not measured: the lane as Yosys reads it now passes every run but
                                   reset_both; a trial without that run caught 24 of 30 at the lane
+mutants-3           bb4c278 [#]_  every testbench run passes at every level; mutants caught: lane 24 of
+                                  30 (below the bar), manager and top over both bars
 ci-1                bebc2ab       ``make ci`` in a fresh clone with an empty HOME: 12 passed, 0 failed,
                                   24 minutes, with the open items of ``signoff/pending``
 ==================  ============  ===================================================================
 
 .. [#] With the testbench as it stood at that time, which is committed with it.
+
+.. [#] With the finished testbench, which is committed next; the top level's
+   four survivors sit in the lane and in the APB side's reset synchronizer.

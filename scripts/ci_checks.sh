@@ -4,6 +4,8 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 THREADS=${THREADS:-4}
+# Sign-off runs one after another, so each may use most of the machine
+SIGNOFF_JOBS=${SIGNOFF_JOBS:-12}
 passed=0
 failed=0
 failures=()
@@ -39,7 +41,7 @@ step floorplan_check_cases bash tests/cases/floorplan/run_cases.sh
 # Sign-off: function at every level, constraints early on what was built
 for level in pme_lane pme_manager pme_top; do
     step "${level}_function" signoff run "signoff/$level.toml" --only lock,design,bench,mutants \
-        -j "$THREADS" --out "build/signoff/ci_$level"
+        -j "$SIGNOFF_JOBS" --out "build/signoff/ci_$level"
 done
 step pme_lane_early signoff run signoff/pme_lane.toml --early build/pme_lane/place.odb \
     --out build/signoff/early_pme_lane

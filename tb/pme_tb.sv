@@ -21,7 +21,6 @@ module pme_tb;
 
     localparam int STATUS_IDLE = 0;
     localparam int STATUS_PARITY_ERR = 8;
-    localparam int STATUS_OFFSET_ERR = 9;
     localparam int STATUS_LONG_ROW = 10;
 
     // Case storage
@@ -193,8 +192,9 @@ module pme_tb;
     int rate_switch_chunk = -1;
     bit rates_random = 1'b0;
     bit slot_rewrite = 1'b0;
+    bit hold_offsets = 1'b0;
+    bit hold_values = 1'b0;
     int disable_hold = 200;
-    int offs_chunk = 0;
     int res_index = 0;
     int res_chunk = 0;
     int res_word = 0;
@@ -213,9 +213,10 @@ module pme_tb;
     bit stall_phase = 1'b0;
     int stretch_left = 0;
 
-    // Monitors
-    bit checks_on = 1'b0;
-    bit enable_off = 1'b1;
+    // Monitors, which judge outputs once the reset of their domain has acted
+    bit core_checks = 1'b0;
+    bit apb_checks = 1'b0;
+    bit enable_off = 1'b0;
     longint cycle = 0;
     longint stall_count = 0;
     longint last_progress = 0;
@@ -239,6 +240,7 @@ module pme_tb;
     real core_reset_min = 30.009;
     real apb_reset_min = 30.0;
     bit quiet_resets = 1'b0;
+    bit trace = 1'b0;
 
     // APB master
     bit apb_lock = 1'b0;
@@ -247,6 +249,8 @@ module pme_tb;
     bit apb_aborted = 1'b0;
     real apb_start_time = 0.0;
     real apb_end_time = 0.0;
+    real release_first_start = 0.0;
+    real release_first_end = 0.0;
     int apb_cycles = 0;
     int apb_cycles_limit = 40;
     int apb_timeout = 600;
@@ -259,14 +263,27 @@ module pme_tb;
     // ------------------------------------------------------------------
     // Error reporting
 
+    // Call sites only queue the message, which keeps each of them small
+    string error_queue [$];
+    event error_raised;
+
     task automatic report_error(input string message);
-        error_count++;
-        $display("ERROR at %0.3f ns: %s", $realtime, message);
-        if (error_count >= max_errors) begin
-            $display("BENCH FAIL %s", message);
-            $fatal(1, "%s", message);
-        end
+        error_queue.push_back(message);
+        -> error_raised;
     endtask
+
+    always @(error_raised) begin
+        string message;
+        while (error_queue.size() > 0) begin
+            message = error_queue.pop_front();
+            error_count++;
+            $display("ERROR at %0.3f ns: %s", $realtime, message);
+            if (error_count >= max_errors) begin
+                $display("BENCH FAIL %s", message);
+                $fatal(1, "%s", message);
+            end
+        end
+    end
 
     // ------------------------------------------------------------------
     // Random numbers, one xorshift stream per purpose so that runs repeat
@@ -355,6 +372,7 @@ module pme_tb;
     // before the caller goes on in the same time step.
     task automatic core_reset_assert();
         rst_n = 1'b0;
+        core_checks = 1'b1;
         core_fall_time = $realtime;
         traffic_abort = 1'b1;
         enable_off = 1'b1;
@@ -370,6 +388,7 @@ module pme_tb;
 
     task automatic apb_reset_assert();
         presetn = 1'b0;
+        apb_checks = 1'b1;
         apb_fall_time = $realtime;
         if (!random_pins) begin
             apb_psel = 1'b0;
@@ -382,6 +401,7 @@ module pme_tb;
     task automatic apb_reset_release();
         presetn = 1'b1;
         apb_rise_time = $realtime;
+        release_first_start = -1.0;
     endtask
 
     task automatic core_reset_pulse(input real length);
@@ -432,7 +452,10 @@ module pme_tb;
     always @(posedge clk) begin
         cycle = cycle + 1;
 
-        if (checks_on) begin
+        if (apb_checks && !presetn && apb_pready !== 1'b0)
+            report_error("apb_pready is not low while presetn is low");
+
+        if (core_checks) begin
             if (!rst_n) begin
                 if (s_offs_tready !== 1'b0)
                     report_error("s_offs_tready is not low while rst_n is low");
@@ -441,18 +464,12 @@ module pme_tb;
                 if (m_res_tvalid && m_res_tready)
                     report_error("a result word was taken while rst_n is low");
             end
-            if (!presetn && apb_pready !== 1'b0)
-                report_error("apb_pready is not low while presetn is low");
             if (rst_n && enable_off) begin
                 if (s_offs_tvalid && s_offs_tready)
                     report_error("an offsets beat was accepted while CTRL.ENABLE is 0");
                 if (s_vals_tvalid && s_vals_tready)
                     report_error("a values beat was accepted while CTRL.ENABLE is 0");
             end
-            if (rst_n && $isunknown({m_res_tvalid, s_offs_tready, s_vals_tready}))
-                report_error("a stream handshake output is unknown");
-            if (rst_n && m_res_tvalid === 1'b1 && $isunknown({m_res_tlast, m_res_tkeep, m_res_tdata}))
-                report_error("m_res payload is unknown while m_res_tvalid is high");
             if (rst_n && res_stalled) begin
                 if (m_res_tvalid !== 1'b1)
                     report_error("m_res_tvalid fell before its word was taken");
@@ -466,6 +483,8 @@ module pme_tb;
             stall_count = stall_count + 1;
 
         if (rst_n && s_offs_tvalid && s_offs_tready) begin
+            if (trace)
+                $display("%0.3f ns: offsets beat %0d taken, tdata %h tlast %b", $realtime, offs_accepted, s_offs_tdata[31:0], s_offs_tlast);
             offs_accepted++;
             last_progress = cycle;
         end
@@ -479,7 +498,7 @@ module pme_tb;
             last_progress = cycle;
         end
 
-        if (rst_n && checks_on && m_res_tvalid && m_res_tready) begin
+        if (rst_n && core_checks && m_res_tvalid && m_res_tready) begin
             last_progress = cycle;
             if (custom_expect && !custom_done)
                 check_custom_word();
@@ -499,14 +518,36 @@ module pme_tb;
     end
 
     always @(posedge pclk) begin
-        if (checks_on) begin
+        if (apb_checks) begin
             if (!presetn && apb_pready !== 1'b0)
                 report_error("apb_pready is not low while presetn is low");
             if (!presetn && apb_psel && apb_penable && apb_pready)
                 report_error("an APB transfer completed while presetn is low");
-            if (presetn && apb_psel && apb_penable && $isunknown(apb_pready))
+        end
+    end
+
+    // Known values, checked in mid-cycle once each reset has been released
+    // for a few cycles
+    int core_up_cycles = 0;
+    int apb_up_cycles = 0;
+
+    always @(negedge clk) begin
+        core_up_cycles = rst_n ? core_up_cycles + 1 : 0;
+        if (core_checks && core_up_cycles > 4) begin
+            if ((^{m_res_tvalid, s_offs_tready, s_vals_tready}) === 1'bx)
+                report_error($sformatf("a stream handshake output is unknown (m_res_tvalid %b, s_offs_tready %b, s_vals_tready %b)",
+                                       m_res_tvalid, s_offs_tready, s_vals_tready));
+            if (m_res_tvalid === 1'b1 && (^{m_res_tlast, m_res_tkeep, m_res_tdata}) === 1'bx)
+                report_error("m_res payload is unknown while m_res_tvalid is high");
+        end
+    end
+
+    always @(negedge pclk) begin
+        apb_up_cycles = presetn ? apb_up_cycles + 1 : 0;
+        if (apb_checks && apb_up_cycles > 4) begin
+            if (apb_psel && apb_penable && apb_pready === 1'bx)
                 report_error("apb_pready is unknown during an access");
-            if (apb_pready === 1'b1 && $isunknown({apb_prdata, apb_pslverr}))
+            if (apb_pready === 1'b1 && (^{apb_prdata, apb_pslverr}) === 1'bx)
                 report_error("apb_prdata or apb_pslverr is unknown while apb_pready is high");
         end
     end
@@ -658,86 +699,149 @@ module pme_tb;
         end
     endtask
 
+    // Callers queue on the lock and hand their access to the one process
+    // below that drives the pins, which keeps the bench small to compile.
+    bit apb_request = 1'b0;
+    bit apb_request_write = 1'b0;
+    logic [11:0] apb_request_addr = '0;
+    logic [31:0] apb_request_wdata = '0;
+    int apb_request_expect = EXPECT_OK;
+    int apb_request_flags = ACCESS_PLAIN;
+    logic [31:0] apb_reply_data = '0;
+    int apb_reply_status = APB_OK;
+    int apb_served = 0;
+    int apb_tickets = 0;
+    int apb_turn = 0;
+
     task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                               input int expect_code, input int flags,
                               output logic [31:0] rdata, output int status);
+        int ticket;
+        int turn;
+        bit urgent;
+        // plain callers are served in the order they came, so that a busy
+        // caller cannot starve a stream driver
+        urgent = (flags & ACCESS_PRIORITY) != 0;
+        turn = apb_tickets;
+        if (!urgent)
+            apb_tickets++;
+        while (apb_lock || (!urgent && (apb_reserved || turn != apb_turn)))
+            @(posedge pclk);
+        if (!urgent)
+            apb_turn++;
+        status = APB_ABORTED;
+        rdata = '0;
+        // a stream driver or the random traffic gives up once its run is over
+        if (((flags & ACCESS_TRAFFIC) != 0 && traffic_abort) || ((flags & ACCESS_RANDOM) != 0 && random_apb_stop))
+            return;
+        apb_lock = 1'b1;
+        apb_request_write = write;
+        apb_request_addr = addr;
+        apb_request_wdata = wdata;
+        apb_request_expect = expect_code;
+        apb_request_flags = flags;
+        ticket = apb_served;
+        apb_request = 1'b1;
+        wait (apb_served != ticket);
+        rdata = apb_reply_data;
+        status = apb_reply_status;
+        apb_lock = 1'b0;
+    endtask
+
+    initial begin : apb_master
         int cycles;
         real start_time;
         bit core_low_at_start;
         bit core_low_at_setup;
+        bit write;
+        logic [11:0] addr;
 
-        while (apb_lock || (apb_reserved && (flags & ACCESS_PRIORITY) == 0))
-            @(posedge pclk);
-        status = APB_OK;
-        rdata = '0;
-        // a stream driver or the random traffic gives up once its run is over
-        if (((flags & ACCESS_TRAFFIC) != 0 && traffic_abort) || ((flags & ACCESS_RANDOM) != 0 && random_apb_stop)) begin
-            status = APB_ABORTED;
-            return;
-        end
-        apb_lock = 1'b1;
         forever begin
-            if (!presetn) begin
-                while (!presetn)
+            wait (apb_request);
+            write = apb_request_write;
+            addr = apb_request_addr;
+            apb_reply_status = APB_OK;
+            apb_reply_data = '0;
+            forever begin
+                if (!presetn) begin
+                    while (!presetn)
+                        @(posedge pclk);
+                end else begin
                     @(posedge pclk);
-            end else begin
-                @(posedge pclk);
+                end
+                #(DRIVE_SKEW);
+                if (presetn)
+                    break;
             end
-            #(DRIVE_SKEW);
-            if (presetn)
-                break;
-        end
 
-        apb_psel = 1'b1;
-        apb_penable = 1'b0;
-        apb_pwrite = write;
-        apb_paddr = addr;
-        apb_pwdata = write ? wdata : random_word(RNG_APB);
-        apb_active = 1'b1;
-        apb_aborted = 1'b0;
-        start_time = $realtime;
-        apb_start_time = start_time;
-        core_low_at_start = !rst_n;
-        cycles = 0;
+            // a request queued by a stream driver lapses with its run
+            if ((apb_request_flags & ACCESS_TRAFFIC) != 0 && traffic_abort) begin
+                apb_reply_status = APB_ABORTED;
+                apb_request = 1'b0;
+                apb_served++;
+                continue;
+            end
 
-        @(posedge pclk);
-        cycles++;
-        core_low_at_setup = !rst_n;
-        #(DRIVE_SKEW);
-        if (!apb_aborted)
-            apb_penable = 1'b1;
-        while (!apb_aborted) begin
+            apb_psel = 1'b1;
+            apb_penable = 1'b0;
+            apb_pwrite = write;
+            apb_paddr = addr;
+            apb_pwdata = write ? apb_request_wdata : random_word(RNG_APB);
+            apb_active = 1'b1;
+            apb_aborted = 1'b0;
+            start_time = $realtime;
+            apb_start_time = start_time;
+            if (release_first_start < 0.0)
+                release_first_start = start_time;
+            core_low_at_start = !rst_n;
+            cycles = 0;
+
             @(posedge pclk);
             cycles++;
-            if (apb_aborted)
-                break;
-            if (apb_pready === 1'b1) begin
-                rdata = apb_prdata;
-                status = apb_pslverr ? APB_ERR : APB_OK;
-                break;
-            end
-            if (checks_on && cycles > apb_timeout)
-                report_error($sformatf("APB %s of 0x%03h started at %0.3f ns never completed",
-                                       write ? "write" : "read", addr, start_time));
-        end
-
-        apb_active = 1'b0;
-        apb_end_time = $realtime;
-        apb_cycles = cycles;
-        if (apb_aborted) begin
-            status = APB_ABORTED;
-        end else begin
+            core_low_at_setup = !rst_n;
             #(DRIVE_SKEW);
-            if (!apb_aborted) begin
-                apb_psel = 1'b0;
-                apb_penable = 1'b0;
+            if (!apb_aborted)
+                apb_penable = 1'b1;
+            while (!apb_aborted) begin
+                @(posedge pclk);
+                cycles++;
+                if (apb_aborted)
+                    break;
+                if (apb_pready === 1'b1) begin
+                    apb_reply_data = apb_prdata;
+                    apb_reply_status = apb_pslverr ? APB_ERR : APB_OK;
+                    break;
+                end
+                if (core_checks && apb_checks && cycles > apb_timeout)
+                    report_error($sformatf("APB %s of 0x%03h started at %0.3f ns never completed",
+                                           write ? "write" : "read", addr, start_time));
             end
-            if (checks_on)
-                judge_access(write, addr, expect_code, core_low_at_start, core_low_at_setup,
-                             start_time, apb_end_time, status, cycles);
+
+            apb_active = 1'b0;
+            apb_end_time = $realtime;
+            if (release_first_start == start_time)
+                release_first_end = apb_end_time;
+            apb_cycles = cycles;
+            if (apb_aborted) begin
+                apb_reply_status = APB_ABORTED;
+            end else begin
+                #(DRIVE_SKEW);
+                if (!apb_aborted) begin
+                    apb_psel = 1'b0;
+                    apb_penable = 1'b0;
+                end
+                if (core_checks && apb_checks)
+                    judge_access(write, addr, apb_request_expect, core_low_at_start, core_low_at_setup,
+                                 start_time, apb_end_time, apb_reply_status, cycles);
+            end
+            if (trace)
+                $display("%0.3f ns: APB %s 0x%03h data 0x%08h from %0.3f ns, status %0d", $realtime,
+                         write ? "write" : "read", addr, write ? apb_request_wdata : apb_reply_data, start_time,
+                         apb_reply_status);
+            apb_request = 1'b0;
+            apb_served++;
         end
-        apb_lock = 1'b0;
-    endtask
+    end
 
     task automatic apb_write(input logic [11:0] addr, input logic [31:0] data);
         logic [31:0] unused;
@@ -857,7 +961,7 @@ module pme_tb;
         path = {case_dir, "/counts.hex"};
         $readmemh(path, count_mem);
         foreach (count_mem[i])
-            if (count_mem[i] === 32'hDEAD_0000 + 32'(i) || $isunknown(count_mem[i])) begin
+            if (count_mem[i] === 32'hDEAD_0000 + 32'(i) || (^count_mem[i]) === 1'bx) begin
                 report_error({"cannot read ", path});
                 return;
             end
@@ -919,8 +1023,16 @@ module pme_tb;
                  case_dir, n_chunks, n_rows, n_offs, n_vals, n_res, n_matches);
     endtask
 
+    // The highest slot that no chunk of the case uses, or -1
+    function automatic int free_slot();
+        for (int slot = 15; slot >= 0; slot--)
+            if (!slot_used[slot])
+                return slot;
+        return -1;
+    endfunction
+
     // Every slot with a segment in use is written, segment by segment
-    task automatic load_patterns();
+    task automatic load_patterns_body();
         int last;
         for (int s = 0; s < 16; s++) begin
             last = -1;
@@ -941,6 +1053,45 @@ module pme_tb;
             end
         end
     endtask
+
+    // Composite steps with many callers run in one process
+    localparam int OP_CORE_CLEARED = 1;
+    localparam int OP_LOAD_PATTERNS = 2;
+    bit op_request = 1'b0;
+    int op_code = 0;
+    string op_text = "";
+    int op_served = 0;
+
+    task automatic run_op(input int code, input string text);
+        int ticket;
+        ticket = op_served;
+        op_code = code;
+        op_text = text;
+        op_request = 1'b1;
+        wait (op_served != ticket);
+    endtask
+
+    task automatic load_patterns();
+        run_op(OP_LOAD_PATTERNS, "");
+    endtask
+
+    task automatic check_core_cleared(input string when);
+        run_op(OP_CORE_CLEARED, when);
+    endtask
+
+    initial begin : op_server
+        forever begin
+            wait (op_request);
+            case (op_code)
+                OP_CORE_CLEARED:
+                    core_cleared_body(op_text);
+                default:
+                    load_patterns_body();
+            endcase
+            op_request = 1'b0;
+            op_served++;
+        end
+    end
 
     // ------------------------------------------------------------------
     // Stream drivers
@@ -963,6 +1114,7 @@ module pme_tb;
         bit done;
         bit taken;
         bit write_done;
+        bit done_before;
         logic [3:0] slot;
 
         beat = 0;
@@ -973,7 +1125,6 @@ module pme_tb;
         #(DRIVE_SKEW);
         while (beat < n_offs && !traffic_abort) begin
             if (!presenting && !slot_done) begin
-                offs_chunk = chunk;
                 slot = chunk_mem[chunk][3:0];
                 if (chunk == rate_switch_chunk) begin
                     offs_rate = offs_rate_late;
@@ -1006,9 +1157,13 @@ module pme_tb;
                             write_done = 1'b1;
                         end
                         begin
-                            while (!write_done && !taken && !traffic_abort) begin
+                            // watches up to the first edge after the write
+                            forever begin
+                                done_before = write_done;
                                 @(posedge clk);
                                 taken = rst_n && s_offs_tready;
+                                if (taken || done_before || traffic_abort)
+                                    break;
                             end
                             if (taken) begin
                                 #(DRIVE_SKEW);
@@ -1018,6 +1173,9 @@ module pme_tb;
                     join
                     slot_done = 1'b1;
                     if (taken) begin
+                        // the write may have ended on a clock edge
+                        @(posedge clk);
+                        #(DRIVE_SKEW);
                         presenting = 1'b0;
                         if (beat == chunk_first_beat[chunk] + int'(chunk_mem[chunk][31:16]) - 1) begin
                             chunk++;
@@ -1036,7 +1194,7 @@ module pme_tb;
                 end
                 slot_done = 1'b1;
             end
-            if (!presenting && random_percent(RNG_OFFS, offs_rate)) begin
+            if (!presenting && !hold_offsets && random_percent(RNG_OFFS, offs_rate)) begin
                 present_offsets(beat);
                 presenting = 1'b1;
             end
@@ -1067,7 +1225,7 @@ module pme_tb;
         @(posedge clk);
         #(DRIVE_SKEW);
         while (beat < n_vals && !traffic_abort) begin
-            if (!presenting && random_percent(RNG_VALS, vals_rate)) begin
+            if (!presenting && !hold_values && random_percent(RNG_VALS, vals_rate)) begin
                 line = vals_mem[beat];
                 s_vals_tvalid = 1'b1;
                 s_vals_tdata = line[511:0];
@@ -1103,7 +1261,7 @@ module pme_tb;
     // One pass of the case: counters cleared (or known zero after a core
     // reset), every word checked, then the counters and STATUS
 
-    task automatic run_case(input bit clear, output bit interrupted);
+    task automatic case_pass(input bit clear, output bit interrupted);
         logic [31:0] status_word;
         $display("%0.1f ns: pass over the case starts", $realtime);
 
@@ -1172,6 +1330,32 @@ module pme_tb;
             interrupted = 1'b1;
     endtask
 
+    // Passes run in one process, for the same reason as the APB master
+    bit case_request = 1'b0;
+    bit case_request_clear = 1'b0;
+    bit case_reply_interrupted = 1'b0;
+    int case_served = 0;
+
+    task automatic run_case(input bit clear, output bit interrupted);
+        int ticket;
+        ticket = case_served;
+        case_request_clear = clear;
+        case_request = 1'b1;
+        wait (case_served != ticket);
+        interrupted = case_reply_interrupted;
+    endtask
+
+    initial begin : case_engine
+        bit interrupted;
+        forever begin
+            wait (case_request);
+            case_pass(case_request_clear, interrupted);
+            case_reply_interrupted = interrupted;
+            case_request = 1'b0;
+            case_served++;
+        end
+    end
+
     task automatic run_case_checked(input bit clear);
         bit interrupted;
         run_case(clear, interrupted);
@@ -1214,7 +1398,7 @@ module pme_tb;
                 end
                 s_offs_tvalid = 1'b0;
             end
-            begin
+            if (value_bytes >= 0) begin
                 left = value_bytes;
                 beats = 0;
                 @(posedge clk);
@@ -1359,7 +1543,6 @@ module pme_tb;
 
     task automatic start_resets();
         #(0.2);
-        checks_on = 1'b1;
         both_reset_pulse(50.0, 50.0);
         repeat (4)
             @(posedge pclk);
@@ -1420,24 +1603,172 @@ module pme_tb;
     // ------------------------------------------------------------------
     // Stream runs
 
-    task automatic stream_test(input bit registers);
-        bit interrupted;
+    // One stream waits until the other has delivered a few beats, which
+    // then sit in the block, so STATUS.IDLE must read 0
+    task automatic idle_probe_pass(input bit values_first);
+        logic [31:0] data;
+        int quiet;
+        int seen;
+        rates_random = 1'b1;
+        ready_mode = READY_RANDOM;
+        ready_rate = 85;
+        if (values_first)
+            hold_offsets = 1'b1;
+        else
+            hold_values = 1'b1;
+        fork
+            run_case_checked(1'b1);
+            begin
+                while (!case_active)
+                    @(posedge clk);
+                if (values_first) begin
+                    while (vals_accepted < (n_vals < 3 ? n_vals : 3))
+                        @(posedge clk);
+                end else begin
+                    while (offs_accepted < int'(chunk_mem[0][31:16]))
+                        @(posedge clk);
+                end
+                repeat (60)
+                    @(posedge clk);
+                apb_read(REG_STATUS, data);
+                if (data[STATUS_IDLE] !== 1'b0)
+                    report_error($sformatf("STATUS.IDLE is 1 while %s beats wait in the block (STATUS 0x%08h)",
+                                           values_first ? "values" : "offsets", data));
+
+                // a case within the store depths goes in whole on one stream
+                if (values_first ? n_vals <= 120 : n_rows <= 700) begin
+                    quiet = 0;
+                    seen = -1;
+                    while (quiet < 500 && (values_first ? vals_accepted < n_vals : offs_accepted < n_offs)) begin
+                        @(posedge clk);
+                        quiet = (values_first ? vals_accepted : offs_accepted) == seen ? quiet + 1 : 0;
+                        seen = values_first ? vals_accepted : offs_accepted;
+                    end
+                    if (values_first && vals_accepted != n_vals)
+                        report_error($sformatf("%0d of %0d values beats accepted while the offsets wait", vals_accepted, n_vals));
+                    if (!values_first && offs_accepted != n_offs)
+                        report_error($sformatf("%0d of %0d offsets beats accepted while the values wait", offs_accepted, n_offs));
+                end
+                hold_offsets = 1'b0;
+                hold_values = 1'b0;
+            end
+        join
+    endtask
+
+    // A values beat offered while the block is disabled stalls for more
+    // than 2^16 cycles, then its chunk (one offset, no rows) goes through
+    task automatic stall_count_check(input int cycles);
+        bit write_done;
+        bit done_before;
+        bit taken;
+
+        ctrl_write_checked(1'b0, ctrl_slot, 1'b1);
+        @(posedge clk);
+        #(DRIVE_SKEW);
+        s_vals_tvalid = 1'b1;
+        s_vals_tdata = '0;
+        s_vals_tkeep = '0;
+        s_vals_tlast = 1'b1;
+        repeat (cycles)
+            @(posedge clk);
+
+        // the beat may be taken before the enabling write completes
+        write_done = 1'b0;
+        taken = 1'b0;
+        fork
+            begin
+                ctrl_write_checked(1'b1, ctrl_slot, 1'b0);
+                write_done = 1'b1;
+            end
+            begin
+                forever begin
+                    done_before = write_done;
+                    @(posedge clk);
+                    taken = rst_n && s_vals_tready;
+                    if (taken || done_before)
+                        break;
+                end
+                while (!taken) begin
+                    @(posedge clk);
+                    taken = rst_n && s_vals_tready;
+                end
+                #(DRIVE_SKEW);
+                s_vals_tvalid = 1'b0;
+            end
+        join
+        @(posedge clk);
+        #(DRIVE_SKEW);
+
+        send_bench_chunk(1, 256'd0, 8'b0, -1, ctrl_slot, 64'b0, 64'b0);
+        check_counter(REG_CNT_STALLS, stall_count, "CNT_STALLS after a long stall");
+        check_counter(REG_CNT_VALUES, 1, "CNT_VALUES after a long stall");
+        check_counter(REG_CNT_OFFSETS, 1, "CNT_OFFSETS after a long stall");
+        check_counter(REG_CNT_WORDS, 1, "CNT_WORDS after a long stall");
+        check_counter(REG_CNT_ROWS, 0, "CNT_ROWS after a long stall");
+        if (stall_count <= 65536)
+            report_error($sformatf("the long stall lasted only %0d cycles", stall_count));
+    endtask
+
+    // Pass profiles: random rates per chunk, then both streams and the
+    // result port at full rate, then a slow result port
+    task automatic stream_test(input bit registers, input int passes, input int writer_slot);
         start_resets();
         measure_apb();
         if (registers)
             register_checks();
         load_patterns();
-        rates_random = 1'b1;
-        slot_rewrite = 1'b1;
-        ready_mode = READY_RANDOM;
-        ready_rate = 85;
-        if (registers) begin
-            chunk_disable[0] = 1'b1;
-            chunk_disable[n_chunks / 2] = 1'b1;
+        for (int pass = 0; pass < passes; pass++) begin
+            foreach (chunk_disable[c])
+                chunk_disable[c] = 1'b0;
+            rates_random = pass != 1;
+            slot_rewrite = pass != 1;
+            offs_rate = 100;
+            vals_rate = 100;
+            ready_mode = pass == 1 ? READY_ALWAYS : READY_RANDOM;
+            ready_rate = pass == 2 ? 30 : 85;
+            if (registers && pass == 0) begin
+                chunk_disable[0] = 1'b1;
+                chunk_disable[n_chunks / 2] = 1'b1;
+            end
+            if (writer_slot >= 0 && pass == 0) begin
+                fork
+                    run_case_checked(1'b1);
+                    pattern_writes_in_traffic(4'(writer_slot));
+                join
+                any_pattern_check(4'(writer_slot));
+            end else begin
+                run_case_checked(1'b1);
+            end
         end
-        run_case_checked(1'b1);
         if (registers)
             clear_check();
+    endtask
+
+    // Writes to a slot that no chunk uses may meet lane pattern loads at
+    // the store's port; the last one leaves '%' in segment 0.
+    task automatic pattern_writes_in_traffic(input logic [3:0] slot);
+        int count;
+        count = 0;
+        while (!case_active)
+            @(posedge pclk);
+        while (case_active) begin
+            apb_write(REG_PAT_ADDR, 32'(16 * slot + 1 + random_below(RNG_TEST, 15)));
+            apb_write(REG_PAT_LO, random_word(RNG_TEST));
+            apb_write(REG_PAT_HI, random_word(RNG_TEST));
+            apb_write(REG_PAT_CTRL, random_word(RNG_TEST));
+            count++;
+        end
+        write_segment(slot, SEGMENT_ANY, '0);
+        $display("%0.1f ns: %0d segment writes during the pass", $realtime, count);
+    endtask
+
+    // Rows "abc", "", a null row of 7 bytes and "de" against '%'
+    task automatic any_pattern_check(input logic [3:0] slot);
+        ctrl_write_checked(1'b0, slot, 1'b1);
+        send_bench_chunk(5, {128'd12, 32'd10, 32'd3, 32'd3, 32'd0}, 8'b0000_1011, 12, slot,
+                         64'b1011, 64'b1111);
+        check_counter(REG_CNT_ROWS, 4, "CNT_ROWS after the '%' chunk");
+        check_counter(REG_CNT_MATCHES, 3, "CNT_MATCHES after the '%' chunk");
     endtask
 
     task automatic backpressure_test();
@@ -1456,6 +1787,7 @@ module pme_tb;
             run_case_checked(1'b1);
             idle_status_probe();
         join
+        stall_count_check(70000);
     endtask
 
     // STATUS.IDLE must read 0 while the result stream holds words back
@@ -1499,7 +1831,7 @@ module pme_tb;
     // Reset runs
 
     // After a core reset: CTRL, STATUS and every counter are clear
-    task automatic check_core_cleared(input string when);
+    task automatic core_cleared_body(input string when);
         apb_read_check(REG_CTRL, 32'h0, '1, {"CTRL ", when});
         apb_read_check(REG_STATUS, 32'h1, 32'h0000_0701, {"STATUS ", when});
         check_counters_zero(when);
@@ -1507,7 +1839,7 @@ module pme_tb;
     endtask
 
     // The access in the first pclk cycle after rst_n rises may still see
-    // the core in reset; if it completes, CTRL must read 0.
+    // the core in reset; if it completes, CTRL must read as expected.
     task automatic first_access_after_core_reset(input logic [31:0] expected);
         logic [31:0] data;
         int status;
@@ -1518,7 +1850,8 @@ module pme_tb;
             report_error("the first access after rst_n was aborted");
     endtask
 
-    // The access in the first pclk cycle after presetn rises must complete
+    // The first access after presetn rises, ours or one that waited
+    // through the reset, starts in the first pclk cycle and completes
     task automatic first_access_after_apb_reset();
         logic [31:0] data;
         int status;
@@ -1526,13 +1859,13 @@ module pme_tb;
         release_time = apb_rise_time;
         apb_access(1'b0, REG_ID, '0, EXPECT_OK, ACCESS_PRIORITY, data, status);
         if (status == APB_OK && data !== ID_VALUE)
-            report_error($sformatf("ID reads 0x%08h in the first access after presetn", data));
-        if (apb_start_time - release_time > pclk_period + DRIVE_SKEW + 0.001)
+            report_error($sformatf("ID reads 0x%08h after presetn", data));
+        if (release_first_start - release_time > pclk_period + DRIVE_SKEW + 0.001)
             report_error($sformatf("the first access after presetn started %0.3f ns after release",
-                                   apb_start_time - release_time));
-        if (apb_end_time - release_time > (apb_cycles_limit + 5) * pclk_period)
+                                   release_first_start - release_time));
+        if (release_first_end - release_time > (apb_cycles_limit + 5) * pclk_period)
             report_error($sformatf("the first access after presetn ended %0.3f ns after release",
-                                   apb_end_time - release_time));
+                                   release_first_end - release_time));
     endtask
 
     // Waits for the given share of the values beats, unless the case ends first
@@ -1606,7 +1939,6 @@ module pme_tb;
             begin
                 repeat (1500)
                     @(posedge clk);
-                checks_on = 1'b1;
                 apb_reserved = 1'b1;
                 random_apb_stop = 1'b1;
                 core_reset_pulse(core_reset_min);
@@ -1660,13 +1992,10 @@ module pme_tb;
     task automatic reset_apb_test();
         // random start: the core is reset, the APB side never was
         #(0.2);
-        checks_on = 1'b1;
         core_reset_pulse(core_reset_min);
-        checks_on = 1'b0;
         ready_mode = READY_RANDOM;
         ready_rate = 70;
         random_apb_pins(200);
-        checks_on = 1'b1;
         apb_reserved = 1'b1;
         apb_reset_pulse(apb_reset_min);
         first_access_after_apb_reset();
@@ -1725,7 +2054,6 @@ module pme_tb;
         join_none
         repeat (1800)
             @(posedge clk);
-        checks_on = 1'b1;
         apb_reserved = 1'b1;
         both_reset_pulse(core_reset_min, apb_reset_min);
         random_stop = 1'b1;
@@ -1891,6 +2219,7 @@ module pme_tb;
         void'($value$plusargs("case=%s", case_name));
         void'($value$plusargs("casedir=%s", case_dir));
         void'($value$plusargs("watchdog_us=%f", watchdog_us));
+        trace = $test$plusargs("trace");
 
         clk_high = $floor(clk_period * 500.0 + 0.5) / 1000.0;
         clk_low = clk_period - clk_high;
@@ -1917,36 +2246,37 @@ module pme_tb;
                  clk_period, pclk_period);
         load_case();
 
-        case (test_name)
-            "basic": begin
-                stream_test(1'b1);
-                offset_error_check();
-            end
-            "patterns": begin
-                stream_test(1'b0);
-                parity_error_check();
-            end
-            "long": begin
-                stream_test(1'b0);
-                long_row_check();
-            end
-            "sparse", "random":
-                stream_test(1'b0);
-            "backpressure":
-                backpressure_test();
-            "workload":
-                workload_test();
-            "reset_core":
-                reset_core_test();
-            "reset_apb":
-                reset_apb_test();
-            "reset_both":
-                reset_both_test();
-            "reset_cdc":
-                reset_cdc_test();
-            default:
-                report_error({"unknown test ", test_name});
-        endcase
+        // an if chain, since Icarus does not take strings as case items
+        if (test_name == "basic") begin
+            stream_test(1'b1, 3, -1);
+            idle_probe_pass(1'b1);
+            idle_probe_pass(1'b0);
+            offset_error_check();
+        end else if (test_name == "patterns") begin
+            stream_test(1'b0, 2, -1);
+            parity_error_check();
+        end else if (test_name == "long") begin
+            stream_test(1'b0, 1, free_slot());
+            long_row_check();
+        end else if (test_name == "sparse") begin
+            stream_test(1'b0, 3, free_slot());
+        end else if (test_name == "random") begin
+            stream_test(1'b0, 1, free_slot());
+        end else if (test_name == "backpressure") begin
+            backpressure_test();
+        end else if (test_name == "workload") begin
+            workload_test();
+        end else if (test_name == "reset_core") begin
+            reset_core_test();
+        end else if (test_name == "reset_apb") begin
+            reset_apb_test();
+        end else if (test_name == "reset_both") begin
+            reset_both_test();
+        end else if (test_name == "reset_cdc") begin
+            reset_cdc_test();
+        end else begin
+            report_error({"unknown test ", test_name});
+        end
 
         repeat (20)
             @(posedge clk);

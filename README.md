@@ -36,7 +36,7 @@ a row says otherwise.
 | Layers: partitions to M6, top to M7 | set and recorded; not routed yet | [floorplan-check-1](runs/floorplan-check-1.rst) |
 | Static IR drop within 3% per rail | not measured | |
 | Spare cells at least 2%, within 20 um | lane 2.31% (16.1 um), manager 2.74% (16.4 um) | [floorplan-check-1](runs/floorplan-check-1.rst) |
-| 64 bytes per cycle on 64-byte rows | 64.0 on the 4,097-row workload; 1.000 beats a cycle over 30,720 rows | [function-1](runs/function-1.rst), [placement-2](runs/placement-2.rst) |
+| 64 bytes per cycle on 64-byte rows | 64.0 on the 4,097-row workload, all 11 testbench runs pass; 1.000 beats a cycle over 30,720 rows | [function-1](runs/function-1.rst), [placement-2](runs/placement-2.rst) |
 | Result word at most six cycles after its decision | RTL check in the collector; no full end-to-end measure | |
 | Cells: lane 24,000, manager 18,000, top 9,000 (estimates) | synthesized 27,170, 19,933 and 6,443 | [placement-2](runs/placement-2.rst) |
 
@@ -51,9 +51,8 @@ SQLite, the RTL of every unit at full size, constraints by level and mode, and
 the flow through placement with its floorplan and scan-target check.
 
 Open, each listed in `signoff/pending` with its figure:
-- testbench run reset_both fails on the testbench's own record of
-  CTRL.ENABLE, so the mutation check cannot start; coverage is not measured
-  yet;
+- the lane level's mutation check catches 24 of 30 mutants (80%, bar 85%),
+  and its survivors need directed tests; coverage is not measured yet;
 - the reload of a pattern slot rewritten while a lane holds it is built but
   has no directed test yet;
 - scan chains are not stitched, and there are no clock trees, routing, GDS,
