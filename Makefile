@@ -14,7 +14,7 @@ model:
 	$(PYTHON) model/check_model.py
 	rm -rf build/cases
 	$(PYTHON) model/gen_cases.py --out build/cases
-	diff -r -x floorplan build/cases tests/cases
+	for name in $$(ls build/cases); do diff -r build/cases/$$name tests/cases/$$name || exit 1; done
 
 cases:
 	$(PYTHON) model/gen_cases.py

@@ -200,8 +200,8 @@ streams, the batches and the APB side.
      - serious
      - The slot is sampled with the chunk's first offsets beat and carried in
        the FIFO word. Lanes reload a rewritten slot before their next batch.
-     - run ``patterns`` for slot changes between chunks; the reload of a
-       rewritten slot is not yet in the testbench
+     - run ``patterns`` for slot changes between chunks; run ``basic`` for
+       the reload of a rewritten slot
    * - S4
      - A row that continues into the next bank lost the bytes of the previous
        bank at the switch, which a suffix check or a CHAIN test near the

@@ -707,13 +707,15 @@ at the ports, so an assertion in the collector checks its part of it.
 Run                What it does
 =================  ==============================================================
 basic, patterns,   one checked pass over the case of that name, with random gaps
-long, sparse,      on both streams and on ``m_res_tready``
-random
+long, sparse,      on both streams and on ``m_res_tready``. Basic ends by
+random             rewriting a slot that every lane holds, three times, and
+                   checks that each lane loads it again
 backpressure       ``m_res_tready`` low for long stretches, and the two streams
                    at very different rates
 workload           64-byte rows against one floating segment, aligned and then
                    8 bytes into a line, streams and result port always ready;
-                   prints ``FIGURE values_bytes_per_cycle``
+                   prints ``FIGURE values_bytes_per_cycle`` and fails below
+                   99% of 64 bytes per cycle
 reset_core,        each reset alone and both together, at the minimum length,
 reset_apb,         in mid-traffic and from a random start, with an access in the
 reset_both         first cycle after each reset ends and the case run again

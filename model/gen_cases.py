@@ -45,6 +45,54 @@ def place(row, position, literal):
     return row
 
 
+# The lane compares at 32 offsets of a window aligned to the chunk's
+# values, and a row's offset in that grid is its start in the chunk
+GRID = 32
+GRID_LITERAL = bytes([0x3C, 0xA5, 0x0F, 0xF0, 0x96, 0x69, 0x5A, 0xC3])
+FILLER = b"#=+~"
+
+
+def grid_rows(literal, flips):
+    """Nine-byte rows, the literal at every grid offset, then with one bit
+    flipped, every bit of every byte at every offset."""
+    rows = [Row(literal + b"#", expect=True) for _ in range(GRID)]
+    if flips:
+        for index in range(8 * 8 * GRID):
+            byte, bit = divmod(index // GRID, 8)
+            flipped = bytearray(literal)
+            flipped[byte] ^= 1 << bit
+            rows.append(Row(bytes(flipped) + b"#", expect=False))
+    return rows
+
+
+def straddle_rows(rng, text, escape, fold):
+    """Row pairs in which the last floating piece starts at each grid offset
+    and is cut by the row's end, its other bytes opening the next row."""
+    tokens = model.parse_like(text, escape)
+    end = len(tokens)
+    while tokens[end - 1] == model.ANY:
+        end -= 1
+    start = end
+    while tokens[start - 1] != model.ANY:
+        start -= 1
+    head_tokens = tokens[:start]
+    piece_tokens = tokens[start:end]
+
+    rows = []
+    position = 0
+    for column in range(GRID):
+        for windows in (0, 1):
+            head = stimulus.instantiate(rng, head_tokens, FILLER, fold, (0, 1, 3))
+            piece = stimulus.instantiate(rng, piece_tokens, FILLER, fold, (0,))
+            cut = rng.randint(1, len(piece) - 1)
+            gap = (column - position - len(head)) % GRID + GRID * windows
+            row = bytes(head) + bytes(rng.choice(FILLER) for _ in range(gap)) + bytes(piece[:cut])
+            rest = bytes(piece[cut:]) + bytes(rng.choice(FILLER) for _ in range(rng.randint(0, 5)))
+            rows += [Row(row, expect=False), Row(rest)]
+            position += len(row) + len(rest)
+    return rows
+
+
 # Case contents
 
 def basic():
@@ -241,6 +289,13 @@ def patterns():
     for step in range(16):
         slot = (5 * step + 3) % 16
         case.chunk(slot, halves[slot][1])
+
+    # A floating piece that only fits by reaching past the row's end
+    rng = random.Random(21)
+    for slot, (text, escape, fold) in enumerate(texts):
+        pieces = model.split_pieces(model.parse_like(text, escape))
+        if pieces and not pieces[-1][1] and not pieces[-1][2] and len(pieces[-1][0]) >= 2:
+            case.chunk(slot, straddle_rows(rng, text, escape, fold))
     return case
 
 
@@ -320,6 +375,20 @@ def long_rows():
         place(row, len(row) - len(tail), tail if index % 3 != 2 else b"-END-OF-RECORd")
         rows.append(Row(bytes(row), expect=index % 3 == 0))
     case.chunk(6, rows)
+
+    # Rows over four banks, dense with heads of the 100-byte literal that
+    # fail at every CHAIN step, which puts chain tests and their restores
+    # at every bank switch. A row that continues keeps its lane, and each
+    # row gets its own chunk to reach every lane.
+    rng = random.Random(31)
+    for index in range(8):
+        row = bytearray()
+        while len(row) < 12200:
+            row += bytes(rng.choice(WORDS) for _ in range(rng.randint(0, 40)))
+            row += l100[:rng.randint(8, 99)] + b"#"
+        if index % 2 == 0:
+            row += l100
+        case.chunk(1, [Row(bytes(row), expect=index % 2 == 0)])
     return case
 
 
@@ -406,6 +475,29 @@ def sparse():
         Row(b"xa", expect=True),
     ])
     case.chunk(3, [])
+
+    # Offsets that step over every power of two, so that each carry of the
+    # offset subtractors is taken across row boundaries in every beat slot
+    for bit in range(8, 32):
+        for shift in range(4):
+            case.chunk(2, [Row(b"x") for _ in range(5)], base=(1 << bit) - 1 - shift)
+
+    # Rows at every offset of the compare grid
+    case.pattern(4, GRID_LITERAL + b"%")
+    case.pattern(5, bytes(byte ^ 0xFF for byte in GRID_LITERAL) + b"%")
+    case.pattern(6, b"azqmwxkc%", fold=True)
+    case.chunk(4, grid_rows(GRID_LITERAL, True))
+    case.chunk(5, grid_rows(bytes(byte ^ 0xFF for byte in GRID_LITERAL), False))
+    case.chunk(6, grid_rows(b"AZQMWXKC", False) + grid_rows(b"aZqMwXkC", False))
+
+    # One short row a chunk. While the results wait, these queue in the
+    # lanes, and a lane's next batch starts on the half-line where its last
+    # batch ended, in the other bank.
+    case.pattern(7, b"ab%")
+    rng = random.Random(43)
+    for _ in range(96):
+        head = rng.choice([b"ab", b"xb", b"aa"])
+        case.chunk(7, [Row(head + bytes(rng.choice(WORDS) for _ in range(rng.randint(0, 6))))])
     return case
 
 

@@ -1474,6 +1474,30 @@ module pme_tb;
         check_counter(REG_CNT_WORDS, 1, "CNT_WORDS after the long row");
     endtask
 
+    // '__' is two wildcard bytes with both anchors and LAST, parity 1
+    localparam logic [31:0] SEGMENT_TWO_BYTES = 32'h8130_2203;
+
+    // A slot that the lanes hold is rewritten between chunks, and each lane
+    // must load it again before its next batch. The rows "abc", "", a null
+    // row and "kl" give 1011 against '%' and 1000 against '__'. Each chunk
+    // is one batch, and four in a row reach every lane.
+
+    task automatic reload_check(input logic [3:0] slot);
+        ctrl_write_checked(1'b0, slot, 1'b1);
+        write_segment(slot, SEGMENT_ANY, '0);
+        for (int round = 0; round < 4; round++) begin
+            if (round % 2 == 1)
+                write_segment(slot, SEGMENT_TWO_BYTES, '0);
+            else if (round > 0)
+                write_segment(slot, SEGMENT_ANY, '0);
+            repeat (4)
+                send_bench_chunk(5, {128'd12, 32'd10, 32'd3, 32'd3, 32'd0}, 8'b0000_1011, 12, slot,
+                                 round % 2 == 1 ? 64'b1000 : 64'b1011, 64'b1111);
+        end
+        check_counter(REG_CNT_ROWS, 64, "CNT_ROWS after the slot rewrites");
+        check_counter(REG_CNT_MATCHES, 32, "CNT_MATCHES after the slot rewrites");
+    endtask
+
     task automatic parity_error_check();
         // '%' with its parity bit dropped; the match bit is undefined
         ctrl_write_checked(1'b0, 4'd15, 1'b1);
@@ -1825,6 +1849,11 @@ module pme_tb;
         figure = 64.0 * vals_beats_run / (vals_last_cycle - vals_first_cycle + 1);
         $display("values beats %0d in %0d cycles", vals_beats_run, vals_last_cycle - vals_first_cycle + 1);
         $display("FIGURE values_bytes_per_cycle %0.3f", figure);
+
+        // The block must keep up with the values stream on this workload.
+        // One percent is allowed for the turns between chunks.
+        if (figure < 0.99 * 64.0)
+            report_error($sformatf("the values stream ran at %0.3f bytes per cycle, below 64", figure));
     endtask
 
     // ------------------------------------------------------------------
@@ -2252,6 +2281,7 @@ module pme_tb;
             idle_probe_pass(1'b1);
             idle_probe_pass(1'b0);
             offset_error_check();
+            reload_check(4'(free_slot()));
         end else if (test_name == "patterns") begin
             stream_test(1'b0, 2, -1);
             parity_error_check();
