@@ -68,7 +68,6 @@ module pme_lane_compare #(
     );
 
     // Current segment
-    wire current_clock;
     reg [31:0] control;
     reg [79:0] copy [0:GROUPS - 1];
     reg current_parity;
@@ -96,19 +95,15 @@ module pme_lane_compare #(
         endcase
     end
 
-    pme_clock_gate u_current_gate (
-        .clk(clk),
-        .enable(current_load),
-        .scan_en(scan_en),
-        .gclk(current_clock)
-    );
-
-    always @(posedge current_clock) begin
-        control <= current_next[111:80];
-        current_parity <= parity_next;
-        bound <= bound_next;
-        for (g = 0; g < GROUPS; g = g + 1) begin
-            copy[g] <= current_next[79:0];
+    // Loaded on the segment step's outcome, too late for a clock gate's enable
+    always @(posedge clk) begin
+        if (current_load) begin
+            control <= current_next[111:80];
+            current_parity <= parity_next;
+            bound <= bound_next;
+            for (g = 0; g < GROUPS; g = g + 1) begin
+                copy[g] <= current_next[79:0];
+            end
         end
     end
 

@@ -99,8 +99,6 @@ module pme_lane_window #(
     wire [64 * STEP - 1:0] fresh = stream_from_word[64 * STEP - 1:0];
 
     // Window
-    wire window_clock;
-    wire save_clock;
     reg [511:0] window;
     reg [511:0] saved;
     reg [511:0] window_next;
@@ -116,26 +114,19 @@ module pme_lane_window #(
         endcase
     end
 
-    pme_clock_gate u_window_gate (
-        .clk(clk),
-        .enable(window_load),
-        .scan_en(scan_en),
-        .gclk(window_clock)
-    );
-
-    pme_clock_gate u_save_gate (
-        .clk(clk),
-        .enable(save_load),
-        .scan_en(scan_en),
-        .gclk(save_clock)
-    );
-
-    always @(posedge window_clock) begin
-        window <= window_next;
+    // The window and its saved copy load on the segment step's own outcome,
+    // which arrives too late for a clock gate's enable once the gate sits
+    // ahead of its registers in the tree, so they take plain enables.
+    always @(posedge clk) begin
+        if (window_load) begin
+            window <= window_next;
+        end
     end
 
-    always @(posedge save_clock) begin
-        saved <= shifted;
+    always @(posedge clk) begin
+        if (save_load) begin
+            saved <= shifted;
+        end
     end
 
     assign window_bytes = window[(COMPARE_OFFSETS + 7) * 8 - 1:0];
