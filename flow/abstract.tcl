@@ -1,11 +1,12 @@
-# Views of the placed partition for the top: its LEF once, and a Liberty for
-# each corner (ss, tt and ff), each corner in its own session so that one corner's
-# clock-to-output never leaks into the other's view
+# Views of the finished partition for the top: its LEF once, and a Liberty
+# for each corner (ss, tt and ff), each corner in its own session so that one
+# corner's clock-to-output never leaks into the other's view
 source flow/load.tcl
 set corner $::env(CORNER)
 set timing_view 1
-open_checkpoint $build_dir/place.odb $sdc_func $corner
-estimate_parasitics -placement
+set ::clock_tree_built 1
+open_checkpoint $build_dir/final.odb $sdc_func $corner
+read_spef $build_dir/final.spef
 
 write_timing_model -library_name ${top}_$corner -cell_name $top $build_dir/${top}_$corner.lib
 if {$corner eq "ss"} {

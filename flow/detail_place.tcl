@@ -1,6 +1,6 @@
 # Repair, detailed placement and the spare group distance check
 source flow/load.tcl
-open_checkpoint $build_dir/global_place.odb
+open_checkpoint $build_dir/stitch.odb
 estimate_parasitics -placement
 
 # Slew, capacitance and fanout first, then setup on the placed wires

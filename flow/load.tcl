@@ -4,8 +4,11 @@ set level $::env(LEVEL)
 set build_dir build/$level
 source flow/platform.tcl
 source flow/$level.tcl
+if {[info exists ::env(ROUTE_SETTINGS)]} {
+    source flow/$level.route.tcl
+}
 
-set_thread_count 4
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 # Both corners in one session by default: ss for setup, ff for hold
 proc read_libs {{corners {ss ff}}} {

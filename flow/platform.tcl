@@ -40,12 +40,40 @@ proc corner_libs {corner} {
 }
 
 # Cells kept out of mapping and repair. The xp cells are the weakest drives,
+# though hold repair takes the HB delay cells among them, since the SRAMs'
+# 50 ps hold at every corner would otherwise cost several buffers an input.
 # SDF and ICG only come from the scan swap and the RTL, and DFFHQx4 and DFFLQx4
 # have no scan twin.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 set site asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
 set tie_low {TIELOx1_ASAP7_75t_R L}
 set tie_high {TIEHIx1_ASAP7_75t_R H}
 set port_buffer BUFx4_ASAP7_75t_R
+
+# Clock tree cells. LVT buffers and gates keep the partitions' trees within
+# their 280 to 310 ps, which RVT ones miss by about 150 ps.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set sram_clock_pin clk
+
+# Filler cells, in each threshold flavour to continue the implant of its row
+set filler_cells {}
+foreach tag $vt_tags {
+    lappend filler_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+
+# Extraction rules and the cells' layouts
+set rcx_rules $platform_dir/rcx_patterns.rules
+set klayout_tech $platform_dir/KLayout/asap7.lyt
+set cell_gds {}
+foreach tag $vt_tags {
+    lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_${tag}_220121a.gds
+}
+set clock_delay_buffer BUFx4_ASAP7_75t_R
+set clock_trunk_buffer BUFx12_ASAP7_75t_L
+set clock_gate_master ICGx3_ASAP7_75t_L
+set clock_leaf_buffer BUFx8_ASAP7_75t_L
+set clock_gate_reach 50.0

@@ -25,14 +25,20 @@ set fifo_channel 10.0
 set min_core_width [expr {$west_band + 2 * 33.25 + $pin_channel + 2 * $macro_halo
     + 2 * 16.72 + $fifo_channel + $east_band + 8.0}]
 
-# Scan chains in the clk domain, stitched in a later stage
+# Scan chains in the clk domain, stitched after global placement: the
+# input and output port of each
 set scan_enable_port scan_en
+set scan_chains [dict create]
+dict lappend scan_chains clk {scan_in[0] scan_out[0]}
+dict lappend scan_chains clk {scan_in[1] scan_out[1]}
+dict lappend scan_chains clk {scan_in[2] scan_out[2]}
+dict lappend scan_chains clk {scan_in[3] scan_out[3]}
 set unstitched_scan_outputs {}
 
 # Power grid: M5 and M6 straps, supply pins on M6
 set supply_pin_layer M6
-set strap_pitch_m5 5.4
-set strap_pitch_m6 5.4
+set strap_pitch_m5 4.32
+set strap_pitch_m6 8.64
 
 # Spare cell groups
 set spare_reach 16.0
@@ -43,3 +49,16 @@ set spare_share 0.025
 set min_routing_layer M2
 set max_routing_layer M6
 set place_density 0.60
+set min_clock_layer M4
+
+# Clock tree and repair after it. Hold keeps a margin for the flat timing,
+# where a partition's hold paths read a few ps worse than alone.
+set clock_cluster_size 20
+set clock_cluster_diameter 40
+set clock_tree_options {}
+set setup_margin 5
+set setup_repair_share 100
+set partition_cells {}
+# The partition's registers take 280 to 310 ps from its clock pin
+set clock_register_window {280 310}
+set hold_margin 8

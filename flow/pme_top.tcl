@@ -30,6 +30,11 @@ set apb_band 8.0
 # then the partitions' scan outputs are constants with no timing arc, so the
 # top's scan outputs behind them have no path.
 set scan_enable_port scan_en
+# Input and output port of each chain, by clock domain
+set scan_chains [dict create]
+dict lappend scan_chains clk {scan_in[20] scan_out[20]}
+dict lappend scan_chains clk {scan_in[21] scan_out[21]}
+dict lappend scan_chains pclk {scan_in[22] scan_out[22]}
 
 # The reset synchronizers assert asynchronously, and no ASAP7 scan flop has
 # an asynchronous reset, so they stay out of the chains
@@ -42,9 +47,9 @@ for {set i 0} {$i < 20} {incr i} {
 # Power grid: M5 and M6 straps for the top's own cells, M7 straps over
 # everything, supply pins on M7
 set supply_pin_layer M7
-set strap_pitch_m5 5.4
-set strap_pitch_m6 5.4
-set strap_pitch_m7 10.8
+set strap_pitch_m5 4.32
+set strap_pitch_m6 8.64
+set strap_pitch_m7 20.0
 
 # No spare cell groups of the top's own
 set spare_share 0
@@ -53,3 +58,20 @@ set spare_share 0
 set min_routing_layer M2
 set max_routing_layer M7
 set place_density 0.55
+set min_clock_layer M4
+
+# Clock tree and repair after it. Hold keeps a margin for the flat timing,
+# where a partition's hold paths read a few ps worse than alone.
+set clock_cluster_size 20
+set clock_cluster_diameter 40
+# Clock gates are macro sinks to the tree builder, and its default clusters
+# hung the top's gates, spread over the die, on one leaf of 180 ps
+set clock_tree_options {-macro_clustering_size 4 -macro_clustering_max_diameter 40}
+set setup_margin 5
+set setup_repair_share 100
+# The top's tree reaches each partition pin in 230 to 240 ps, and its own
+# registers hang on a branch delayed into the partitions' window of 510 to 550 ps
+set clock_partition_window {230 240}
+set clock_register_window {510 550}
+set clock_trunk_spacing 60.0
+set hold_margin 8

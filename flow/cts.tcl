@@ -1,0 +1,132 @@
+# Clock tree, then setup and hold repair on the propagated clocks
+source flow/load.tcl
+source flow/clock.tcl
+source flow/chains.tcl
+open_checkpoint $build_dir/place.odb
+set block [ord::get_db_block]
+
+# Partition clock pins get trunks of their own after the registers' tree
+set partition_clocks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $partition_cells} {
+        lappend partition_clocks [$inst getName]/clk
+        [$inst findITerm clk] disconnect
+    }
+}
+
+# Clock gates drive whole register banks, so they get a stronger drive
+# than the RTL's x1 before the tree is built below them
+set db [ord::get_db]
+set gates 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+        $inst swapMaster [$db findMaster $clock_gate_master]
+        incr gates
+    }
+}
+puts "Clock gates: $gates now $clock_gate_master"
+split_clock_gates $clock_gate_reach
+
+# SRAM clock pins come off the net before the tree is built, so that the
+# tree builder does not put them on a macro tree of their own. Each is later
+# driven by a buffer of its own beside the leaf buffer of the nearest
+# register that shared its clock net, so that it lands with the registers.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $sram_masters} continue
+    set pin [$inst findITerm $sram_clock_pin]
+    set net [$pin getNet]
+    set registers {}
+    foreach sink [$net getITerms] {
+        set master [[$sink getInst] getMaster]
+        if {[$sink getInst] ne $inst && [$master isSequential] && ![string match ICG* [$master getName]]} {
+            lappend registers [$sink getInst]
+        }
+    }
+    lappend sram_clocks [list $inst $registers]
+    $pin disconnect
+}
+
+# Tree wires are estimated on M5, where the router puts them
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
+    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+    {*}$clock_tree_options
+
+set dbu [$block getDbUnitsPerMicron]
+foreach entry $sram_clocks {
+    lassign $entry inst registers
+    set pin [$inst findITerm $sram_clock_pin]
+    lassign [$pin getAvgXY] found x y
+    set nearest ""
+    set best 1e18
+    foreach register $registers {
+        set box [$register getBBox]
+        set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+        if {$distance < $best} {
+            set best $distance
+            set nearest $register
+        }
+    }
+    if {$nearest eq ""} {
+        error "SRAM [$inst getName] shares its clock with no register"
+    }
+    set leaf [[$nearest findITerm CLK] getNet]
+    set driver [$leaf getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+        error "the leaf [$leaf getName] of [$nearest getName] has no buffer"
+    }
+    set source [[[$driver getInst] findITerm A] getNet]
+    set name [$inst getName]_clock
+    set buffer [odb::dbInst_create $block [$db findMaster $clock_leaf_buffer] $name]
+    set sram_net [odb::dbNet_create $block ${name}_out]
+    $sram_net setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $sram_net
+    $pin connect $sram_net
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    puts [format "SRAM %s clocked beside %s from %s, %.1f um from %s" $name [[$driver getInst] getName] \
+        [$source getName] [expr {double($best) / $dbu}] [$nearest getName]]
+}
+
+# Chains again, now in clock leaf order, so that most scan paths start and
+# end on one leaf and need no hold buffers
+stitch_chains 1
+
+# Port budgets follow the built tree, so the constraints are read again
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_flow_constraints read_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# The registers' tree is delayed at its root into the plan's window, and
+# each partition pin gets a trunk that lands in its own window
+set clock_port [[$block findBTerm clk] getBBox]
+delay_root clk $clock_register_window $clock_delay_buffer \
+    [list [expr {([$clock_port xMin] + [$clock_port xMax]) / 2}] [$clock_port yMax]]
+foreach pin_name $partition_clocks {
+    clock_trunk clk $pin_name $clock_partition_window $clock_trunk_buffer $clock_trunk_spacing
+}
+estimate_parasitics -placement
+report_clock_latency -include_internal_latency -digits 1
+
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -skip_last_gasp -setup_margin $setup_margin -repair_tns $setup_repair_share
+detailed_placement
+estimate_parasitics -placement
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+set_dont_use $hold_cells
+
+# Hold buffers crowd the SRAM pin channels, so they may travel further
+detailed_placement -max_displacement {2000 300}
+check_placement -verbose
+estimate_parasitics -placement
+
+report_utilization "after the tree"
+report_worst_slack -max
+report_worst_slack -min
+save_checkpoint $build_dir/cts.odb

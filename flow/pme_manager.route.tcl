@@ -1,0 +1,7 @@
+# Lane manager partition, routing settings read from global routing on
+
+# Global routing keeps a tenth of each layer for the detailed router. The
+# platform's quarter left the buses over the SRAMs overflowing.
+set routing_adjustment 0.1
+
+set setup_repair_on_global_routes 1

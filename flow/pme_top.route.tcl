@@ -1,0 +1,6 @@
+# PME top, routing settings read from global routing on
+
+# Global routing keeps a tenth of each layer for the detailed router
+set routing_adjustment 0.1
+
+set setup_repair_on_global_routes 1
