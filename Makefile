@@ -43,3 +43,25 @@ ci:
 
 clean:
 	rm -rf build/*
+
+# Full sign-off: every level rebuilt to GDS, the sign-off command at every
+# level, and the project's own checks. It takes hours and runs outside CI.
+SIGNOFF_THREADS ?= 8
+SIGNOFF_JOBS ?= 8
+signoff:
+	$(MAKE) -f flow/flow.mk abstract LEVEL=pme_lane THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) -f flow/flow.mk abstract LEVEL=pme_manager THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) -f flow/flow.mk route LEVEL=pme_top THREADS=$(SIGNOFF_THREADS)
+	mkdir -p build/feed
+	FEED_DIR=build/feed openroad -exit -no_init scripts/feed_points.tcl > build/feed/feed_points.log 2>&1
+	for level in $(LEVELS); do diff build/feed/$$level.feed.toml signoff/$$level.feed.toml || exit 1; done
+	status=0; \
+	for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || status=1; done; \
+	bash scripts/scan_shift.sh || status=1; \
+	for mode in func shift; do for corner in ss ff; do \
+		CORNER=$$corner MODE=$$mode FLAT_OUT=build/flat sta -no_init -no_splash -exit -threads $(SIGNOFF_THREADS) \
+			scripts/flat_timing.tcl > build/flat_$${mode}_$$corner.log 2>&1 || status=1; \
+		grep -E '^(PASS|FAIL)' build/flat_$${mode}_$$corner.log; \
+	done; done; \
+	THREADS=$(SIGNOFF_THREADS) bash scripts/check_levels.sh || status=1; \
+	exit $$status

@@ -89,6 +89,9 @@ tkeep        in    ``[63:0]``, present bytes, contiguous from byte 0; every
 tlast        in    last beat of the chunk's values
 ===========  ====  ==========================================================
 
+The block reads one ``tkeep`` bit of each offsets slot (bit ``4k``) and no
+values ``tkeep`` bit, since the offsets give every row's length.
+
 Exactly one values packet is sent for each chunk. A chunk without value bytes
 (no rows, or only empty and null rows) sends one beat with ``tkeep`` zero and
 ``tlast`` set, which the block consumes and discards. A values packet whose

@@ -328,6 +328,42 @@ design.
 ``pclk`` clocks only the APB side of the top in the south band. Its tree is
 short and must meet the same 595 ps cap and 100 ps skew, without a floor.
 
+How the trees are built
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each level's tree is built by the tree builder after placement, with a few
+steps of our own around it.
+
+* Clock buffers and clock gates are LVT, and the flow swaps the RTL's x1
+  clock gate for the x3 before the tree is built, since every gate drives a
+  whole branch. With RVT buffers and x1 gates the manager's registers sat
+  381.8 ps from its clock pin on average, and with LVT and x3 289.6 ps, inside
+  the partition's 280 to 310 ps.
+* A clock gate whose registers spread over more than 50 um is copied, each
+  copy placed among its share of the registers. One gate feeding a bank
+  across the whole lane otherwise set the latency of every other branch,
+  because the tree builder balances all branches to the slowest.
+* SRAM clock pins are taken off the net before the tree is built. Each SRAM
+  then gets a buffer of its own, driven from the net above the leaf of the
+  nearest register, so that it lands with the registers rather than on a
+  separate macro tree.
+* If the registers' mean latency falls short of the window, buffers are
+  added at the root until it is reached. At the top, each partition's clock
+  pin is fed by its own trunk of repeaters from the clock port, padded at the
+  port end until the pin is reached within 230 to 240 ps.
+* Every branch is estimated on M5, where the router puts it, since the kit's
+  default clock wire resistance is about three times that of M5.
+
+The window is judged on the routed design by the flat script, not by these
+estimates.
+
+A clock gate's enable check has less time than a register's, by the delay of
+the branch behind the gate. The lane's window and current segment registers
+load on the segment step's own outcome, which arrives last in the cycle, so
+they use plain enables. With clock gates there, the gates' enable checks
+missed by 216 ps once the tree was built, and the step's worst path then
+missed by 117 ps before repair.
+
 Sizes and floorplan
 -------------------
 
@@ -622,7 +658,10 @@ Scan ports                 Level          Domain
 
 That makes 23 chains, four in each partition and three in the top. The
 partitions declare their scan ports in the RTL, so that their LEF and RTL
-agree, and the chains are stitched by location after placement. No chain ends
+agree. The chains are stitched by location after global placement, and
+stitched again after the tree is built, this time in clock leaf order, so
+that most neighbours on a chain share a leaf buffer and their shift paths
+need no hold buffers. No chain ends
 on a synchronizer's first stage, because that flop samples an asynchronous
 input in capture and the crossing check fails a chain that takes it straight
 to a scan output. Clock gates are the kit's ICG cell behind

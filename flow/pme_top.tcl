@@ -22,7 +22,7 @@ set sdc_shift constraints/pme_top.shift.sdc
 set fixed_side die
 set core_margin 2.16
 set macro_halo 1.0
-set channel 8.64
+set channel 8.37
 set manager_inset 5.0
 set apb_band 8.0
 

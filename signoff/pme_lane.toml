@@ -1,4 +1,4 @@
-include = "signoff/pme_lane.limits.toml"
+include = ["signoff/pme_lane.limits.toml", "signoff/pme_lane.feed.toml"]
 design = "designs/pme_lane.json"
 
 [files]

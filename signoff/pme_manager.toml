@@ -1,4 +1,4 @@
-include = "signoff/pme_manager.limits.toml"
+include = ["signoff/pme_manager.limits.toml", "signoff/pme_manager.feed.toml"]
 design = "designs/pme_manager.json"
 
 [files]
@@ -78,3 +78,24 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after synthesis and the chains are stitched in the layout"
+
+# Inputs that the function does not need
+[[allow]]
+what = "unread_input"
+names = ["s_vals_tkeep"]
+reason = "every values beat but a chunk's last is full and the chunk's length comes from its offsets, so the byte enables carry nothing new"
+
+[[allow]]
+what = "unread_input"
+names = ["s_offs_tkeep[0]", "s_offs_tkeep[1]", "s_offs_tkeep[2]", "s_offs_tkeep[3]", "s_offs_tkeep[5]", "s_offs_tkeep[6]", "s_offs_tkeep[7]", "s_offs_tkeep[9]", "s_offs_tkeep[10]", "s_offs_tkeep[11]", "s_offs_tkeep[13]", "s_offs_tkeep[14]", "s_offs_tkeep[15]"]
+reason = "the four byte enables of an offset slot are all set or all clear, so one of each four is read"
+
+[[allow]]
+what = "unread_input"
+names = ["res_last"]
+reason = "the collector counts each batch's bits itself, and the lanes' last flag is only checked by its assertions, which synthesis leaves out"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has no test-only logic; its clock gates and scan flops take scan_en"

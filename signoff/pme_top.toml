@@ -1,4 +1,4 @@
-include = "signoff/pme_top.limits.toml"
+include = ["signoff/pme_top.limits.toml", "signoff/pme_top.feed.toml"]
 design = "designs/pme_top.json"
 
 [files]
