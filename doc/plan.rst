@@ -632,8 +632,15 @@ the sustained workload's activity replaces. The SRAMs' supply pins are M4
 stripes across each macro, and the M5 straps that pass over a macro join them
 at every crossing.
 
-The top's drop run has 11 M7 straps of each net across the die and 15 M8
-straps along it, which gives 165 feed points for each net.
+The top's drop run has 12 M7 straps of each net across the die and 15 M8
+straps along it, which gives 180 feed points for each net. A lane is fed at
+108 points on VDD and 99 on VSS, and the manager at 96 on each, where the top's
+M7 straps cross their M6 straps. ``scripts/feed_points.tcl`` writes these
+points from the top's grid into the sign-off configurations.
+
+The first routed manager dropped 2.12% on VDD and 1.75% on VSS at its pattern
+control SRAM, over twice the partition's 1.0%, so the estimate above misses
+what the SRAMs draw through the few straps above them. This is open.
 
 Scan
 ----

@@ -1,4 +1,5 @@
-# Floorplan and scan targets, held against a placed database and the flow's settings
+# Floorplan, scan, spare cell and SLVT targets, held against a placed or finished
+# database and the flow's settings
 
 # Inputs, all relative to the repository root
 if {![info exists ::env(LEVEL)] || $::env(LEVEL) eq ""} {
@@ -243,6 +244,10 @@ proc physical_only {master} {
         || [string match FILLER* $name] || [string match DECAP* $name]
         || [string match *WELLTAP* [$master getType]] || [string match *ENDCAP* [$master getType]]}]
 }
+proc fill_only {master} {
+    set name [$master getName]
+    return [expr {[string match FILLER* $name] || [string match DECAP* $name]}]
+}
 proc sequential {master} {
     return [regexp {^(DFF|SDF|DHL|DLL|ASYNC_DFF)} [$master getName]]
 }
@@ -361,10 +366,79 @@ run_check utilization {
     }
     odb::dbDatabase_destroy $floorplan_db
 
-    set placed_area [cell_area $cells]
-    report INFO utilization.placed [format "%.1f%%, %.1f%% with macros (%d cells, %.0f um2)" \
+    # Fill and decap are left out, taps stay in as in the starting figure
+    set placed {}
+    foreach inst $cells {
+        if {![fill_only [$inst getMaster]]} {
+            lappend placed $inst
+        }
+    }
+    set placed_area [cell_area $placed]
+    report INFO utilization.placed [format "%.1f%% of the free core, %.1f%% of the core with macros (%d cells and taps, %.0f um2)" \
         [expr {100 * $placed_area / $free}] [expr {100 * ($placed_area + $macro_area) / [area $core]}] \
-        [llength $cells] [expr {$placed_area / $dbu / $dbu}]]
+        [llength $placed] [expr {$placed_area / $dbu / $dbu}]]
+}
+
+# Threshold flavours by the kit's name suffix (_R, _L, _SL). Cells are the
+# logic cells: taps, fill and decap are left out, and so are macros and
+# partitions.
+proc flavour_counts {insts} {
+    set counts [dict create R 0 L 0 SL 0 other 0]
+    foreach inst $insts {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [physical_only $master]} continue
+        if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavour]} {
+            dict incr counts $flavour
+        } else {
+            dict incr counts other
+        }
+    }
+    return $counts
+}
+proc flavour_text {counts} {
+    set total [tcl::mathop::+ {*}[dict values $counts]]
+    set share [expr {$total ? double([dict get $counts SL]) / $total : 0.0}]
+    return [list $total $share [format "%.1f%% SLVT, %d of %d cells (RVT %d, LVT %d, other %d)" [expr {100 * $share}] \
+        [dict get $counts SL] $total [dict get $counts R] [dict get $counts L] [dict get $counts other]]]
+}
+set slvt_limit 0.32
+run_check cells.slvt {
+    lassign [flavour_text [flavour_counts $cells]] total share text
+    verdict {$total > 0 && $share <= $slvt_limit} cells.slvt [format "%s, bound %.0f%%" $text [expr {100 * $slvt_limit}]]
+}
+
+# The whole block at the top: each partition instance counts the cells of
+# its own database, by default of the same stage
+if {$level eq "pme_top"} {
+    set partition_root [input_path CHECK_PARTITION_ROOT [file dirname [file dirname $db_file]]]
+    set partition_stage [input_path CHECK_PARTITION_STAGE [file rootname [file tail $db_file]]]
+    run_check cells.slvt_block {
+        set counts [flavour_counts $cells]
+        set partition_counts [dict create]
+        foreach inst $macros {
+            set master [[$inst getMaster] getName]
+            if {[lsearch -exact $sram_masters $master] >= 0} continue
+            if {![dict exists $partition_counts $master]} {
+                set partition_file [file join $partition_root $master $partition_stage.odb]
+                if {![file readable $partition_file]} {
+                    error "cannot read $partition_file for [$inst getName]"
+                }
+                set partition_db [odb::dbDatabase_create]
+                odb::read_db $partition_db $partition_file
+                dict set partition_counts $master [flavour_counts [[[$partition_db getChip] getBlock] getInsts]]
+                odb::dbDatabase_destroy $partition_db
+            }
+            dict for {flavour count} [dict get $partition_counts $master] {
+                dict incr counts $flavour $count
+            }
+        }
+        if {![dict size $partition_counts]} {
+            error "no partition instances found"
+        }
+        lassign [flavour_text $counts] total share text
+        verdict {$share <= $slvt_limit} cells.slvt_block \
+            [format "%s with [join [dict keys $partition_counts] { and }] counted per instance, bound %.0f%%" $text [expr {100 * $slvt_limit}]]
+    }
 }
 
 # Outline. The die must be a 2:1 rectangle. The partition sizes are estimates
@@ -559,7 +633,7 @@ proc cell_area_in {region} {
     global cells
     set total 0.0
     foreach inst $cells {
-        if {![$inst isPlaced]} continue
+        if {![$inst isPlaced] || [fill_only [$inst getMaster]]} continue
         set piece [overlap [box_of [$inst getBBox]] $region]
         if {[llength $piece]} {
             set total [expr {$total + [area $piece]}]
@@ -988,6 +1062,23 @@ proc driver_of {net} {
     }
     return {none {}}
 }
+# The port or cell pin right on a net, without passing buffers
+proc net_driver {net} {
+    if {$net eq "NULL" || $net eq ""} {
+        return {none {}}
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            return [list port $bterm]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [list pin $iterm]
+        }
+    }
+    return {none {}}
+}
 proc pin_net {inst name} {
     set iterm [$inst findITerm $name]
     if {$iterm eq "NULL"} {
@@ -1068,8 +1159,9 @@ proc clock_port {inst} {
     return ""
 }
 
-# Chains: a scan input is stitched once it no longer takes what drives its
-# own flop's D, buffers and inverters aside
+# Chains, followed from the scan input ports, buffers and inverters aside.
+# Before stitching each scan input takes its own flop's D, so no flop hangs
+# on a scan input port.
 run_check scan.chains {
     set planned [dict get $target chains]
     set scan_ins {}
@@ -1088,15 +1180,12 @@ run_check scan.chains {
     foreach inst $flops {
         if {![scan_flop [$inst getMaster]]} continue
         lappend scan_flops $inst
-        set scan_source [driver_of [pin_net $inst SI]]
-        if {$scan_source eq [driver_of [pin_net $inst D]]} continue
-        lassign $scan_source kind source
+        lassign [driver_of [pin_net $inst SI]] kind source
         if {$kind eq "port" && [string match scan_in* [$source getName]]} {
             dict lappend heads [$source getName] $inst
             incr stitched
         } elseif {$kind eq "pin" && [scan_flop [[$source getInst] getMaster]]} {
             dict lappend successors [$source getInst] $inst
-            incr stitched
         }
     }
     set tails [dict create]
@@ -1108,7 +1197,7 @@ run_check scan.chains {
     }
     report INFO scan.ports "[llength $scan_ins] scan inputs and [llength $scan_outs] scan outputs, plan $planned chains"
     if {$stitched == 0} {
-        report NOTE scan.chains "chains are not stitched yet: every scan input of the [llength $scan_flops] scan flops takes its own D, so the count of $planned is not checked"
+        report FAIL scan.chains "chains are not stitched: every scan input of the [llength $scan_flops] scan flops takes its own D, plan $planned chains"
         return
     }
     set chains 0
@@ -1211,6 +1300,46 @@ proc idle_output {iterm} {
     }
     return 1
 }
+
+# What an output reaches through buffers and inverters: the scan flops whose
+# scan input it drives and the scan outputs, and a count of other loads
+proc scan_loads {iterm} {
+    set reached {}
+    set other 0
+    set nets [list [$iterm getNet]]
+    set seen [dict create]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {$net eq "NULL" || [dict exists $seen $net]} continue
+        dict set seen $net 1
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+                lappend reached [$bterm getName]
+            } else {
+                incr other
+            }
+        }
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            set inst [$load getInst]
+            set master [$inst getMaster]
+            if {[passes_through $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal]} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            } elseif {[scan_flop $master] && [[$load getMTerm] getName] eq "SI"} {
+                lappend reached [$inst getName]
+            } else {
+                incr other
+            }
+        }
+    }
+    return [list $reached $other]
+}
+
+# A spare flop sits in a chain, so its output may feed the scan path
 proc spare_cell {inst} {
     set master [$inst getMaster]
     if {[physical_only $master] || [string match TIE* [$master getName]]} {
@@ -1222,7 +1351,12 @@ proc spare_cell {inst} {
         if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
         set pin [$mterm getName]
         if {[$iterm isOutputSignal]} {
-            if {![idle_output $iterm]} {
+            if {[idle_output $iterm]} continue
+            if {![scan_flop $master]} {
+                return 0
+            }
+            lassign [scan_loads $iterm] reached other
+            if {$other || ![llength $reached]} {
                 return 0
             }
         } elseif {$pin ni {CLK SE SI}} {
@@ -1341,24 +1475,83 @@ if {$level ne "pme_top"} {
             "[llength $groups] groups against the plan's mix of [join [lmap {family count} $mix {format %s%s $count $family}] { }], [llength $missing] families short"
         detail $missing
     }
-    run_check spares.flops {
-        set leaves [dict create]
+    # Spare flops hang on leaf nets of the working clock tree. Once the tree
+    # is built, a leaf net is driven by a tree buffer, inverter or clock gate
+    # and feeds no further buffer or inverter, the tree's dummy loads aside.
+    # Before that only the shared net is held.
+    set spare_flops {}
+    foreach inst $spares {
+        if {[sequential [$inst getMaster]]} {
+            lappend spare_flops $inst
+        }
+    }
+    run_check spares.clock {
+        set working [dict create]
+        set tree_built 0
         foreach inst $flops {
-            if {![dict exists $spare_names $inst]} {
-                dict set leaves [pin_net $inst CLK] 1
+            if {[dict exists $spare_names $inst]} continue
+            set net [pin_net $inst CLK]
+            dict incr working $net
+            set driver [net_driver $net]
+            if {[lindex $driver 0] eq "pin" && [passes_through [[[lindex $driver 1] getInst] getMaster]]} {
+                set tree_built 1
             }
         }
-        set spare_flops 0
         set loose {}
-        foreach inst $spares {
-            if {![sequential [$inst getMaster]]} continue
-            incr spare_flops
-            if {![dict exists $leaves [pin_net $inst CLK]]} {
-                lappend loose "[$inst getName] is not on a clock net of the working flops"
+        set leaves [dict create]
+        foreach inst $spare_flops {
+            set net [pin_net $inst CLK]
+            if {$net eq "NULL"} {
+                lappend loose "[$inst getName] has no clock"
+                continue
+            }
+            if {![dict exists $working $net]} {
+                lappend loose "[$inst getName] is on [$net getName], which clocks no working flop"
+                continue
+            }
+            if {$tree_built} {
+                lassign [net_driver $net] kind source
+                set tree_cell [expr {$kind eq "pin" && [regexp {^(BUF|INV|CKINV|ICG)} [[[$source getInst] getMaster] getName]]}]
+                set fans_out 0
+                foreach load [$net getITerms] {
+                    if {[$load isInputSignal] && [passes_through [[$load getInst] getMaster]]} {
+                        foreach output [[$load getInst] getITerms] {
+                            if {[$output isOutputSignal] && ![idle_output $output]} {
+                                set fans_out 1
+                            }
+                        }
+                    }
+                }
+                if {!$tree_cell || $fans_out} {
+                    lappend loose "[$inst getName] is on [$net getName], which is not a leaf of the tree"
+                    continue
+                }
+            }
+            dict set leaves $net [dict get $working $net]
+        }
+        set state [expr {$tree_built ? "clock tree built" : "no clock tree yet, shared net only"}]
+        verdict {[llength $loose] == 0 && [llength $spare_flops] > 0} spares.clock \
+            "[llength $spare_flops] spare flops on [dict size $leaves] leaf nets with [tcl::mathop::+ 0 {*}[dict values $leaves]] working flops ($state), [llength $loose] off, bound 0"
+        detail $loose
+    }
+
+    # Each spare flop takes its scan input from a scan flop or a scan input
+    # port, and its output reaches a scan input or a scan output
+    run_check spares.scan {
+        set loose {}
+        foreach inst $spare_flops {
+            lassign [driver_of [pin_net $inst SI]] kind source
+            set fed [expr {($kind eq "port" && [string match scan_in* [$source getName]])
+                || ($kind eq "pin" && [scan_flop [[$source getInst] getMaster]] && [$source getInst] ne $inst)}]
+            lassign [scan_loads [$inst findITerm QN]] reached other
+            if {!$fed} {
+                lappend loose "[$inst getName] takes its scan input from no chain"
+            } elseif {![llength $reached]} {
+                lappend loose "[$inst getName] drives no scan input or scan output"
             }
         }
-        verdict {[llength $loose] == 0 && $spare_flops > 0} spares.flops \
-            "$spare_flops spare flops, [llength $loose] off the working clock nets, bound 0"
+        verdict {[llength $loose] == 0 && [llength $spare_flops] > 0} spares.scan \
+            "[llength $spare_flops] spare flops, [llength $loose] off a chain, bound 0"
         detail $loose
     }
 } else {

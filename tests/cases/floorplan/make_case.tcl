@@ -1,4 +1,4 @@
-# Writes one faulty copy of a placed lane, or of its settings, for the floorplan check
+# Writes one faulty copy of a level's database, or of its settings, for the floorplan check
 
 set case $::env(CASE)
 set out_dir $::env(OUT_DIR)
@@ -88,6 +88,15 @@ proc stitch {chains} {
         [$buffer findITerm A] connect $previous
         [$buffer findITerm Y] connect $out_net
     }
+}
+
+proc first_spare_flop {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match spare_* [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
+            return $inst
+        }
+    }
+    error "no spare flop"
 }
 
 switch $case {
@@ -191,6 +200,76 @@ switch $case {
             $inst setDoNotTouch 0
             odb::dbInst_destroy $inst
         }
+    }
+    slvt_swapped {
+        # Every other RVT logic cell turned into its SLVT twin
+        set index 0
+        foreach inst [$block getInsts] {
+            set name [[$inst getMaster] getName]
+            if {[regexp {^(TAPCELL|FILLER|DECAP)} $name] || [$inst isDoNotTouch]} continue
+            if {![regsub {_ASAP7_75t_R$} $name _ASAP7_75t_SL twin_name]} continue
+            if {[incr index] % 2} continue
+            set twin [$db findMaster $twin_name]
+            if {$twin ne "NULL"} {
+                $inst swapMaster $twin
+            }
+        }
+    }
+    spares_thinned {
+        # The gates of every other spare group removed, ties and flops kept
+        foreach inst [$block getInsts] {
+            if {![regexp {^spare_([0-9]+)_} [$inst getName] -> group] || $group % 2 == 0} continue
+            if {[regexp {^(SDF|TIE)} [[$inst getMaster] getName]]} continue
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL"} {
+                    [$iterm getNet] setDoNotTouch 0
+                }
+            }
+            $inst setDoNotTouch 0
+            odb::dbInst_destroy $inst
+        }
+    }
+    spare_flop_own_clock {
+        # One spare flop moved behind a buffer of its own, off the working leaf
+        set flop [first_spare_flop]
+        set clock [$flop findITerm CLK]
+        set old_net [$clock getNet]
+        $old_net setDoNotTouch 0
+        set new_net [odb::dbNet_create $block case_spare_clock]
+        set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] case_spare_clock_buffer]
+        [$buffer findITerm A] connect $old_net
+        [$buffer findITerm Y] connect $new_net
+        $buffer setLocation {*}[$flop getLocation]
+        $buffer setPlacementStatus PLACED
+        $clock disconnect
+        $clock connect $new_net
+    }
+    spare_flop_off_chain {
+        # One spare flop taken out of its chain: its successors take its
+        # predecessor, and its scan input goes to the group's tie
+        set flop [first_spare_flop]
+        set previous [[$flop findITerm SI] getNet]
+        set output [[$flop findITerm QN] getNet]
+        foreach net [list $previous $output] {
+            $net setDoNotTouch 0
+        }
+        foreach load [$output getITerms] {
+            if {![$load isInputSignal]} continue
+            $load disconnect
+            $load connect $previous
+        }
+        set tie [[$flop findITerm D] getNet]
+        $tie setDoNotTouch 0
+        [$flop findITerm SI] disconnect
+        [$flop findITerm SI] connect $tie
+    }
+    channel_wide {
+        # Lane 3 moved 4.32 um south, which widens its channel to lane 2
+        set lane [$block findInst u_lane3]
+        lassign [$lane getLocation] x y
+        $lane setPlacementStatus PLACED
+        $lane setLocation $x [expr {$y - round(4.32 * $dbu)}]
+        $lane setPlacementStatus FIRM
     }
     layers_right -
     layers_setting_wrong {

@@ -1,18 +1,21 @@
 #!/bin/bash
-# Faulty copies of the placed lane, each of which the floorplan check must catch.
-# Run from the repository root, like the flow.
+# Faulty copies of a level's database, each of which the floorplan check must catch.
+# Run from the repository root, like the flow. LEVELS lists the levels whose
+# cases run (the lane alone unless set), STAGE=final takes the finished
+# databases, DB_ROOT a copy of build/ that the flow is not rewriting, and
+# ONLY a list of cases.
 set -u
 here=$(dirname "$0")
 check_script=$here/../../../scripts/check_floorplan.tcl
-level=pme_lane
-good_db=${GOOD_DB:-build/$level/place.odb}
-good_settings=${GOOD_SETTINGS:-flow/$level.tcl}
-out_dir=${OUT_DIR:-build/checks_dev/cases}
+stage=${STAGE:-place}
+db_root=${DB_ROOT:-build}
+levels=${LEVELS:-pme_lane}
+out_root=${OUT_DIR:-build/checks/floorplan_cases}
 threads=${THREADS:-4}
-mkdir -p "$out_dir"
 
 check() {
-    LEVEL=$level CHECK_DB=$1 CHECK_SETTINGS=$2 CHECK_FLOORPLAN_DB=$(dirname "$good_db")/floorplan.odb \
+    LEVEL=$level CHECK_DB=$1 CHECK_SETTINGS=$2 CHECK_FLOORPLAN_DB=$db_root/$level/floorplan.odb \
+        CHECK_PARTITION_ROOT=$db_root CHECK_PARTITION_STAGE=$stage \
         openroad -exit -no_init -threads "$threads" "$check_script" 2>&1 |
         grep -E '^(PASS|FAIL|NOTE|INFO) |^       |^check_floorplan'
     return "${PIPESTATUS[0]}"
@@ -43,17 +46,30 @@ make_case() {
     echo $? > "$out_dir/$case.status"
 }
 
-# The good input first, so that each fault is seen to turn its check
-check "$good_db" "$good_settings" > "$out_dir/good.log"
-echo "good: exit $? ($out_dir/good.log)"
-
 misses=0
-made=" good "
-while read -r case expected name reference; do
-    [ -z "$case" ] || [[ "$case" == \#* ]] && continue
-    if [[ "$made" != *" $case "* ]]; then
+skipped=0
+made=" "
+while read -r level case expected name reference; do
+    [ -z "$level" ] || [[ "$level" == \#* ]] && continue
+    [ -n "${ONLY:-}" ] && [[ " $ONLY " != *" $case "* ]] && continue
+    if [[ " $levels " != *" $level "* ]]; then
+        skipped=$((skipped + 1))
+        continue
+    fi
+    out_dir=$out_root/$level
+    good_db=$db_root/$level/$stage.odb
+    good_settings=flow/$level.tcl
+    mkdir -p "$out_dir"
+
+    # The good input first, so that each fault is seen to turn its check
+    if [[ "$made" != *" $level/good "* ]]; then
+        check "$good_db" "$good_settings" > "$out_dir/good.log"
+        echo "$level good: exit $? ($out_dir/good.log)"
+        made="$made$level/good "
+    fi
+    if [[ "$made" != *" $level/$case "* ]]; then
         make_case "$case"
-        made="$made$case "
+        made="$made$level/$case "
     fi
     status=$(cat "$out_dir/$case.status")
     line=$(grep -E "^$expected +$name " "$out_dir/$case.log" | head -1)
@@ -70,9 +86,10 @@ while read -r case expected name reference; do
         verdict="unproven, $name fails on $reference too"
     fi
     [ "$verdict" = ok ] || misses=$((misses + 1))
-    printf '%-22s %-4s %-20s exit %-3s %s\n' "$case" "$expected" "$name" "$status" "$verdict"
+    printf '%-10s %-22s %-4s %-20s exit %-3s %s\n' "$level" "$case" "$expected" "$name" "$status" "$verdict"
     [ -n "$line" ] && echo "    $line"
 done < "$here/cases.txt"
 
+[ "$skipped" = 0 ] || echo "$skipped cases of levels other than $levels not run"
 echo "$misses cases missed"
 [ "$misses" = 0 ]

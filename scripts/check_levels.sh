@@ -1,0 +1,33 @@
+#!/bin/bash
+# The project's own checks on the finished levels, after their sign-off runs
+set -uo pipefail
+cd "$(dirname "$0")/.."
+stage=${STAGE:-final}
+threads=${THREADS:-4}
+out=${OUT_DIR:-build/checks}
+mkdir -p "$out"
+failed=()
+
+# Floorplan, scan, spare cell and SLVT targets on each level's database
+for level in pme_lane pme_manager pme_top; do
+    echo "== check_floorplan $level ($stage)"
+    LEVEL=$level CHECK_DB=build/$level/$stage.odb openroad -exit -no_init -threads "$threads" \
+        scripts/check_floorplan.tcl > "$out/check_floorplan_$level.log" 2>&1
+    status=$?
+    grep -E '^(PASS|FAIL|NOTE|INFO) |^       |^check_floorplan' "$out/check_floorplan_$level.log"
+    [ "$status" = 0 ] || failed+=("check_floorplan $level")
+done
+
+# Static IR drop shares from each level's sign-off report
+echo "== check_ir_shares"
+tclsh scripts/check_ir_shares.tcl || failed+=(check_ir_shares)
+
+# No control output unknown after reset
+echo "== run_xcheck"
+OUT_DIR=$out/xcheck bash scripts/run_xcheck.sh || failed+=(run_xcheck)
+
+if [ "${#failed[@]}" -gt 0 ]; then
+    echo "own checks failed: ${failed[*]}"
+    exit 1
+fi
+echo "own checks passed"
