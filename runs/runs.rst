@@ -17,10 +17,21 @@ placement-1              71ae239       pme_top         placed  +39.9   0       +
 placement-2              c272d49       pme_lane        placed  +0.4    0       -3.6      --     5,007
 placement-2              c272d49       pme_manager     placed  +4.3    0       -29.8     --     3,397
 placement-2              c272d49       pme_top         placed  +50.8   0       +7.0      --     1,411
+route-1 [#]_             065f2f0       pme_manager     GDS     -19.1   -26.4   -8.7      0      3,676
+route-1                  065f2f0       pme_lane        GDS     -100.6  -53,200 +0.4      0      5,501
+route-1                  89395a8       pme_top         CTS     -127.1  --      +8.1      --     --
 =======================  ============  ==============  ======  ======  ======  ========  =====  ========
 
 .. [#] The flow scripts of this commit, before the spare mix and routing-layer
    settings were added; the RTL had not yet gained ``dist_desc_end``.
+
+.. [#] Routed rows are the sign-off command's figures on its own extraction
+   (``build/signoff/NAME``): WNS and TNS at SS in func mode, hold the worst
+   of all corners, DRC the router's and the deck's, area the cell area without
+   fill. The lane row is from its first database, whose five SRAM clock nets
+   shared their buffers' names and lost their parasitics; it is routed again
+   with the fix. The top row is the flow's own report after its tree; its
+   global routing did not converge (route-1).
 
 Checks of the function and the constraints:
 

@@ -53,3 +53,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after synthesis and the chains are stitched in the layout"
+
+# Inputs that the function does not need
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has no test-only logic; its clock gates and scan flops take scan_en"
