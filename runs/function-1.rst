@@ -54,3 +54,41 @@ pme_top        over bars   4 (three in the lane, one in the APB    648 s
 =============  ==========  ======================================  ==========
 
 The lane's result stays pending until its survivors get directed tests.
+
+Directed tests for the survivors
+--------------------------------
+
+At commit 50ffd97 the cases gained rows that straddle every compare offset at
+the row's end, long rows with chained literals, offsets across every power of
+two, and a sweep of the compare grid bit by bit; the workload run fails below
+99% of 64 bytes per cycle, and run basic ends by rewriting a slot that every
+lane holds. Each change was seen to catch its mutant in a mutated copy of the
+RTL before the official runs:
+
+=============  ==========  ============  ===============================
+Level          All         Control       Out folder
+=============  ==========  ============  ===============================
+pme_lane       27 of 30    20 of 20      ``build/tb_dev/so_lane2``
+pme_manager    28 of 30    20 of 20      ``build/tb_dev/so_manager``
+pme_top        29 of 30    20 of 20      ``build/tb_dev/so_top``
+=============  ==========  ============  ===============================
+
+Six survivors have no test, because we found no input that shows them at the
+ports:
+
+* lane ``bank_restored[3]`` stuck at 0 frees the previous bank one 8-byte
+  step early, after the fetcher has already read it;
+* the lane fetcher's ``in_use`` guard never acts, since a ring write lands one
+  cycle after the read that claimed its slot (a probe over all runs saw about
+  50,000 writes, and a miter of the fetch unit alone differs only when the
+  release pointer moves backwards, which the sequencer never does);
+* lane ``last_batch`` stuck loses a shared half-line that 3-cycle rows never
+  need within their 4-cycle budget;
+* the manager's ``!load_busy`` in ``reread_now`` is redundant during a
+  pattern load (a probe saw 6,437 load cycles and no reread wanted);
+* the manager's inverted ``!spill_move1`` costs one stall at beat 64 of the
+  workload (63.984 bytes per cycle), inside the 1% allowance; this rests on
+  reading the RTL only;
+* the top's ``u_core_reset_apb.meta`` stuck at 1 moves the APB side's view of
+  the core's reset by one ``pclk`` edge, where the specification leaves the
+  outcome free.
