@@ -50,7 +50,7 @@ mutants-3           bb4c278 [#]_  every testbench run passes at every level; mut
                                   30 (below the bar), manager and top over both bars
 ci-1                bebc2ab       ``make ci`` in a fresh clone with an empty HOME: 12 passed, 0 failed,
                                   24 minutes, with the open items of ``signoff/pending``
-coverage-1          065f2f0       ``--only coverage``: lines and branches, lane 99.4% and 98.9%,
+coverage-1          cba5d5d       ``--only coverage``: lines and branches, lane 99.4% and 98.9%,
                                   manager 99.7% and 99.7%, top 99.6% and 99.3%
 ci-2                11c2857       ``make ci`` in a fresh clone with an empty HOME: 12 passed, 0 failed,
                                   31 minutes while two sign-off runs shared the machine
