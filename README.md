@@ -100,11 +100,11 @@ like. A stage reruns when the content of its inputs changes.
 | `rtl/` | `top`, `manager`, `lane` and `common` units; `macros/` the SRAM models |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | reference model, its check and the case generator |
-| `tests/cases/` | generated test cases, and bad inputs for the floorplan check |
+| `tests/cases/` | generated test cases, and bad inputs for each of the project's own checks |
 | `constraints/` | SDC for each level and mode |
 | `flow/` | one Yosys or OpenROAD script per stage, settings per level |
 | `signoff/` | sign-off configurations, locked limits, pending items |
 | `designs/` | design descriptions for the sign-off tool |
-| `scripts/` | CI checks, floorplan check, layout pictures |
+| `scripts/` | CI checks; the project's own checks (floorplan and final database, scan shift simulation, flat timing and clock window, drop shares, four-state reset check); feed points; layout pictures |
 | `doc/` | plan, interface, review table, integration notes |
 | `runs/` | the table of runs, their records and pictures |
