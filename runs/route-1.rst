@@ -128,7 +128,11 @@ of its own and the lane was built again from its tree.
 
 The project's own checks on these databases: the scan shift simulation passes
 on the manager's four chains of 1,233 flops (Icarus, 59 s) and on the lane's
-four chains of 1,659 flops (185 s); the
+four chains of 1,659 flops (185 s). Run on the top's netlist after its tree
+(not routed) with both partitions' final netlists, in Verilator, all 23
+chains shift through the partitions (220 s); this stands in until the top
+has a final netlist, and Verilator starts flops at random values rather
+than X. The
 floorplan check on the final databases passes at the lane (SLVT 7.4%, spares
 2.17% within 16.2 um) and at the manager but for three spare flops on clock
 leaves with no working flop (SLVT 1.3%); the four-state reset simulation of the
