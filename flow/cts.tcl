@@ -60,6 +60,22 @@ if {[info procs build_level_trees] ne ""} {
         -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
         {*}$clock_tree_options
 }
+
+# The tree builder pads every branch to its own estimate of the latest gated
+# branch, with chains of delay buffers that reach the roots, and one late
+# gate group then delays the whole partition. Those chains come out where a
+# level balances its tree itself.
+if {!$clock_builder_delays} {
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {[string match delaybuf_* [$inst getName]]} {
+            remove_buffer $inst
+            incr removed
+        }
+    }
+    puts "Clock tree: $removed delay buffers of the tree builder taken out"
+}
+
 centre_branch_buffers $clock_branch_reach
 spares_onto_working_leaves
 strays_onto_leaves

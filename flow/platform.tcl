@@ -88,6 +88,8 @@ set clock_balance_share 0
 set clock_balance_tolerance 5.0
 set clock_balance_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_balance_passes 4
+# Keep the tree builder's own latency padding (0: a level balances alone)
+set clock_builder_delays 1
 
 # Slew and capacitance repair keeps room for the routed wires' extra load
 set slew_margin 20

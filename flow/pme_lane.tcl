@@ -72,4 +72,10 @@ set clock_register_window {280 310}
 set clock_entry_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_balance_share 0.1
+# The window banks' gates drive up to 134 registers each, and their branches
+# came out 60 ps behind the rest on one placement. Smaller gate groups keep
+# every gated branch to two levels, and the tree builder's padding to its
+# latest branch is left to the level's own balancing.
+set clock_gate_registers 64
+set clock_builder_delays 0
 set hold_margin 8
