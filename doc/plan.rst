@@ -470,6 +470,15 @@ steps of our own around it.
 * Spare flops that the tree builder clusters onto a leaf of their own are
   moved onto the free leaf of the nearest working flop, and the emptied
   branch is removed.
+* In the lane a gate copy drives at most 64 registers, and the tree
+  builder's own latency padding is taken out after the build. The builder
+  pads every branch to its estimate of the latest gated branch, with chains
+  of up to five delay buffers that reach the root of the ungated tree, so
+  one late gate group delayed all 6,638 clock pins. On one placement a
+  window bank's gate with 134 registers was 60 ps behind the rest, and the
+  lane's registers sat 343.8 ps from its pin. With both changes, probes of
+  the tree stage on two placements landed the mean at 302.0 and 302.1 ps
+  with a spread of 23.4 and 24.5 ps (record clock-4).
 * In a partition, every subtree that is wholly early, by more than 5 ps,
   against the latency that a tenth of the clock pins exceed gets LVT delay
   buffers (BUFx2 to BUFx4) at its root, in up to four passes, each measured
