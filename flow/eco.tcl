@@ -5,9 +5,13 @@ set ::clock_tree_built 1
 read_libs
 read_db $build_dir/clock_trim.odb
 
+if {![info exists eco_threshold_swap]} {
+    set eco_threshold_swap 0
+}
+
 # At the top the new buffers' nets route round the partitions, which the
 # resizer's straight wires miss, so the top keeps its routed design
-if {!$eco_repair} {
+if {!$eco_repair && !$eco_threshold_swap} {
     puts "ECO: no repair at this level"
     save_checkpoint $build_dir/eco.odb
     exit
@@ -112,12 +116,80 @@ proc route_changes {} {
     }
 }
 
+# Drivers of pins over the slew limit move to a faster threshold flavour,
+# one step a round. The flavours share their outline and pins, so no wire
+# changes and nothing is routed again.
+proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text \n] {
+        if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line all pin]} {
+            lappend pins $pin
+        }
+    }
+    return [lsort -unique $pins]
+}
+
+proc swap_slew_drivers {} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set faster {R L L SL}
+    set swapped {}
+    for {set round 1} {$round <= 2} {incr round} {
+        set drivers {}
+        foreach pin_name [slew_violators] {
+            set pin [get_pins $pin_name]
+            if {[get_property $pin direction] eq "output"} {
+                lappend drivers [get_property [get_cells -of_objects $pin] full_name]
+                continue
+            }
+            foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+                lappend drivers [get_property [get_cells -of_objects $driver] full_name]
+            }
+        }
+        set count 0
+        foreach name [lsort -unique $drivers] {
+            set inst [$block findInst $name]
+            set master [[$inst getMaster] getName]
+            set output [lindex [lsearch -all -inline -not [lmap iterm [$inst getITerms] {
+                expr {[$iterm isOutputSignal] ? [$iterm getNet] : "NULL"}}] NULL] 0]
+            if {$output eq "" || [$output getSigType] eq "CLOCK"} continue
+            if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master all stem vt]} continue
+            $inst swapMaster [$db findMaster $stem[dict get $faster $vt]]
+            lappend swapped "$name $master -> [[$inst getMaster] getName]"
+            incr count
+        }
+        puts "ECO: threshold round $round, $count drivers made faster"
+        if {$count == 0} break
+    }
+    foreach line $swapped {
+        puts "ECO: $line"
+    }
+    foreach pin_name [slew_violators] {
+        puts "ECO: still over the slew limit: $pin_name"
+    }
+    return [llength $swapped]
+}
+
 # Placement estimates first: the resizer then estimates only the nets that
 # it changes and keeps the extracted parasitics of the rest. Without them,
 # repair on a routed design switches to the global router's estimates,
 # which crashed in setup repair.
 estimate_parasitics -placement
 extract_and_report $build_dir/clock_trim.odb before
+
+if {$eco_threshold_swap} {
+    set swaps [swap_slew_drivers]
+    puts [format "ECO threshold swaps: %d, setup %.1f ps, hold %.1f ps, %d slew violations" $swaps \
+        [sta::worst_slack -corner ss -max] [sta::worst_slack -corner ff -min] [sta::max_slew_violation_count]]
+}
+if {!$eco_repair} {
+    report_utilization "after the ECO"
+    save_checkpoint $build_dir/eco.odb
+    exit
+}
 
 set pins_before [net_pins]
 set outlines [dict create]

@@ -20,6 +20,9 @@ set detail_route_options {}
 # of 34 changed nets ended with 57 shorts and spacing violations in the
 # dense rows, where every iteration after the third made no progress
 set eco_repair 0
+# Drivers over the slew limit go to a faster threshold flavour, which
+# needs no new route
+set eco_threshold_swap 1
 
 # Routed clock trim: a subtree early or late by more than 5 ps at ss is
 # swapped toward the median, as long as its ff figures stay within 15 ps of

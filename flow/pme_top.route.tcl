@@ -21,3 +21,6 @@ set detail_route_options {}
 # The routed repair made setup worse at the top (runs/eco-2.rst), so it is
 # left out here
 set eco_repair 0
+# Drivers over the slew limit go to a faster threshold flavour, which
+# needs no new route
+set eco_threshold_swap 1
