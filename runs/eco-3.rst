@@ -56,4 +56,11 @@ synchronizer that they feed. Each D net runs 190 um over the lanes, on M7,
 and a faster buffer is not enough. Moving the request registers to the APB
 band, or a repeater in the channel, would shorten it; neither was tried.
 
+A larger slew margin for the top's repair on its global routes (40% in
+place of 20%, so that nets whose estimate reads over 192 ps get buffers)
+was tried on route-5's top tree, at 4 threads: the incremental global route
+after the repair stopped with ``[ERROR GRT-0232] Routing congestion too
+high``, where the same stage with the flow's 20% repaired 163 slew pins and
+routed. The channels take no more buffers, so the margin stays at 20%.
+
 The trials were not signed off; the next full build carries the stage.
