@@ -38,11 +38,11 @@ endmodule
 # since its assertion waits for the first reset.
 SBY_SCRIPT = """[options]
 mode prove
-aigsmt z3
+{depth}aigsmt z3
 timeout {seconds}
 
 [engines]
-abc pdr
+{engine}
 
 [script]
 read_rtlil {design}
@@ -60,14 +60,22 @@ clk2fflogic
 proof.sv
 """
 
+# A lemma that comes with helper invariants is proved by k-induction. The
+# invariants hold it inductive over two clock cycles, which six steps of the
+# clk2fflogic model cover, while PDR works through its many assertions one at
+# a time and does not finish.
+INDUCTION_DEPTH = 6
+
 
 def sources(rtl):
     return [path for folder in FOLDERS for path in sorted((rtl / folder).glob("*.v"))]
 
 
-def read_module(rtl, module, name):
+def read_module(rtl, module, name, references=False):
+    """Slang reads the sources when a lemma names signals inside the module's instances."""
     files = " ".join(str(path.resolve()) for path in sources(rtl))
-    return (f"read_verilog -formal icg_model.v\nread_verilog -sv -formal {files}\nhierarchy -top {module}\n"
+    reader = f"read_slang {files} --top {module}" if references else f"read_verilog -sv -formal {files}"
+    return (f"read_verilog -formal icg_model.v\n{reader}\nhierarchy -top {module}\n"
             f"proc\nflatten\nopt_clean\nrename {module} {name}\ndesign -stash {name}\n")
 
 
@@ -130,8 +138,9 @@ def wrapper(ports, copies):
     return "\n".join(lines) + "\n"
 
 
-def prove(folder, script, seconds, copies, zero_start=True):
-    """Yosys reads the copies, SBY proves; PASS, FAIL, TIMEOUT or ERROR with a note."""
+def prove(folder, script, seconds, copies, zero_start=True, induction=False):
+    """Yosys reads the copies, SBY proves; PASS, FAIL, TIMEOUT (no verdict, or an induction that
+    does not close) or ERROR with a note."""
     folder.mkdir(parents=True, exist_ok=True)
     (folder / "icg_model.v").write_text(ICG_MODEL)
     (folder / "read.ys").write_text(script + "write_json design.json\nwrite_rtlil design.il\n")
@@ -141,7 +150,10 @@ def prove(folder, script, seconds, copies, zero_start=True):
     design = json.loads((folder / "design.json").read_text())["modules"]
     (folder / "proof.sv").write_text(wrapper(design[copies[0]]["ports"], copies))
     start = "setundef -zero -init\n" if zero_start else ""
-    (folder / "proof.sby").write_text(SBY_SCRIPT.format(seconds=seconds, design="design.il", start=start))
+    engine = "smtbmc yices" if induction else "abc pdr"
+    depth = f"depth {INDUCTION_DEPTH}\n" if induction else ""
+    (folder / "proof.sby").write_text(SBY_SCRIPT.format(seconds=seconds, design="design.il", start=start,
+                                                        engine=engine, depth=depth))
     try:
         done = subprocess.run(["sby", "-f", "proof.sby"], cwd=folder, capture_output=True, text=True,
                               timeout=seconds + 120)
@@ -156,6 +168,8 @@ def prove(folder, script, seconds, copies, zero_start=True):
         return "FAIL", f"trace {trace[0] if trace else 'not written'}"
     if verdict in ("PASS", "TIMEOUT"):
         return verdict, f"after {seconds} s" if verdict == "TIMEOUT" else ""
+    if verdict == "UNKNOWN" and induction:
+        return "TIMEOUT", f"the induction does not close in {INDUCTION_DEPTH} steps"
     return "ERROR", f"SBY ended with {' '.join(status) or 'no status'}; see {folder / 'sby.log'}"
 
 
@@ -173,12 +187,15 @@ def site_lemma(patch):
             f"    always @* if (site_reset_seen) assert ({new[1]} == ({new[2]}));\n")
 
 
-def proved_lemma(folder, module, lemma, top, seconds, zero_start=True):
-    """The lemma's assertions, added to module, proved on the original with top as the design."""
+def proved_lemma(folder, module, lemma, top, seconds, zero_start=True, helper=None):
+    """The lemma's assertions, added to module, proved on the original with top as the design,
+    together with the helper's assertions in top."""
     rtl = copy_rtl(folder)
     add_lemma(rtl, module, lemma, "assert")
-    script = read_module(rtl, top, "dut") + "design -copy-from dut -as dut dut\n"
-    verdict, text = prove(folder, script, seconds, ["dut"], zero_start)
+    if helper:
+        add_lemma(rtl, top, helper, "assert")
+    script = read_module(rtl, top, "dut", references=bool(helper)) + "design -copy-from dut -as dut dut\n"
+    verdict, text = prove(folder, script, seconds, ["dut"], zero_start, induction=bool(helper))
     if (folder / "design.json").exists() and checks(folder / "design.json", "dut", "assert") == 0:
         return "ERROR", "the lemma adds no assertion"
     return verdict, text
@@ -204,12 +221,15 @@ def equivalence(name, module, folder, seconds, form):
 
     # The case's lemma is first proved on the original inside the module
     # that the form names, and then constrains the original side of the
-    # comparison.
+    # comparison. Invariants that make it inductive go in the enclosing
+    # module and are proved with it, but are not assumed in the comparison.
     gold = copy_rtl(folder / "gold")
     gate = copy_rtl(folder / "gate", CASES / f"{name}.patch")
     if form:
         lemma = (CASES / f"{name}.lemma").read_text()
-        verdict, text = proved_lemma(folder / "lemma", module, lemma, form, seconds)
+        helper_file = CASES / f"{name}.{form}.lemma"
+        helper = helper_file.read_text() if helper_file.exists() else None
+        verdict, text = proved_lemma(folder / "lemma", module, lemma, form, seconds, helper=helper)
         if verdict == "FAIL":
             return "UNDECIDED", f"the lemma fails in {form}; {text}"
         if verdict != "PASS":
@@ -287,7 +307,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
     parser.add_argument("cases", nargs="*", help="case names (default: every case)")
     parser.add_argument("--out", default="build/checks/mutant_proof")
-    parser.add_argument("--seconds", type=int, default=900, help="time allowed for each proof")
+    parser.add_argument("--seconds", type=int, default=1800, help="time allowed for each proof")
     parser.add_argument("--jobs", type=int, default=2, help="compile jobs for the bench")
     args = parser.parse_args()
 
