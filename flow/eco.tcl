@@ -138,20 +138,23 @@ proc swap_slew_drivers {} {
     set faster {R L L SL}
     set swapped {}
     for {set round 1} {$round <= 2} {incr round} {
-        set drivers {}
+        set drivers [dict create]
         foreach pin_name [slew_violators] {
-            set pin [get_pins $pin_name]
-            if {[get_property $pin direction] eq "output"} {
-                lappend drivers [get_property [get_cells -of_objects $pin] full_name]
-                continue
+            set pin [get_pins [string map {[ \[ ] \]} $pin_name]]
+            if {$pin eq ""} {
+                error "no pin $pin_name"
             }
-            foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-                lappend drivers [get_property [get_cells -of_objects $driver] full_name]
+            if {[get_property $pin direction] ne "output"} {
+                set pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+            }
+            foreach driver $pin {
+                set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+                dict set drivers [$inst getName] $inst
             }
         }
         set count 0
-        foreach name [lsort -unique $drivers] {
-            set inst [$block findInst $name]
+        foreach inst [dict values $drivers] {
+            set name [$inst getName]
             set master [[$inst getMaster] getName]
             set output [lindex [lsearch -all -inline -not [lmap iterm [$inst getITerms] {
                 expr {[$iterm isOutputSignal] ? [$iterm getNet] : "NULL"}}] NULL] 0]
