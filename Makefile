@@ -45,13 +45,16 @@ clean:
 	rm -rf build/*
 
 # Full sign-off: every level rebuilt to GDS, the sign-off command at every
-# level, and the project's own checks. It takes hours and runs outside CI.
-# The two partitions are built side by side, and their sign-off runs while
-# the top is built. Each run's output goes to build/release.
+# level, and the project's own checks, then the same for the second
+# stepping. It takes hours and runs outside CI. The two partitions are
+# built side by side, and their sign-off runs while the top is built. The
+# respin's metal-only flow runs on the routed lane and top while the base
+# top is signed off. Each run's output goes to build/release.
 SIGNOFF_THREADS ?= 6
 SIGNOFF_JOBS ?= 8
 signoff:
 	mkdir -p build/release build/feed
+	rm -f build/release/signoff_pme_lane_respin.log build/release/signoff_pme_top_respin.log
 	$(MAKE) -f flow/flow.mk abstract LEVEL=pme_lane > build/release/flow_pme_lane.log 2>&1 & lane=$$!; \
 	$(MAKE) -f flow/flow.mk abstract LEVEL=pme_manager > build/release/flow_pme_manager.log 2>&1 & manager=$$!; \
 	wait $$lane; lane_status=$$?; wait $$manager; manager_status=$$?; \
@@ -68,9 +71,21 @@ signoff:
 	[ $$status -eq 0 ] || exit 1; \
 	FEED_DIR=build/feed openroad -exit -no_init scripts/feed_points.tcl > build/feed/feed_points.log 2>&1 || exit 1; \
 	for level in $(LEVELS); do diff build/feed/$$level.feed.toml signoff/$$level.feed.toml || exit 1; done; \
+	$(MAKE) -f flow/respin.mk top_gds > build/release/flow_respin.log 2>&1 & respin=$$!; \
 	signoff run signoff/pme_top.toml -j $(SIGNOFF_JOBS) > build/release/signoff_pme_top.log 2>&1; \
 	for level in $(LEVELS); do tail -n 1 build/release/signoff_$$level.log; \
 		grep -q '^SIGNOFF PASS' build/release/signoff_$$level.log || status=1; done; \
+	respin_runs=""; \
+	if wait $$respin; then \
+		{ signoff run signoff/pme_lane_respin.toml -j 4 > build/release/signoff_pme_lane_respin.log 2>&1; \
+		signoff run signoff/pme_top_respin.toml -j $(SIGNOFF_JOBS) > build/release/signoff_pme_top_respin.log 2>&1; } & \
+		respin_runs=$$!; \
+		$(MAKE) -k -f flow/respin.mk xor xor_bad > build/release/xor_respin.log 2>&1 || status=1; \
+		for name in pme_lane pme_top bad; do \
+			echo "XOR $$name: $$(grep -h -E '^(PASS|FAIL)' build/respin/xor/$$name.txt)"; done; \
+	else \
+		tail -n 5 build/release/flow_respin.log; status=1; \
+	fi; \
 	bash scripts/scan_shift.sh || status=1; \
 	for mode in func shift; do for corner in ss ff; do \
 		CORNER=$$corner MODE=$$mode FLAT_OUT=build/flat sta -no_init -no_splash -exit -threads $(SIGNOFF_THREADS) \
@@ -80,6 +95,13 @@ signoff:
 	THREADS=$(SIGNOFF_THREADS) bash scripts/check_levels.sh || status=1; \
 	$(MAKE) handoff > build/release/handoff.log 2>&1 || status=1; \
 	tail -n 1 build/release/handoff.log; \
+	if [ -n "$$respin_runs" ]; then \
+		$(MAKE) handoff HANDOFF_BUILD=build/respin > build/release/handoff_respin.log 2>&1 || status=1; \
+		tail -n 1 build/release/handoff_respin.log; \
+		wait $$respin_runs; \
+	fi; \
+	for run in pme_lane_respin pme_top_respin; do tail -n 1 build/release/signoff_$$run.log; \
+		grep -q '^SIGNOFF PASS' build/release/signoff_$$run.log || status=1; done; \
 	wait $$proofs || status=1; \
 	tail -n 1 build/release/mutant_proofs.log; \
 	exit $$status

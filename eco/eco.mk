@@ -83,15 +83,18 @@ compare: $(COMPARE)/base/obj/bench $(COMPARE)/respin/obj/bench
 	done; \
 	exit $$status
 
-# The project's synthesis of the patched lane, for the physical ECO
-synth: $(RESPIN)/pme_lane/synth.v
+# The project's synthesis of the patched lane, for the physical ECO, and of
+# the top, whose own logic the respin leaves as it is. Each level runs in a
+# folder of its own with rtl linked to the patched copy, so that the
+# netlists carry the same source names as the base's.
+synth: $(RESPIN)/pme_lane/synth.v $(RESPIN)/pme_top/synth.v
 
-$(RESPIN)/pme_lane/synth.v: $(SRC)/.patched
-	rm -rf $(RESPIN)/synth && mkdir -p $(RESPIN)/synth/build/pme_lane $(RESPIN)/pme_lane
-	cp -a flow $(RESPIN)/synth/
-	ln -s ../src/rtl $(RESPIN)/synth/rtl
-	cd $(RESPIN)/synth && LEVEL=pme_lane yosys -c flow/synth.tcl > ../pme_lane/synth.log 2>&1
-	cp $(RESPIN)/synth/build/pme_lane/synth.v $(RESPIN)/synth/build/pme_lane/synth.stat $(RESPIN)/pme_lane/
+$(RESPIN)/%/synth.v: $(SRC)/.patched flow/synth.tcl flow/platform.tcl flow/%.tcl
+	rm -rf $(RESPIN)/synth/$* && mkdir -p $(RESPIN)/synth/$*/build/$* $(RESPIN)/$*
+	cp -a flow $(RESPIN)/synth/$*/
+	ln -s ../../src/rtl $(RESPIN)/synth/$*/rtl
+	cd $(RESPIN)/synth/$* && LEVEL=$* yosys -c flow/synth.tcl > ../../$*/synth.log 2>&1
+	cp $(RESPIN)/synth/$*/build/$*/synth.v $(RESPIN)/synth/$*/build/$*/synth.stat $(RESPIN)/$*/
 
 clean:
 	rm -rf $(RESPIN)

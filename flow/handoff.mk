@@ -1,8 +1,11 @@
 # Hand-off views of every level from the final databases of one build
 
-# HANDOFF_BUILD=build/respin takes the respin's databases and writes to build/handoff_respin
+# HANDOFF_BUILD=build/respin takes the respin's databases and writes to
+# build/handoff_respin. The respin leaves the manager as it is, so its views
+# come from the base build.
 HANDOFF_BUILD ?= build
 HANDOFF_DIR ?= build/handoff$(if $(filter build,$(HANDOFF_BUILD)),,_$(notdir $(HANDOFF_BUILD)))
+HANDOFF_UNCHANGED ?= $(if $(filter build,$(HANDOFF_BUILD)),,pme_manager)
 HANDOFF_LEVELS := pme_lane pme_manager pme_top
 HANDOFF_PARTITIONS := pme_lane pme_manager
 HANDOFF_CORNERS := ss tt ff
@@ -11,11 +14,12 @@ HANDOFF_THREADS ?= 1
 HANDOFF_STAGE := sh flow/stage.sh
 
 # Set in each level's recipe, where $* is the level
-HANDOFF_DB = $(HANDOFF_BUILD)/$*
+HANDOFF_FROM = $(if $(filter $*,$(HANDOFF_UNCHANGED)),build,$(HANDOFF_BUILD))
+HANDOFF_DB = $(HANDOFF_FROM)/$*
 HANDOFF_OUT = $(HANDOFF_DIR)/$*
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs/$*
 HANDOFF_SETTINGS = flow/platform.tcl flow/load.tcl flow/$*.tcl flow/handoff.tcl $(wildcard constraints/$*.*sdc)
-HANDOFF_OPENROAD = env LEVEL=$* THREADS=$(HANDOFF_THREADS) HANDOFF_BUILD=$(HANDOFF_BUILD) HANDOFF_DIR=$(HANDOFF_DIR) \
+HANDOFF_OPENROAD = env LEVEL=$* THREADS=$(HANDOFF_THREADS) HANDOFF_BUILD=$(HANDOFF_FROM) HANDOFF_DIR=$(HANDOFF_DIR) \
 	openroad -exit -no_init -threads $(HANDOFF_THREADS)
 HANDOFF_PARTITION_LIBS = $(foreach p,$(HANDOFF_PARTITIONS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(p)/$(p)_$(corner).lib))
 
@@ -59,6 +63,7 @@ handoff: $(HANDOFF_TARGETS)
 	commit=$$(git describe --always --dirty) || exit 1; \
 	{ \
 		echo "PME hand-off views from $(HANDOFF_BUILD), commit $$commit"; \
+		$(if $(HANDOFF_UNCHANGED),echo "Taken from build as they are: $(HANDOFF_UNCHANGED)";) \
 		echo; \
 		for file in $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(level)/,$(call HANDOFF_FILES,$(level)))); do \
 			if [ ! -s $(HANDOFF_DIR)/$$file ]; then echo "handoff: $$file is missing or empty" >&2; exit 1; fi; \

@@ -12,8 +12,8 @@ if {$step ni {edit route}} {
     error "RESPIN_STEP must be edit or route, not '$step'"
 }
 set max_spares 30
-# Pins at which an earlier route of this respin stopped on DRT-1231, as
-# flow/respin.mk collects them from the route step's log
+# Pins at which an earlier route of this respin stopped on DRT-1231, or
+# where it left a new M1 pad outside the pin, as flow/respin.mk collects them
 set reroute_pins {}
 if {[file exists $out_dir/reroute_pins.txt]} {
     set file [open $out_dir/reroute_pins.txt]
@@ -735,8 +735,9 @@ if {$step eq "edit"} {
     # Untouched nets that are routed again as well. An earlier detailed route
     # stopped on DRT-1231 at these pins, although each has an access point in
     # the database (on route-4's lane at the scan enable of
-    # u_segments.slot[3].value[27]). A net routed from scratch takes its
-    # access points afresh.
+    # u_segments.slot[3].value[27]), or put a new pad outside one of them. A
+    # net routed from scratch takes its access points afresh, and its cells
+    # take shortened pins.
     foreach pin $reroute_pins {
         set iterm [find_iterm $pin]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
@@ -749,7 +750,7 @@ if {$step eq "edit"} {
         $iterm connect $net
         $net setDoNotTouch $mark
         touch $net
-        note "Routed again as well: [plain_name $net], for DRT-1231 at [join $pin /]"
+        note "Routed again as well: [plain_name $net], for [join $pin /]"
     }
 
     # Old wires of every net whose pins changed
@@ -921,6 +922,7 @@ dict for {key pin} $m1_base {
 }
 set new_pads 0
 set outside 0
+set outside_pins {}
 dict for {key pin} $m1_routed {
     if {[dict exists $m1_base $key]} continue
     incr new_pads
@@ -929,9 +931,19 @@ dict for {key pin} $m1_routed {
         set where [expr {$iterm eq "NULL" ? "no pin" : [join $pin /]}]
         note "M1: new pad $key outside its pin ($where)"
         incr outside
+        if {$iterm ne "NULL"} {
+            lappend outside_pins [join $pin /]
+        }
     }
 }
 note "M1: $restored old pads restored, $left left off, $new_pads new, $outside of them outside their pins"
+
+# The router also rips up nets that nothing touched where it repairs its
+# own violations, and their new vias land at the usual access points. Such
+# pins go to flow/respin.mk, which routes their nets again on shortened pins.
+set pin_file [open $out_dir/outside_pins.txt w]
+puts -nonewline $pin_file [join [lsort -unique $outside_pins] "\n"]
+close $pin_file
 
 # No instance added, moved or resized
 set added 0

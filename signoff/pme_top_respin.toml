@@ -7,6 +7,10 @@ design = "designs/pme_top_respin.json"
 # every tool gets four times its usual time
 patience = 4
 
+# Where the respin lane's sign-off run was written
+[vars]
+lane_run = "build/signoff/pme_lane_respin"
+
 [files]
 synth = "build/respin/pme_top/synth.v"
 odb = "build/respin/pme_top/final.odb"
@@ -39,12 +43,15 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
-# Hardened partitions: the changed lane from its own ECO database
+# Hardened partitions: the changed lane from its own ECO database. Without
+# a report the lane's own run is looked up by the macro's name, which
+# would find the base lane's run.
 [[macro]]
 name = "pme_lane"
 lef = "build/respin/pme_lane/pme_lane.lef"
 gds = "build/respin/pme_lane/final.gds"
 lib = { slow = "build/respin/pme_lane/pme_lane_ss.lib", typical = "build/respin/pme_lane/pme_lane_tt.lib", fast = "build/respin/pme_lane/pme_lane_ff.lib" }
+report = "$lane_run/report.json"
 
 [[macro]]
 name = "pme_manager"
