@@ -31,11 +31,11 @@ pme_top,core_area_um2,102275
 pme_top,die_area_um2,105229
 pme_top,excepted_endpoints,344
 pme_top,exceptions,10
-pme_top,hold_slack_ns,-0.00902
+pme_top,hold_slack_ns,-0.003645
 pme_top,max_delays_ns,1.111
 pme_top,period_ns,1.111
 pme_top,power_mw,185.993
-pme_top,setup_slack_ns,-0.00111
+pme_top,setup_slack_ns,0.038968
 pme_top,synth_cells,6443
 pme_top,timed_endpoints,15210
 pme_top,wire_length_um,271491

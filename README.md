@@ -17,61 +17,52 @@ wires and straps, the only layer on which it may cross them, and the dark
 bands are the channels that hold the top's own cells.
 
 **Status: not signed off.** The RTL is frozen. The latest full build
-(route-5, `make signoff` in a clean clone of commit f4d8efd, every stage at 6
-threads) routed every level with no router violation and passed LVS, the DRC
-deck, equivalence, the bench, gate-level runs, coverage, mutants, the scan
-shift of every chain, the four-state check, the drop shares, the partition
-views and the result latency check. The top now passes setup (+16.6 ps),
-hold, its clock checks and capacitance, and the distribution pipe nets meet
-timing in the flat run, since the top repairs slew and hold on its global
-routes. Open: the lane's segment step (-83.4 ps), the clock window (the
-lanes' trees came out 50 ps longer than in route-4, so the flat insertion
-misses at 647.2 ps and the skew at 202.1 ps), a few slew pins at every level
-(since cleared in the manager), a spare flop leaf's clock slew in the
-manager (since fixed), one mutant proof, and the
-drop check's point load at the top (a fault of the check). Each is in
-`signoff/pending` with its figure. The build's verdicts were FAIL: the lane
-for 14 slew pins, the manager for its clock slew and a pending row under
-which nothing failed any more, and both for figures that moved from the
-recorded ones, which were then recorded again (`runs/signoff.csv`); the top
-for the partitions' verdicts. Figures below come from route-5
-(`runs/route-5.rst`) unless a row names another run.
+(route-6, `make signoff` in a clean clone, every stage at 6 threads, on the
+flow of commit dedfbf8; `runs/route-6.rst` says how the clone was brought
+forward while it ran) gives:
 
-A partition build from a clean clone of 4688ccd, with the new clock
-landing, routed trim and repair stage, gave the first level that signs off:
-`pme_manager`, SIGNOFF PASS with 28 checks passed (setup +0.3 ps, hold +8.2
-ps, no slew pin, clock-pin slew 58.7 ps at TT; `runs/partitions-1.rst`). The
-lane from the same build ends OPEN with 26 checks passed (setup -79.3 ps,
-4 slew pins). A full `make signoff` must still show them beside the top.
+| Level | Verdict | What is open |
+|---|---|---|
+| `pme_manager` | **SIGNOFF PASS**, 28 checks | nothing |
+| `pme_lane` | SIGNOFF OPEN, 27 checks passed | the segment step, setup -76.7 ps on 919 endpoints |
+| `pme_top` | SIGNOFF FAIL, 23 checks passed | hold -3.6 ps at FF on one APB input, two router violations at the manager's west edge, one slew pin, the drop check's point load (a fault of the check), the lane's OPEN |
 
-Commits after f4d8efd add work that route-5 did not build: the routed
-repair stage (`runs/eco-2.rst`), the partitions' clock landing and routed
-trim (`runs/clock-3.rst`), new mutant tests and proofs, and the respin's
-finished script. The respin (early exit and NOT LIKE) runs end to
-end on route-4's lane and passes the XOR through M1 for the lane and the top
-(`runs/respin-2.rst`); it is not part of `make signoff` yet, and no release
-has been declared.
+Every level passed LVS, the DRC deck, equivalence, the bench, gate-level
+runs, coverage and mutants. The project's own checks passed the scan shift
+of every chain, the floorplan checks and the mutant proofs (every survivor
+now killed or proved). The flat timing misses: the lanes' segment step,
+two scan input paths into lane 0 timed in func mode (-132.0 ps), the
+top's APB hold path, and the clock window (latest pin 599.8 ps against a
+cap of 595, skew 128.2 ps against 100). The lanes' trees now land in the
+plan's window (record clock-4), which took 47 ps off the insertion. Each
+miss is in `signoff/pending` with its figure and cause. Figures below come
+from route-6 unless a row names another run.
+
+The second stepping (early exit and NOT LIKE) is part of `make signoff`
+since 272f78f. It was tried on route-5's build, where its third route passes
+the XOR through M1 for the lane and the top (`runs/respin-3.rst`), but it has
+not yet run inside a full `make signoff`, and no release has been declared.
 
 ## Targets and measured results
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 900 MHz at SS, 0.63 V, 100 C with OCV | sign-off: manager +6.3 ps, top +16.6 ps (pass); lane -83.4 ps (1,100 endpoints, the segment step). Flat across all levels: -83.4 ps, the lanes' step only | [route-5](runs/route-5.rst) |
-| Hold at SS and FF, 8 ps uncertainty | sign-off: lane +5.6 ps, manager +0.8 ps, top +6.8 ps (pass); flat +24.2 ps at SS and +1.6 ps at FF (pass) | [route-5](runs/route-5.rst) |
-| APB clock 100 MHz, scan shift 100 MHz | flat shift mode passes: setup +452.9 ps at SS, hold +5.6 ps at FF; every scan chain shifts at every level | [route-5](runs/route-5.rst) |
-| Port budgets 400 ps streams, 560 ps results, 4 ns APB | in the SDC with `at_mean_arrival`; port registers from their mean at SS: lane 21.3 ps, manager 21.9 ps, top 16.2 ps, all pass (limit 55.5) | [route-5](runs/route-5.rst) |
-| Clock insertion at most 595 ps, skew within 100 ps | flat at SS with the derates: latest 647.2 ps, skew 202.1 ps (123.5 ps at FF); every clock pin between 468.6 and 616.4 ps nominal (plan 510 to 550). The top's pins at 218.9 to 241.4 ps (plan 230 to 240), the lanes' trees 307 to 376 ps after their pins and the manager's 243 to 284 ps (plan 280 to 310). Route-4 met the cap at 584.2 ps with a skew of 143.8 ps | [route-5](runs/route-5.rst) |
+| Core clock 900 MHz at SS, 0.63 V, 100 C with OCV | sign-off: manager +0.3 ps, top +39.0 ps (pass); lane -76.7 ps (919 endpoints, the segment step). Flat across all levels: -132.0 ps, the lanes' step and two scan input paths into lane 0 in func mode | [route-6](runs/route-6.rst) |
+| Hold at SS and FF, 8 ps uncertainty | sign-off: lane +3.5 ps, manager +8.2 ps (pass); top -3.6 ps at FF on one APB input. Flat +17.7 ps at SS and -3.6 ps at FF (the same APB input) | [route-6](runs/route-6.rst) |
+| APB clock 100 MHz, scan shift 100 MHz | flat shift mode passes: setup +442.5 ps at SS, hold +8.1 ps at FF; every scan chain shifts at every level | [route-6](runs/route-6.rst) |
+| Port budgets 400 ps streams, 560 ps results, 4 ns APB | in the SDC with `at_mean_arrival`; port registers from their mean at SS: lane 12.6 ps, manager 13.8 ps, top 41.2 ps, all pass (limit 55.5) | [route-6](runs/route-6.rst) |
+| Clock insertion at most 595 ps, skew within 100 ps | flat at SS with the derates: latest 599.8 ps, skew 128.2 ps (109.2 ps at FF); every clock pin between 496.4 and 571.2 ps nominal (plan 510 to 550). The lanes' trees 282.7 to 319.4 ps after their pins and the manager's 274.5 to 311.2 ps (plan 280 to 310); the top's pins at 230.7 to 251.8 ps (plan 230 to 240), the north lanes 12 ps after the south lanes | [route-6](runs/route-6.rst) |
 | SLVT at most 32% of cells | routed: top 3.2%, the whole block 6.5% | [route-4](runs/route-4.rst) |
-| Outline a 2:1 rectangle | 229.392 x 458.730 um (2.000), 105,229 um², held at the frozen figure | [route-5](runs/route-5.rst) |
-| Starting utilization 46% lanes, 52% manager | synthesized, on the frozen floorplans: lane 44.9%, manager 50.3% (63.5% and 71.4% with macros) | [route-5](runs/route-5.rst) |
-| Channels at most 12 um | 8.35 to 8.39 um | [route-5](runs/route-5.rst) |
-| Streams west, results east, APB and clock south | held by the floorplan check | [route-5](runs/route-5.rst) |
-| Layers: partitions to M6, top to M7 | routed so at every level; sign-off routing passes at every level | [route-5](runs/route-5.rst) |
-| Static IR drop within 3% per rail (1% a partition, 2% the top) | lane 0.83% and manager 0.82% (pass); top by the own check with each partition's current at its feed crossings 9.94 mV VDD (1.58%) and 9.10 mV VSS (1.44%); the shares add to 2.41%. The sign-off check reads 9.19% and 8.91% at the top because it loads each partition at one point (a fault of the check, listed) | [route-5](runs/route-5.rst) |
+| Outline a 2:1 rectangle | 229.392 x 458.730 um (2.000), 105,229 um², held at the frozen figure | [route-6](runs/route-6.rst) |
+| Starting utilization 46% lanes, 52% manager | synthesized, on the frozen floorplans: lane 44.9%, manager 50.3% (63.5% and 71.4% with macros) | [route-6](runs/route-6.rst) |
+| Channels at most 12 um | 8.35 to 8.39 um | [route-6](runs/route-6.rst) |
+| Streams west, results east, APB and clock south | held by the floorplan check | [route-6](runs/route-6.rst) |
+| Layers: partitions to M6, top to M7 | routed so at every level; sign-off routing passes at the partitions, and at the top but for two router violations at the manager's edge | [route-6](runs/route-6.rst) |
+| Static IR drop within 3% per rail (1% a partition, 2% the top) | lane 0.83% and manager 0.82% (pass); top by the own check with each partition's current at its feed crossings (route-5: 1.58% VDD, 1.44% VSS; the shares add to 2.41%). The sign-off check reads 9.20% and 8.92% at the top because it loads each partition at one point (a fault of the check, listed) | [route-6](runs/route-6.rst), [route-5](runs/route-5.rst) |
 | Spare cells at least 2%, within 20 um | routed: lane 2.17% (16.2 um), manager 2.39% (16.7 um); every spare flop on a working leaf and a chain | [route-3](runs/route-3.rst) |
 | 64 bytes per cycle on 64-byte rows | 64.0 on the workload; every testbench run passes at every level | [function-1](runs/function-1.rst) |
 | Result word at most six cycles after its decision | every clean word in 5 cycles in every bench run on the RTL (scripts/latency_check.sh) | [route-5](runs/route-5.rst) |
-| Cells: lane 24,000, manager 18,000, top 9,000 (estimates) | synthesized 28,663, 19,979 and 6,443 | [route-5](runs/route-5.rst) |
+| Cells: lane 24,000, manager 18,000, top 9,000 (estimates) | synthesized 28,663, 19,979 and 6,443 | [route-6](runs/route-6.rst) |
 | Coverage 90% of lines and branches | lane 99.7% and 99.2%, manager 99.7% and 99.7%, top 99.7% and 99.4% | [route-3](runs/route-3.rst) |
 | Mutants 26 of 30 and 14 of 20 in control | lane 27 and 20, manager 28 and 20, top 29 and 20 | [route-3](runs/route-3.rst) |
 
@@ -93,35 +84,33 @@ SS, FF and TT (`scripts/view_latency.tcl`). `make handoff` writes the
 hand-off views. `make signoff` runs the whole of it from a clean checkout.
 
 Open, each listed in `signoff/pending` with its figure:
-- timing: the lane's segment step (-83.4 ps). Three ways at its cause were
+- timing: the lane's segment step (-76.7 ps). Three ways at its cause were
   tried, none of which closes it at global route: placement fences and the
   routed wire estimate (`runs/placement-3.rst`), the pattern copies kept
   apart in synthesis, and the step's late signals moved to the last gate of
   each wide register (`runs/placement-4.rst`);
-- the clock window: flat insertion 647.2 ps (cap 595) and skew 202.1 ps
-  (limit 100) in route-5, from the lanes' trees, which the tree builder made
-  50 ps longer on route-5's placement, the manager's early registers and
-  every partition's routed spread of 41 to 60 ps (plan 30). Record clock-3
-  finds the causes of the spread and the early landing; its landing from the
-  pin and its routed trim (spread 43 to 23 ps on route-4's partitions, 51 to
-  30 ps on route-5's lane) are in the flow since, not yet in a full build;
-- slew: 14 lane pins a few ps over 320 ps and 8 pins at the top (APB
-  request registers). In the manager the routed repair stage, in the flow
-  since route-5, cleared its slew pins, and the spare flops' leaf choice its
-  clock slew (`runs/eco-2.rst`, `runs/partitions-1.rst`); in the lane the
-  stage's route ended with 57 violations and at the top it made setup
-  worse, so it is off at both;
+- the top's hold at FF (-3.6 ps, one endpoint): an APB write data register
+  190 um north of its pin (`runs/eco-3.rst`, `runs/route-6.rst`);
+- the top's routing: two router violations where a net runs along the
+  manager's west edge to a load in the strip beside it;
+- flat timing: two scan input paths into lane 0 timed in func mode through
+  a hold cell that the lane sized for its own input slew (-132.0 ps);
+- the clock window: flat insertion 599.8 ps (cap 595) and skew 128.2 ps
+  (limit 100). The lanes' trees now land in the plan's window (record
+  clock-4); what is left is the top's trunks (the north lanes 12 ps later
+  than the south ones at SS, 30 ps at FF) and its early pipe registers;
+- slew: one pin at the top (330.5 ps); the lane's and the top's other slew
+  pins were cleared by threshold swaps in the repair stage
+  (`runs/eco-3.rst`);
 - static drop: the sign-off check's point load of each partition at the top
-  stays open as a fault of the check, with `scripts/top_drop.tcl` standing in
-  (1.58% VDD, 1.44% VSS, inside the top's 2%);
-- one surviving mutant, the lane fetcher's `in_use` guard, whose proof ends
-  undecided (`mutant_proofs`); of the other three survivors, two are killed
-  by runs long and rate and one is proved;
-- the respin: the script runs end to end and the XOR through M1 passes
-  (`runs/respin-2.rst`); its sign-off fails on the frozen check's via count
-  (a fault of the check, listed), on the base's segment step and on one
-  router error since fixed in the script; the respin top, its views, its
-  place in `make signoff` and the release are not done;
+  stays open as a fault of the check, with `scripts/top_drop.tcl` standing in;
+- the respin: in `make signoff` since 272f78f, tried on route-5's build
+  (`runs/respin-3.rst`): the XOR through M1 passes for the lane and the top
+  after its third route, equivalence passes, and the match bit misses by
+  -43.7 ps at SS there through NOT LIKE's XOR; its top sign-off stops on the
+  frozen check, since the top's own layout is the base's (listed as a fault
+  of the check). It has not run inside a full `make signoff`, and no release
+  has been declared;
 - a weakness of the base design: a chained pattern's worst settle case is
   larger than the plan first said (57 cycles where its formula gave 19).
 
