@@ -45,6 +45,9 @@ eco-2 on route-5         --            pme_manager     GDS     +6.4    0        
 clock-3 trial            --            pme_manager     GDS     +12.4   --        +0.0      0      --
 partitions-1             4688ccd       pme_manager     GDS     +0.3    0         +8.2      0      3,649
 partitions-1             4688ccd       pme_lane        GDS     -79.3   -44,870   +5.9      0      5,521
+route-6 [#]_             dedfbf8       pme_lane        GDS     -76.7   -24,610   +3.5      0      5,516
+route-6                  dedfbf8       pme_manager     GDS     +0.3    0         +8.2      0      3,649
+route-6                  dedfbf8       pme_top         GDS     +39.0   0         -3.6      2      1,372
 =======================  ============  ==============  ======  ======  ========  ========  =====  ========
 
 .. [#] The flow scripts of this commit, before the spare mix and routing-layer
@@ -84,6 +87,10 @@ partitions-1             4688ccd       pme_lane        GDS     -79.3   -44,870  
    repair stage on a copy of the named build's routed database and the
    sign-off command's timing check, clock-3 with the flow's own figures after
    its final stage.
+
+.. [#] ``make signoff`` in a clean clone, 6 threads a stage, on the flow of
+   dedfbf8 (route-6, which says how the clone was brought forward while it
+   ran); the top's DRC column counts its two router violations.
 
 Checks of the function and the constraints:
 
@@ -127,6 +134,8 @@ ci-11               cde6376       ``make ci`` in a fresh clone with an empty HOM
                                   18 minutes
 ci-12               6272a2e       ``make ci`` in a fresh clone with an empty HOME: 13 passed, 0 failed,
                                   22 minutes beside a partition sign-off
+ci-13               e86df50       ``make ci`` in a fresh clone with an empty HOME: 13 passed, 0 failed,
+                                  17 minutes beside the full build route-6
 respin-compare-1    7b9957d       ``make -f eco/eco.mk`` and ``compare`` in a fresh clone: model checks
                                   pass; not_like, NOT with parity and early_exit fail on the frozen RTL
                                   and pass on the patched one (respin-1)
