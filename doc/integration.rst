@@ -32,13 +32,15 @@ neighbour balances its port registers to the middle of that window, about
 530 ps at SS, and needs no longer tree. ``pclk`` reaches its registers within
 595 ps with at most 100 ps of skew.
 
-The last full build (route-5) does not meet that window. Measured flat at
-SS, the latest clock pin is at 647.2 ps with the late derate, over the cap,
-the pins span 468.6 to 616.4 ps nominal and the skew at the derates is
-202.1 ps (123.5 ps at FF), mostly from the lanes' own trees, which came out
-50 ps longer than in route-4 (584.2 ps and 143.8 ps there). The port
-registers sit within 16.2 ps of their mean at SS. A neighbour that balances
-to 530 ps is within 62 ps of the earliest register and 86 ps of the latest.
+The last full build (route-6) comes close to that window but does not meet
+it. Measured flat at SS, the latest clock pin is at 599.8 ps with the late
+derate, 4.8 ps over the cap, the pins span 496.4 to 571.2 ps nominal and
+the skew at the derates is 128.2 ps (109.2 ps at FF). The partitions'
+trees take 274.5 to 319.4 ps from their pins, as planned, and the rest
+comes from the top's trunks, which reach the two north lanes 12 ps (SS) to
+30 ps (FF) after the south ones. The port registers sit within 41.2 ps of
+their mean at SS. A neighbour that balances to 530 ps is within 34 ps of
+the earliest register and 41 ps of the latest.
 
 Port budgets
 ------------
@@ -203,22 +205,23 @@ the chip's own.
 Respin
 ~~~~~~
 
-``make handoff HANDOFF_BUILD=build/respin`` takes the databases from
-``build/respin`` and writes the views to ``build/handoff_respin``. It expects
-all three levels there, so a level the respin leaves unchanged must be
-copied in. The respin has no databases yet, so for now the target stops at
-its first missing input.
+``make handoff HANDOFF_BUILD=build/respin`` takes the lane and the top from
+``build/respin`` and the manager, which the respin leaves unchanged, from
+``build/pme_manager``, and writes the views to ``build/handoff_respin``.
+``make signoff`` builds the respin's databases after the base and then runs
+this target.
 
 Open items
 ----------
 
 The block is not signed off. Every open item stands in ``signoff/pending``
 with its figure, and the README lists them: the lane's segment step in
-setup, the flat clock insertion and skew, a few slew pins at every level, a
-spare flop leaf's clock slew in the manager, one mutant proof, and the
-respin's sign-off. The sign-off command's drop
-check at the top loads each partition at one point, so its figure (9.2%) is
-not the block's drop; the figure above is.
+setup, the top's hold at one APB input and two router violations at the
+manager's edge, two scan input paths into a lane in the flat func run, the
+flat clock insertion and skew, one slew pin at the top, and the respin's
+sign-off. The sign-off command's drop check at the top loads each partition
+at one point, so its figure (9.2%) is not the block's drop; the figure
+above is.
 
 Estimates
 ---------
