@@ -134,10 +134,10 @@ module and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make model` | checks the reference model against SQLite and regenerates `tests/cases` for comparison |
 | `make -f flow/flow.mk place LEVEL=pme_lane` | synthesis through placement and timing of one level (`pme_lane`, `pme_manager`, `pme_top`) |
 | `make -f flow/flow.mk route LEVEL=pme_lane` | through routing, fill and GDS; `abstract` adds a partition's LEF and Liberty views |
-| `make signoff` | every level to GDS, `signoff run` at every level, and the project's own checks (hours; outside CI) |
+| `make signoff` | every level to GDS, `signoff run` at every level, the project's own checks, then the respin's metal-only change, its XOR and its sign-off runs (hours; outside CI) |
 | `make handoff` | the hand-off views of every level from the final databases into `build/handoff` |
 | `make -f eco/eco.mk` and `make -f eco/eco.mk compare` | the respin's patched copy of the sources, its model checks, and its new tests on both RTLs |
-| `make -f flow/respin.mk` | the respin's metal-only change on the routed lane, its GDS and the XOR through M1 |
+| `make -f flow/respin.mk` | the respin's metal-only change on the routed lane, its views, the respin top, their GDS and the XOR through M1 |
 | `make pictures` | renders each placed level to `build/pictures` |
 | `make ci` | the test command: model, lane placement, floorplan check, the result latency check, `signoff run --only lock,design,bench,coverage,mutants` and `--early` at every level |
 
