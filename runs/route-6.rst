@@ -29,6 +29,9 @@ the tree builder's padding and with gate groups of at most 64 registers
 manager's repair stage and the spare-leaf fix, and the decided proof of
 the last surviving mutant.
 
+The pictures of each routed level (``runs/pme_*_route.png``) are from this
+build's final databases (``make pictures PICTURE_STAGE=final``).
+
 Flow times: the lane 2 hours (its tree stage 57 minutes with the new gate
 groups and 653 hold buffers, detailed route 38 minutes at 14.7 GB), the
 manager 51 minutes, the top 63 minutes to its repair stage (detailed route
