@@ -157,6 +157,7 @@ Check                       Result
 scan shift                  every chain at every level (lane 4, manager 4, top 23)
 floorplan and scan targets  pass at every level
 mutant proofs               0 cases missed, every survivor killed or proved
+top drop, own check         9.95 mV VDD (1.58%), 9.12 mV VSS (1.45%); shares add to 2.41%
 flat shift mode             setup +442.5 ps at SS, hold +8.1 ps at FF
 ==========================  ===========================================================
 

@@ -58,7 +58,7 @@ not yet run inside a full `make signoff`, and no release has been declared.
 | Channels at most 12 um | 8.35 to 8.39 um | [route-6](runs/route-6.rst) |
 | Streams west, results east, APB and clock south | held by the floorplan check | [route-6](runs/route-6.rst) |
 | Layers: partitions to M6, top to M7 | routed so at every level; sign-off routing passes at the partitions, and at the top but for two router violations at the manager's edge | [route-6](runs/route-6.rst) |
-| Static IR drop within 3% per rail (1% a partition, 2% the top) | lane 0.83% and manager 0.82% (pass); top by the own check with each partition's current at its feed crossings (route-5: 1.58% VDD, 1.44% VSS; the shares add to 2.41%). The sign-off check reads 9.20% and 8.92% at the top because it loads each partition at one point (a fault of the check, listed) | [route-6](runs/route-6.rst), [route-5](runs/route-5.rst) |
+| Static IR drop within 3% per rail (1% a partition, 2% the top) | lane 0.83% and manager 0.82% (pass); top by the own check with each partition's current at its feed crossings 9.95 mV VDD (1.58%) and 9.12 mV VSS (1.45%); the shares add to 2.41%. The sign-off check reads 9.20% and 8.92% at the top because it loads each partition at one point (a fault of the check, listed) | [route-6](runs/route-6.rst) |
 | Spare cells at least 2%, within 20 um | routed: lane 2.17% (16.2 um), manager 2.39% (16.7 um); every spare flop on a working leaf and a chain | [route-3](runs/route-3.rst) |
 | 64 bytes per cycle on 64-byte rows | 64.0 on the workload; every testbench run passes at every level | [function-1](runs/function-1.rst) |
 | Result word at most six cycles after its decision | every clean word in 5 cycles in every bench run on the RTL (scripts/latency_check.sh) | [route-5](runs/route-5.rst) |
