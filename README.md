@@ -25,7 +25,7 @@ forward while it ran) gives:
 |---|---|---|
 | `pme_manager` | **SIGNOFF PASS**, 28 checks | nothing |
 | `pme_lane` | SIGNOFF OPEN, 27 checks passed | the segment step, setup -76.7 ps on 919 endpoints |
-| `pme_top` | SIGNOFF FAIL, 23 checks passed | hold -3.6 ps at FF on one APB input, two router violations at the manager's west edge, one slew pin, the drop check's point load (a fault of the check), the lane's OPEN |
+| `pme_top` | SIGNOFF FAIL, 23 checks passed | hold -3.6 ps at FF on one APB input, two router violations at the manager's west edge, one slew pin, the drop check's point load (a fault of the check), the lane's OPEN, and its record figures, since renewed. These misses are listed in `signoff/pending` since the build, and a partial run of its slack, electrical and routing checks then reads OPEN |
 
 Every level passed LVS, the DRC deck, equivalence, the bench, gate-level
 runs, coverage and mutants. The project's own checks passed the scan shift
