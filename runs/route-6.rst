@@ -158,6 +158,11 @@ scan shift                  every chain at every level (lane 4, manager 4, top 2
 floorplan and scan targets  pass at every level
 mutant proofs               0 cases missed, every survivor killed or proved
 top drop, own check         9.95 mV VDD (1.58%), 9.12 mV VSS (1.45%); shares add to 2.41%
+partition views             each view's clock insertion, clock-to-output, setup and hold
+                            equal the netlist's within 0.01 ps at SS, FF and TT
+result latency              every run of the bench
+four-state check            no control output unknown after reset
+hand-off views              built for every level (``build/handoff``)
 flat shift mode             setup +442.5 ps at SS, hold +8.1 ps at FF
 ==========================  ===========================================================
 
@@ -167,7 +172,9 @@ What failed or went unchecked
 The top's repair stage stopped in the first run, and the second run reused
 every stage that the fix did not touch, so the build is not one run from
 an empty folder. Every stage ran either on the files of dedfbf8 or on
-earlier files that the later commits left unchanged. The respin was not part of this build (its place in
+earlier files that the later commits left unchanged. The hand-off manifest names dedfbf8-dirty, since the top's record
+renewal had already rewritten ``runs/signoff.csv`` in the clone when the
+views were written. The respin was not part of this build (its place in
 ``make signoff`` came after it, in 272f78f). The top's router violations,
 its APB hold path and the scan input paths into lane 0 are new in this
 build and have causes but no fix yet. The lane's hold margin is +3.5 ps at
