@@ -136,6 +136,8 @@ ci-12               6272a2e       ``make ci`` in a fresh clone with an empty HOM
                                   22 minutes beside a partition sign-off
 ci-13               e86df50       ``make ci`` in a fresh clone with an empty HOME: 13 passed, 0 failed,
                                   17 minutes beside the full build route-6
+ci-14               d3edf2a       ``make ci`` in a fresh clone with an empty HOME: 13 passed, 0 failed,
+                                  20 minutes beside the end of route-6 and two top trials
 respin-compare-1    7b9957d       ``make -f eco/eco.mk`` and ``compare`` in a fresh clone: model checks
                                   pass; not_like, NOT with parity and early_exit fail on the frozen RTL
                                   and pass on the patched one (respin-1)
