@@ -90,11 +90,22 @@ The top misses three ways:
   20th iteration on), a spacing on M2 and a short on M6 between ``net1865``
   and the manager's obstruction at (5.18, 205.65) um. The net's AND2 loads
   stand in the 4 um strip west of the manager, and the route reaches one of
-  them along the manager's edge. Destroying the net's wires and routing it
-  again was tried on a copy of the routed database; it had not ended after
-  12 minutes of the router's first pass and was stopped for memory.
+  them along the manager's edge. Trials after the build are below.
 - Record: the top's setup moved from -1.1 to +39.0 ps against
   ``runs/signoff.csv``, and the row was recorded again.
+
+Two trials on copies of the top's routed databases followed the build, at
+4 and 6 threads. Destroying ``net1865``'s wires and routing it again in a
+session of its own left the same two violations through 31 iterations
+(14 minutes for the router's first pass over the whole top), so the cause
+is where the load stands, not the route; keeping cells out of the strip
+beside the manager's edge is the next step. A hold-only repair in the
+repair stage (no slew repair with new buffers, after the threshold swaps)
+inserted 2 hold buffers on the APB inputs and routed their 4 nets, but its
+router met the two old violations again and still held them after four
+iterations, when the trial was stopped for time. The stage stops while any
+violation remains, so that repair waits for the routing fix. Neither
+result is in the flow.
 
 Its slew is down to one pin (``south_line_data[427]``, 330.5 ps) after five
 swaps, and the drop stays the check's point load (``tool:``). Setup passes
