@@ -92,7 +92,8 @@ Open, each listed in `signoff/pending` with its figure:
 - the top's hold at FF (-3.6 ps, one endpoint): an APB write data register
   190 um north of its pin (`runs/eco-3.rst`, `runs/route-6.rst`);
 - the top's routing: two router violations where a net runs along the
-  manager's west edge to a load in the strip beside it;
+  manager's west edge to a load in the strip beside it; routing the net
+  again keeps them, so the load's place is the cause (`runs/route-6.rst`);
 - flat timing: two scan input paths into lane 0 timed in func mode through
   a hold cell that the lane sized for its own input slew (-132.0 ps);
 - the clock window: flat insertion 599.8 ps (cap 595) and skew 128.2 ps
