@@ -518,6 +518,34 @@ proc land_level_trees {} {
         puts [format "Clock pin %s: %.1f ps after the group chains" $pin_name $latency]
     }
     report_level_clocks landed
+    keep_input_port_nets
+}
+
+# The repairs after the tree come next. The hold repair puts its delay at
+# the first driver on a failing path whose failing loads have the setup
+# slack for it. An input port's net has one load, its port buffer, so a
+# delay there reaches every register behind the port: in route-7 a 104 ps
+# cell on m_res_tready's net, put there for two out-stage registers at FF,
+# made the 47 data and keep registers miss setup by 96 ps at SS. With the
+# port nets kept as they are, the repair goes on to the nets behind the
+# port buffer, where it can delay only the loads that fail hold. The marks
+# stay in the database for the repairs on the global and the extracted
+# routes. Clock ports are left out.
+proc keep_input_port_nets {} {
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
+    set kept {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_ports} continue
+        $net setDoNotTouch 1
+        lappend kept [$bterm getName]
+    }
+    puts "Input port nets kept from repair: [llength $kept]"
 }
 
 # After routing: each pin and then each group trimmed on extracted parasitics
