@@ -530,18 +530,23 @@ proc land_level_trees {} {
 # port nets kept as they are, the repair goes on to the nets behind the
 # port buffer, where it can delay only the loads that fail hold. The marks
 # stay in the database for the repairs on the global and the extracted
-# routes. Clock ports are left out.
+# routes. Clock ports are left out, and so are the scan enable and test
+# mode, which every sign-off mode holds constant: the flow leaves them free
+# only so that the repairs buffer them, and the setup repair, which does not
+# ask whether a net is kept, stopped on the scan enable's port net in a
+# trial (ODB-0373).
 proc keep_input_port_nets {} {
-    set clock_ports {}
+    global scan_enable_port
+    set free_ports [list $scan_enable_port test_mode]
     foreach clock [all_clocks] {
         foreach source [get_property $clock sources] {
-            lappend clock_ports [get_full_name $source]
+            lappend free_ports [get_full_name $source]
         }
     }
     set kept {}
     foreach bterm [[ord::get_db_block] getBTerms] {
         set net [$bterm getNet]
-        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_ports} continue
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $free_ports} continue
         $net setDoNotTouch 1
         lappend kept [$bterm getName]
     }

@@ -177,3 +177,148 @@ for {set i 0} {$i < 23} {incr i} {
     lappend south_pins "scan_in\[$i\]" "scan_out\[$i\]"
 }
 place_edge_pins south $south_pins
+
+# Scan nets of the partitions run between a partition's pin and the south
+# edge, across every partition below it. Left to the flow, such a net got
+# two buffers after placement, and the repair on the global routes split it
+# again; the incremental router took the new pieces along the channels to
+# the die's east end and back. In route-7, lane 0's scan_out[2] so ran 609
+# ps from its pin to the port and missed its 300 ps budget by 80.9 ps, and
+# the manager's scan_out[0] broke the slew limit. Each such net gets a
+# buffer in every channel between its pin and the APB band, so that no
+# stretch is longer than a crossing of one partition (at most about 110 um
+# of M7) and the first global route already takes each stretch straight
+# over.
+proc channel_bands {} {
+    global block dbu core_bottom
+    set taken {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend taken [list [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+        }
+    }
+    set bands {}
+    set y $core_bottom
+    foreach interval [lsort -real -index 0 $taken] {
+        lassign $interval bottom top
+        if {$bottom > $y + 1.0} {
+            lappend bands [list $y $bottom]
+        }
+        set y [expr {max($y, $top)}]
+    }
+    return $bands
+}
+
+proc feed_scan_nets {} {
+    global block dbu core_bottom row_height port_buffer
+    set bands [channel_bands]
+    # The lowest band is the APB band, where the port buffer goes
+    set channels [lrange $bands 1 end]
+    set groups [dict create]
+    set fed 0
+    set added 0
+    foreach bterm [$block getBTerms] {
+        if {![regexp {^scan_(in|out)\[(\d+)\]$} [$bterm getName] -> direction index]} continue
+        set net [$bterm getNet]
+        set pin ""
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                set pin $iterm
+            }
+        }
+        # The top's own chains start and end at its registers
+        if {$pin eq ""} continue
+        lassign [$pin getAvgXY] found pin_x pin_y
+        set pin_y [expr {double($pin_y) / $dbu}]
+        # Channels from the pin's own down to the lowest
+        set stops {}
+        foreach band [lreverse $channels] {
+            lassign $band bottom top
+            if {$bottom < $pin_y + 1.0} {
+                lappend stops $band
+            }
+        }
+        if {![llength $stops]} continue
+        # For scan_out the chain of buffers runs from the pin to the port,
+        # for scan_in from the port to the pin
+        if {$direction eq "in"} {
+            set stops [lreverse $stops]
+        }
+        set previous_net $net
+        set chain_nets {}
+        set count 0
+        foreach band $stops {
+            lassign $band bottom top
+            set name [format "scan_feed_%s_%d_%d" $direction $index $count]
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] $name]
+            set out_net [odb::dbNet_create $block ${name}_out]
+            # The buffer takes the far end's connection: for scan_out the
+            # port's, for scan_in the pin's
+            if {$direction eq "out"} {
+                $bterm disconnect
+                $bterm connect $out_net
+            } else {
+                $pin disconnect
+                $pin connect $out_net
+            }
+            [$buffer findITerm A] connect $previous_net
+            [$buffer findITerm Y] connect $out_net
+            set y [expr {round(($core_bottom + [snap_down [expr {($bottom + $top) / 2.0 - $core_bottom}] \
+                $row_height]) * $dbu)}]
+            # The row's orientation puts the cell's supply pins on its rails
+            foreach row [$block getRows] {
+                if {[[$row getBBox] yMin] == $y} {
+                    $buffer setOrient [$row getOrient]
+                }
+            }
+            $buffer setLocation $pin_x $y
+            $buffer setPlacementStatus PLACED
+            dict lappend groups [format "%.3f" $bottom] $buffer
+            set previous_net $out_net
+            lappend chain_nets $out_net
+            incr count
+            incr added
+        }
+        # The timing-driven placer takes out every buffer that it may touch
+        # and buffers the nets again as it sees fit, so the nets between
+        # the buffers are kept; the port's net stays free for its port
+        # buffer. A kept net also keeps the repairs' buffers off it.
+        foreach chain_net [concat [list $net] $chain_nets] {
+            if {![llength [$chain_net getBTerms]]} {
+                $chain_net setDoNotTouch 1
+            }
+        }
+        incr fed
+    }
+    # In the pipe channels, which are fenced, the buffers join the fence,
+    # since the global placer keeps other cells out of it. A fence of their
+    # own in the other channels kept every other cell out of those: a trial
+    # with one moved the APB registers and took the top's own tree 200 ps
+    # off its window, and its global route overflowed.
+    dict for {bottom buffers} $groups {
+        set band_box ""
+        foreach band $channels {
+            if {[format "%.3f" [lindex $band 0]] eq $bottom} {
+                set band_box $band
+            }
+        }
+        lassign $band_box band_bottom band_top
+        set group ""
+        foreach region [$block getRegions] {
+            foreach box [$region getBoundaries] {
+                set y0 [expr {double([$box yMin]) / $dbu}]
+                if {$y0 >= $band_bottom && $y0 < $band_top} {
+                    set group [lindex [$region getGroups] 0]
+                }
+            }
+        }
+        if {$group ne ""} {
+            foreach buffer $buffers {
+                $group addInst $buffer
+            }
+        }
+    }
+    puts "Scan nets fed through the channels: $fed nets, $added buffers"
+}
+feed_scan_nets
