@@ -32,14 +32,14 @@ neighbour balances its port registers to the middle of that window, about
 530 ps at SS, and needs no longer tree. ``pclk`` reaches its registers within
 595 ps with at most 100 ps of skew.
 
-The release build (route-7) meets the cap but not the skew at SS. Measured
-flat at SS, the latest clock pin is at 582.4 ps with the late derate, the
-pins span 493.7 to 554.7 ps nominal, and the skew at the derates is
-113.4 ps (92.1 ps at FF). The top's tree reaches the partitions' pins at
-229.8 to 237.5 ps and their trees take 273.2 to 320.7 ps from there. The
+The release build (route-8) meets the cap but not the skew at SS. Measured
+flat at SS, the latest clock pin is at 582.7 ps with the late derate, the
+pins span 494.1 to 554.9 ps nominal, and the skew at the derates is
+113.3 ps (91.7 ps at FF). The top's tree reaches the partitions' pins at
+230.0 to 237.5 ps and their trees take 273.2 to 320.7 ps from there. The
 earliest pins are the top's south pipe registers. The port registers sit
-within 23.1 ps of their mean at SS. A neighbour that balances to 530 ps is
-within 37 ps of the earliest register and 25 ps of the latest.
+within 7.7 ps of their mean at SS on ``clk`` and 24.8 ps on ``pclk``. A neighbour that balances to 530 ps is
+within 36 ps of the earliest register and 25 ps of the latest.
 
 Port budgets
 ------------
@@ -85,7 +85,7 @@ for each of the 27 SRAMs, the block keeps its static drop within 3% of 0.63 V
 from those feed points, 1.0% inside its partitions and 2.0% in its top. The
 chip's own drop down to M8 comes on top of that. The block is expected to
 draw about 133 mW at 900 MHz, 81 mW of it assumed for the SRAMs. In the
-release build (route-7) the partitions dropped 0.83% (lane) and 0.82%
+release build (route-8) the partitions dropped 0.83% (lane) and 0.82%
 (manager) and the top 1.58% on VDD and 1.45% on VSS, measured by the
 project's own check with each partition's current at its feed crossings,
 which leaves the chip's grid 0.59% of the 3% on VDD.
@@ -215,9 +215,9 @@ Open items
 
 Release 1.0 is not signed off. Every open item stands in
 ``signoff/pending`` with its figure, and the README lists them: the lane's
-segment step in setup, the top's out-stage setup behind a hold cell on
-``m_res_tready`` and two scan outputs, the flat clock skew at SS, three
-slew pins at the top, and the respin's match bit in setup. The sign-off
+segment step in setup, three of lane 0's scan outputs in the functional
+mode at the top (-72.2 ps), the flat clock skew at SS, five slew pins at
+the top, and the respin's match bit in setup. The sign-off
 command's drop check at the top loads each partition at one point, so its
 figure (9.2%) is not the block's drop; the figure above is.
 

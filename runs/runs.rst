@@ -55,6 +55,12 @@ route-7 [#]_             a7b82a4       pme_lane        GDS     -76.7   -24,610  
 route-7                  a7b82a4       pme_manager     GDS     +0.3    0         +8.2      0      3,649
 route-7                  a7b82a4       pme_top         GDS     -96.4   -3,363    +8.2      0      1,380
 route-7                  a7b82a4       lane respin     GDS     -76.8   -24,800   +3.7      0      5,516
+top-2 A [#]_             92b1661       pme_top         GDS     -63.4   --        +8.2      0      --
+top-2 B                  ca6401e       pme_top         GDS     +4.5    0         +8.9      0      --
+route-8 [#]_             7d85eaf       pme_lane        GDS     -76.7   -24,610   +3.5      0      5,516
+route-8                  7d85eaf       pme_manager     GDS     +0.3    0         +8.2      0      3,649
+route-8                  7d85eaf       pme_top         GDS     -72.2   -152      +8.1      0      1,382
+route-8                  7d85eaf       lane respin     GDS     -76.8   -24,800   +3.7      0      5,516
 =======================  ============  ==============  ======  ======  ========  ========  =====  ========
 
 .. [#] The flow scripts of this commit, before the spare mix and routing-layer
@@ -108,6 +114,16 @@ route-7                  a7b82a4       lane respin     GDS     -76.8   -24,800  
    fresh clone, 6 threads a stage, with the partitions' stages taken from
    route-6's build folder and checked by content hash (route-7); the sign-off
    command's figures.
+
+.. [#] The top alone on copies of route-7's build folder, 6 threads a stage
+   (record top-2). Trial A's figures are the flow's own reading of its final
+   database with its SPEF, one corner a session; trial B's are
+   ``signoff run --only slack,electrical,routing`` on its final database.
+
+.. [#] Release 1.0 from an empty build folder: the partitions built by make
+   at b70a9ca, then ``make signoff SIGNOFF_FLAGS=--record`` at 7d85eaf in the
+   same clone, whose partition inputs are the same by content (route-8); the
+   sign-off command's figures. The top's TNS counts its scan outputs.
 
 Checks of the function and the constraints:
 

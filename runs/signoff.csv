@@ -39,30 +39,30 @@ pme_manager,synth_cells,19979
 pme_manager,timed_endpoints,23586
 pme_manager,wire_length_um,245485
 pme_top,bench_values_bytes_per_cycle,64
-pme_top,cell_area_um2,1379.94
+pme_top,cell_area_um2,1381.95
 pme_top,core_area_um2,102275
 pme_top,die_area_um2,105229
 pme_top,excepted_endpoints,344
 pme_top,exceptions,10
-pme_top,hold_slack_ns,0.008209
+pme_top,hold_slack_ns,0.008133
 pme_top,max_delays_ns,1.111
 pme_top,period_ns,1.111
-pme_top,power_mw,186.431
-pme_top,setup_slack_ns,-0.096397
+pme_top,power_mw,186.432
+pme_top,setup_slack_ns,-0.072208
 pme_top,synth_cells,6443
 pme_top,timed_endpoints,15396
-pme_top,wire_length_um,273871
+pme_top,wire_length_um,274469
 pme_top_respin,bench_values_bytes_per_cycle,64
-pme_top_respin,cell_area_um2,1379.94
+pme_top_respin,cell_area_um2,1381.95
 pme_top_respin,core_area_um2,102275
 pme_top_respin,die_area_um2,105229
 pme_top_respin,excepted_endpoints,344
 pme_top_respin,exceptions,10
-pme_top_respin,hold_slack_ns,0.008209
+pme_top_respin,hold_slack_ns,0.008133
 pme_top_respin,max_delays_ns,1.111
 pme_top_respin,period_ns,1.111
-pme_top_respin,power_mw,186.434
-pme_top_respin,setup_slack_ns,-0.096397
+pme_top_respin,power_mw,186.435
+pme_top_respin,setup_slack_ns,-0.072209
 pme_top_respin,synth_cells,6443
 pme_top_respin,timed_endpoints,15396
-pme_top_respin,wire_length_um,273871
+pme_top_respin,wire_length_um,274469

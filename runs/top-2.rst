@@ -144,11 +144,23 @@ worst hold, func FF                    +8.2 ps         +8.9 ps
 pins over the slew limit at SS         6 (470.5 ps)    3 (596.1 ps)
 =====================================  ==============  ==============
 
-The scan outputs pass. The out stage's paths from ``m_res_tready`` land at
--3.0 to +1.7 ps, where trial A left them +16.9 ps. Three slew pins remain,
-on nets of the APB side that the global placer now put in lane 3's channel
-(y = 93 um), 90 um from their pins on the south edge: the APB reset
-synchronizer's two RESETN pins at 596 ps, behind the port buffer
-``input47``, whose net runs 260 um for that span (82 um of it on M2), and
-``output803`` at 448.6 ps from ``apb_prdata[31]``'s register. Trial B is
-in the flow from the commit after the release build; it is not in it.
+The scan outputs pass. In the flow's own reading the out stage's paths
+from ``m_res_tready`` land at -3.0 to +1.7 ps, where trial A left them
++16.9 ps. Sign-off on trial B's final database (``signoff run --only
+slack,electrical,routing``, which extracts afresh) passes slack and
+routing::
+
+    figures: setup_slack_ns=0.004455 hold_slack_ns=0.008913
+    fail pending/*: nothing fails under the pending row pme_top:slack:
+      remove the row
+    fail slew/func/SS: 3 pins over; worst apb_rst_n$_DFF_PN0_/RESETN
+      0.5961 ns (at most 0.32), u_apb_reset.meta$_DFF_PN0_/RESETN 0.596 ns
+
+Three slew pins remain, on nets of the APB side whose registers stand in
+lane 3's channel (y = 93 um, as in route-8), 90 um from their pins on the
+south edge: the APB reset synchronizer's two RESETN pins at 596 ps, behind
+the port buffer ``input47``, whose net runs 260 um for that span (82 um of
+it on M2), and ``output803`` at 448.6 ps from ``apb_prdata[31]``'s
+register. The release
+build (route-8, 7d85eaf) has trial A's flow; trial B is in the flow from
+ca6401e and has not been through a release build.

@@ -17,22 +17,27 @@ wires and straps, the only layer on which it may cross them, and the dark
 bands are the channels that hold the top's own cells.
 
 **Status: release 1.0, not signed off.** The RTL is frozen. Release 1.0 is
-the build of commit a7b82a4: `make signoff SIGNOFF_FLAGS=--record` in a
-fresh clone, every flow stage at 6 threads, with the release bars of
-`make release` run beside it level by level as each sign-off run finished
-(route-7, `runs/route-7.rst`). The clone's partition stages were seeded
-from route-6's build folder and checked by make's content hashes; the two
-stages whose scripts had changed ran again and gave databases equal to
-route-6's, so the lane and the manager are route-6's and the top was built
-in the run. The second stepping ran inside the same `make signoff`.
+the build of commit 7d85eaf (route-8, `runs/route-8.rst`): the partitions
+built by make from an empty build folder in a fresh clone, every flow stage
+at 6 threads, then `make signoff SIGNOFF_FLAGS=--record` in the same clone
+at 7d85eaf, whose partition inputs are the same by content, so make took
+the partitions as built and built the top and the second stepping in the
+run. The release bars of `make release` ran beside it, level by level as
+each sign-off run finished. Every partition database came out equal byte
+for byte to route-7's, the build that release 1.0 named before (a7b82a4,
+whose partitions were seeded from an earlier build folder). The flow at
+later commits differs at the top (record top-2, trial B: lane 0's scan
+outputs pass); it has not been through a release build, and
+`signoff/pending` at those commits lists what that flow leaves open (no row
+for the top's slack, which trial B passes).
 
 | Run | Sign-off | Release bars | What is open |
 |---|---|---|---|
 | `pme_manager` | **SIGNOFF PASS**, 27 checks | **SIGNOFF PASS**, 28 checks | nothing; its sign-off stands for both revisions |
 | `pme_lane` | SIGNOFF OPEN, 26 checks passed | FAIL (slack) | the segment step, setup -76.7 ps on 919 endpoints |
-| `pme_top` | SIGNOFF FAIL, 24 checks passed | FAIL (ir, slack, electrical, levels) | setup -96.4 ps on 47 out-stage endpoints from `m_res_tready` and -80.9 ps at two scan outputs, whose pending row had been removed before the run, so the verdict is FAIL where it would read OPEN; three slew pins; the drop check's point load (a fault of the check); the lane's OPEN |
+| `pme_top` | SIGNOFF OPEN, 24 checks passed | FAIL (ir, slack, electrical, levels) | setup -72.2 ps at three of lane 0's scan outputs (the registers' setup passes, +16.1 ps); five slew pins; the drop check's point load (a fault of the check); the lane's OPEN |
 | `pme_lane_respin` | SIGNOFF OPEN, 26 checks passed | FAIL (frozen, slack) | the base lane's segment step and the match bit (-23.8 ps); the frozen check's M1 via count (a fault of the check) |
-| `pme_top_respin` | SIGNOFF FAIL, 23 checks passed | FAIL (frozen, ir, slack, electrical, levels, goals) | the base top's misses (its slack row was removed with the base's); the frozen check stops on the top's own database, which is the base's (a fault of the check) |
+| `pme_top_respin` | SIGNOFF OPEN, 23 checks passed | RESPIN_TOP_RELEASE | the base top's misses; the frozen check stops on the top's own database, which is the base's (a fault of the check) |
 
 Every level passes LVS, the DRC deck, the router's checks, equivalence
 (the respin lane against the patched RTL's synthesis too), the bench,
@@ -42,34 +47,32 @@ input (101 differences), as it must. The project's own checks pass the
 scan shift of every chain, the mutant proofs (0 cases missed), the
 floorplan checks of every final database, the top's drop with distributed
 partition loads, the views' clock latency, the four-state reset check and,
-in flat timing, hold at
-SS and FF, the insertion cap (582.4 ps against 595) and the skew at FF
-(92.1 ps). They miss the flat setup at SS (-108.9 ps, the top's
-out-stage paths, then the lanes' step) and the skew at SS (113.4 ps
-against 100). Each miss is in `signoff/pending` with its figure and cause,
-written after the run. Figures below come from route-7 unless a row names
-another run.
+in flat timing, hold at SS and FF, the insertion cap (582.7 ps against
+595) and the skew at FF (91.7 ps). They miss the flat setup at SS (-76.7
+ps, the lanes' step) and the skew at SS (113.3 ps against 100). Each miss
+is in `signoff/pending` with its figure and cause. Figures below come from
+route-8 unless a row names another run.
 
 ## Targets and measured results
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 900 MHz at SS, 0.63 V, 100 C with OCV | sign-off: manager +0.3 ps (pass); lane -76.7 ps (919 endpoints, the segment step); top -96.4 ps (47 out-stage endpoints from `m_res_tready`, behind a hold cell that the tree stage added) and -80.9 ps at two scan outputs. Flat across all levels: -108.9 ps, the top's out-stage paths and then the lanes' step | [route-7](runs/route-7.rst) |
-| Hold at SS and FF, 8 ps uncertainty | sign-off: lane +3.5 ps, manager +8.2 ps, top +8.2 ps, all at FF (pass). Flat +28.1 ps at SS and +3.5 ps at FF (pass) | [route-7](runs/route-7.rst) |
-| APB clock 100 MHz, scan shift 100 MHz | flat shift mode passes: setup +463.6 ps at SS, hold +8.1 ps at FF; every scan chain shifts at every level | [route-7](runs/route-7.rst) |
-| Port budgets 400 ps streams, 560 ps results, 4 ns APB | in the SDC with `at_mean_arrival`; port registers from their mean at SS: lane 12.6 ps, manager 13.8 ps, top 23.1 ps, all pass (limit 55.5). The top's out stage misses its `m_res_tready` budget (see the first row) | [route-7](runs/route-7.rst) |
-| Clock insertion at most 595 ps, skew within 100 ps | flat with the derates: latest 582.4 ps at SS (pass); skew 113.4 ps at SS and 92.1 ps at FF; every clock pin between 493.7 and 554.7 ps nominal (plan 510 to 550). The partitions' trees 273.2 to 320.7 ps after their pins (plan 280 to 310); the top's pins at 229.8 to 237.5 ps (plan 230 to 240, spread 7.7 ps against 10) | [route-7](runs/route-7.rst) |
-| SLVT at most 32% of cells | routed: top 3.3%, the whole block 5.7% with each partition counted per instance | [route-7](runs/route-7.rst) |
-| Outline a 2:1 rectangle | 229.392 x 458.730 um (2.000), 105,229 um², held at the frozen figure | [route-7](runs/route-7.rst) |
-| Starting utilization 46% lanes, 52% manager | synthesized, on the frozen floorplans: lane 44.9%, manager 50.3% (63.5% and 71.4% with macros) | [route-7](runs/route-7.rst) |
-| Channels at most 12 um | 8.35 to 8.39 um | [route-7](runs/route-7.rst) |
-| Streams west, results east, APB and clock south | held by the floorplan check | [route-7](runs/route-7.rst) |
-| Layers: partitions to M6, top to M7 | routed so at every level; sign-off routing passes at every level | [route-7](runs/route-7.rst) |
-| Static IR drop within 3% per rail (1% a partition, 2% the top) | lane 0.83% and manager 0.82% (pass); top by the own check with each partition's current at its feed crossings 9.95 mV VDD (1.58%) and 9.12 mV VSS (1.45%); the shares add to 2.41%. The sign-off check reads 9.20% and 8.92% at the top because it loads each partition at one point (a fault of the check, listed) | [route-7](runs/route-7.rst) |
+| Core clock 900 MHz at SS, 0.63 V, 100 C with OCV | sign-off: manager +0.3 ps (pass); lane -76.7 ps (919 endpoints, the segment step); top registers +16.1 ps (pass), top outputs -72.2 ps at three of lane 0's scan outputs. Flat across all levels: -76.7 ps, the lanes' step | [route-8](runs/route-8.rst) |
+| Hold at SS and FF, 8 ps uncertainty | sign-off: lane +3.5 ps, manager +8.2 ps, top +8.1 ps, all at FF (pass). Flat +30.5 ps at SS and +3.5 ps at FF (pass) | [route-8](runs/route-8.rst) |
+| APB clock 100 MHz, scan shift 100 MHz | flat shift mode passes: setup +462.8 ps at SS, hold +8.1 ps at FF; every scan chain shifts at every level | [route-8](runs/route-8.rst) |
+| Port budgets 400 ps streams, 560 ps results, 4 ns APB | in the SDC with `at_mean_arrival`; port registers from their mean at SS: lane 12.6 ps, manager 13.8 ps, top 7.7 ps (clk) and 24.8 ps (pclk), all pass (limits 55.5 and 500). The out stage meets its `m_res_tready` budget (+16.1 ps) | [route-8](runs/route-8.rst) |
+| Clock insertion at most 595 ps, skew within 100 ps | flat with the derates: latest 582.7 ps at SS (pass); skew 113.3 ps at SS and 91.7 ps at FF; every clock pin between 494.1 and 554.9 ps nominal (plan 510 to 550). The partitions' trees 273.2 to 320.7 ps after their pins (plan 280 to 310); the top's pins at 230.0 to 237.5 ps (plan 230 to 240, spread 7.5 ps against 10) | [route-8](runs/route-8.rst) |
+| SLVT at most 32% of cells | routed: top 3.3%, the whole block 5.7% with each partition counted per instance | [route-8](runs/route-8.rst) |
+| Outline a 2:1 rectangle | 229.392 x 458.730 um (2.000), 105,229 um², held at the frozen figure | [route-8](runs/route-8.rst) |
+| Starting utilization 46% lanes, 52% manager | synthesized, on the frozen floorplans: lane 44.9%, manager 50.3% (63.5% and 71.4% with macros) | [route-8](runs/route-8.rst) |
+| Channels at most 12 um | 8.35 to 8.39 um | [route-8](runs/route-8.rst) |
+| Streams west, results east, APB and clock south | held by the floorplan check | [route-8](runs/route-8.rst) |
+| Layers: partitions to M6, top to M7 | routed so at every level; sign-off routing passes at every level | [route-8](runs/route-8.rst) |
+| Static IR drop within 3% per rail (1% a partition, 2% the top) | lane 0.83% and manager 0.82% (pass); top by the own check with each partition's current at its feed crossings 9.95 mV VDD (1.58%) and 9.12 mV VSS (1.45%); the shares add to 2.41%. The sign-off check reads 9.20% and 8.92% at the top because it loads each partition at one point (a fault of the check, listed) | [route-8](runs/route-8.rst) |
 | Spare cells at least 2%, within 20 um | routed: lane 2.17% (16.2 um), manager 2.39% (16.7 um); every spare flop on a working leaf and a chain | [route-3](runs/route-3.rst) |
 | 64 bytes per cycle on 64-byte rows | 64.0 on the workload; every testbench run passes at every level | [function-1](runs/function-1.rst) |
 | Result word at most six cycles after its decision | every clean word in 5 cycles in every bench run on the RTL (scripts/latency_check.sh) | [route-5](runs/route-5.rst) |
-| Cells: lane 24,000, manager 18,000, top 9,000 (estimates) | synthesized 28,663, 19,979 and 6,443 | [route-7](runs/route-7.rst) |
+| Cells: lane 24,000, manager 18,000, top 9,000 (estimates) | synthesized 28,663, 19,979 and 6,443 | [route-8](runs/route-8.rst) |
 | Coverage 90% of lines and branches | lane 99.7% and 99.2%, manager 99.7% and 99.7%, top 99.7% and 99.4% | [route-3](runs/route-3.rst) |
 | Mutants 26 of 30 and 14 of 20 in control | lane 27 and 20, manager 28 and 20, top 29 and 20 | [route-3](runs/route-3.rst) |
 
@@ -106,32 +109,37 @@ Open, each listed in `signoff/pending` with its figure:
   routed wire estimate (`runs/placement-3.rst`), the pattern copies kept
   apart in synthesis, and the step's late signals moved to the last gate of
   each wide register (`runs/placement-4.rst`);
-- the top's setup on the out stage (-96.4 ps from `m_res_tready`) and at
-  two scan outputs (-80.9 ps), new in route-7. The tree stage put a 104 ps
-  hold cell on `m_res_tready`: the out stage's clock group arrives after the
-  register that the port budgets count from at FF but before it at SS,
-  since the groups' chains are trimmed by threshold swaps at SS only
-  (`runs/route-7.rst`). Route-6 passed setup there with +39.0 ps;
-- the clock skew at SS: 113.4 ps against 100. The top's trunks now land
-  within 7.7 ps (record top-1) and the insertion passes; what is left is
-  the top's own pipe registers (the earliest pins) and the partitions' own
-  spread of 32 to 37 ps in flat timing, to which the derates add 53 ps;
-- slew: three pins at the top, up to 334.2 ps (`runs/route-7.rst`);
+- the top's setup at three of lane 0's scan outputs in the functional mode
+  (-72.2 ps). Their nets cross four partitions to the south edge; the
+  repair on the global routes splits them and the incremental route takes
+  some pieces along the channels to the die's east end and back
+  (`runs/top-2.rst`). The flow from ca6401e puts a buffer in every channel
+  on those nets and passes them (trial B of top-2, sign-off `--only`:
+  setup +4.5 ps, hold +8.9 ps), not yet through a release build;
+- the clock skew at SS: 113.3 ps against 100. The top's trunks land within
+  7.5 ps and the insertion passes; what is left is the top's own pipe
+  registers (the earliest pins) and the partitions' own spread of 32 to 37
+  ps in flat timing, to which the derates add 53 ps;
+- slew: five pins at the top, up to 470.4 ps, on APB nets that the router
+  takes round the partitions (trial B: three, up to 596.1 ps);
 - static drop: the sign-off check's point load of each partition at the top
   stays open as a fault of the check, with `scripts/top_drop.tcl` standing in;
 - the respin's match bit: NOT LIKE's XOR (XOR2xp5, the spares' only XOR)
-  leaves -23.8 ps at SS on route-7's lane. A lane with faster spare XORs
-  and setup held back on those paths came out 48 ps worse in its segment
-  step, and was dropped (`runs/respin-4.rst`); the frozen checks' faults
-  at the respin lane (M1 via count) and the respin top (its own database
-  is the base's) stay listed as faults of the check;
+  leaves -23.8 ps at SS. A lane with faster spare XORs and setup held back
+  on those paths came out 48 ps worse in its segment step, and was dropped
+  (`runs/respin-4.rst`); the frozen checks' faults at the respin lane (M1
+  via count) and the respin top (its own database is the base's) stay
+  listed as faults of the check;
 - a weakness of the base design: a chained pattern's worst settle case is
-  larger than the plan first said (57 cycles where its formula gave 19).
+  larger than the plan first said (57 cycles where its formula gave 19);
+- a weakness of the flow: the top's tree stage gives databases of the same
+  content but with objects in another order from run to run at 6 threads,
+  so its detailed route and final figures differ by a few ps between builds
+  of one commit (`runs/route-8.rst`). The partitions repeat byte for byte.
 
-Closed since route-6 (record top-1): the top routes with no violation (the
-streams' handshake pins moved beside the channel that brings the core
-reset), its APB hold passes after a hold-only repair on the routed top,
-and the north lanes' clock pins land with the others.
+Closed since route-7 (record top-2): the out stage's setup from
+`m_res_tready` (-96.4 ps, now +16.1 ps); the repair after the tree no
+longer puts hold cells on an input port's net, ahead of its port buffer.
 
 ## RTL freeze
 
