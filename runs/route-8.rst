@@ -147,6 +147,8 @@ pme_lane           SIGNOFF FAIL, 27 passed; failed slack
 pme_top            SIGNOFF FAIL, 25 passed; failed ir, slack, electrical,
                    levels
 pme_lane_respin    SIGNOFF FAIL, 27 passed; failed frozen, slack
+pme_top_respin     SIGNOFF FAIL, 24 passed; failed frozen, ir, slack,
+                   electrical, levels, goals
 =================  ==========================================================
 
 An open item fails under the release bars, so each level but the manager

@@ -37,7 +37,7 @@ for the top's slack, which trial B passes).
 | `pme_lane` | SIGNOFF OPEN, 26 checks passed | FAIL (slack) | the segment step, setup -76.7 ps on 919 endpoints |
 | `pme_top` | SIGNOFF OPEN, 24 checks passed | FAIL (ir, slack, electrical, levels) | setup -72.2 ps at three of lane 0's scan outputs (the registers' setup passes, +16.1 ps); five slew pins; the drop check's point load (a fault of the check); the lane's OPEN |
 | `pme_lane_respin` | SIGNOFF OPEN, 26 checks passed | FAIL (frozen, slack) | the base lane's segment step and the match bit (-23.8 ps); the frozen check's M1 via count (a fault of the check) |
-| `pme_top_respin` | SIGNOFF OPEN, 23 checks passed | RESPIN_TOP_RELEASE | the base top's misses; the frozen check stops on the top's own database, which is the base's (a fault of the check) |
+| `pme_top_respin` | SIGNOFF OPEN, 23 checks passed | FAIL (frozen, ir, slack, electrical, levels, goals) | the base top's misses; the frozen check stops on the top's own database, which is the base's (a fault of the check) |
 
 Every level passes LVS, the DRC deck, the router's checks, equivalence
 (the respin lane against the patched RTL's synthesis too), the bench,
