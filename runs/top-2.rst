@@ -164,3 +164,22 @@ it on M2), and ``output803`` at 448.6 ps from ``apb_prdata[31]``'s
 register. The release
 build (route-8, 7d85eaf) has trial A's flow; trial B is in the flow from
 ca6401e and has not been through a release build.
+
+Trial D: the routed repair of slew on trial B
+---------------------------------------------
+
+On trial B's routed top (its clock trim database), the repair stage was
+run again by hand with the full routed repair (``eco_repair 1``: slew,
+capacitance and hold on the extracted wires) in place of the hold-only
+one; not in the flow. With the threshold swaps on as well, the stage
+stopped after the swaps on ``EST-0104`` (inconsistent parasitics state)
+at its first ``repair_design``, the state that the hold-only mode avoids
+by reading the SPEF again; no level's flow uses that combination today.
+With the swaps off, the repair found 11 slew pins, inserted 2 buffers on
+14 nets and 1 hold buffer, and the incremental route ended clean (85
+violations down to 0 in five iterations). Sign-off ``--only
+slack,electrical,routing`` on the result: setup +4.4 ps, hold +8.9 ps,
+routing pass, and 8 slew pins at SS (the APB reset synchronizer's RESETN
+at 642.6 ps), against trial B's 3. The repair left the reset synchronizer's
+net as it was, and the swaps that it replaced had fixed more pins than it
+did; the routed repair of slew is not the fix for these nets.
