@@ -245,20 +245,31 @@ proc feed_scan_nets {} {
         if {$direction eq "in"} {
             set stops [lreverse $stops]
         }
-        set previous_net $net
+        # The port keeps the net of its own name, or the netlist's writer
+        # would join that net to the port: for scan_out the pin moves to a
+        # new net at the chain's start, and the last buffer drives the
+        # port's net
         set chain_nets {}
+        if {$direction eq "out"} {
+            set previous_net [odb::dbNet_create $block [format "scan_feed_out_%d_pin" $index]]
+            $pin disconnect
+            $pin connect $previous_net
+            lappend chain_nets $previous_net
+        } else {
+            set previous_net $net
+        }
         set count 0
         foreach band $stops {
             lassign $band bottom top
             set name [format "scan_feed_%s_%d_%d" $direction $index $count]
             set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] $name]
-            set out_net [odb::dbNet_create $block ${name}_out]
-            # The buffer takes the far end's connection: for scan_out the
-            # port's, for scan_in the pin's
-            if {$direction eq "out"} {
-                $bterm disconnect
-                $bterm connect $out_net
+            if {$direction eq "out" && $count == [llength $stops] - 1} {
+                set out_net $net
             } else {
+                set out_net [odb::dbNet_create $block ${name}_out]
+            }
+            # For scan_in the last buffer takes the pin's connection
+            if {$direction eq "in"} {
                 $pin disconnect
                 $pin connect $out_net
             }

@@ -61,6 +61,10 @@ route-8 [#]_             7d85eaf       pme_lane        GDS     -76.7   -24,610  
 route-8                  7d85eaf       pme_manager     GDS     +0.3    0         +8.2      0      3,649
 route-8                  7d85eaf       pme_top         GDS     -72.2   -152      +8.1      0      1,382
 route-8                  7d85eaf       lane respin     GDS     -76.8   -24,800   +3.7      0      5,516
+route-9 [#]_             ab3b0bb       pme_lane        GDS     -76.7   -24,610   +3.5      0      5,516
+route-9                  ab3b0bb       pme_manager     GDS     +0.3    0         +8.2      0      3,649
+route-9                  ab3b0bb       pme_top         GDS     +4.5    0         +8.9      0      1,385
+route-9                  ab3b0bb       lane respin     GDS     -76.8   -24,800   +3.7      0      5,516
 =======================  ============  ==============  ======  ======  ========  ========  =====  ========
 
 .. [#] The flow scripts of this commit, before the spare mix and routing-layer
@@ -124,6 +128,11 @@ route-8                  7d85eaf       lane respin     GDS     -76.8   -24,800  
    at b70a9ca, then ``make signoff SIGNOFF_FLAGS=--record`` at 7d85eaf in the
    same clone, whose partition inputs are the same by content (route-8); the
    sign-off command's figures. The top's TNS counts its scan outputs.
+
+.. [#] ``make signoff SIGNOFF_FLAGS=--record`` at ab3b0bb in route-8's clone,
+   the partitions' stages taken as built by content hash (route-9); the
+   sign-off command's figures. The top failed its netlist checks on 20
+   shorted scan outputs, a fault of the flow from ca6401e on.
 
 Checks of the function and the constraints:
 
