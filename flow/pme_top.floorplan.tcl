@@ -333,3 +333,87 @@ proc feed_scan_nets {} {
     puts "Scan nets fed through the channels: $fed nets, $added buffers"
 }
 feed_scan_nets
+
+# The port buffers of the APB side and of the partitions' scan chains stand
+# in the APB band's lowest row, each beside its pin. Left to the placer, the
+# APB ones gathered under the APB registers 30 to 135 um from their pins,
+# the port nets ran along the 8 um band, and the incremental routes after
+# the repairs then took some of the APB nets along the band to a free column
+# at the die's east end and back (trial B of top-2: presetn's net 263 um for
+# a span of 91 um, 596 ps of slew at the APB reset synchronizer). A scan
+# output's buffer stood 90 um from its pin, on 399 ps of slew (trial E1 of
+# top-3). The buffers are placed here, ahead of the taps, on sites clear of
+# the columns where the taps will stand, with room for a larger drive, and
+# are firm from then on. Their port nets are kept, so that neither the port
+# buffering nor the placer's repair replaces them. The top's own chains,
+# which are stitched after placement, keep the flow's port buffers.
+proc buffer_south_ports {} {
+    global block dbu port_buffer tap_master scan_chains
+    set master [[ord::get_db] findMaster $port_buffer]
+    set lowest ""
+    foreach row [$block getRows] {
+        if {$lowest eq "" || [[$row getBBox] yMin] < [[$lowest getBBox] yMin]} {
+            set lowest $row
+        }
+    }
+    set row_box [$lowest getBBox]
+    set site [[$lowest getSite] getWidth]
+    # The taps stage puts a tap every 25 um from each row's start
+    set lattice [expr {round(25.0 * $dbu / $site) * $site}]
+    set tap_width [[[ord::get_db] findMaster $tap_master] getWidth]
+    set reach [expr {round(1.5 * $dbu / $site) * $site}]
+
+    set own_chains [concat {*}[concat {*}[dict values $scan_chains]]]
+    set ports {}
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {[regexp {^(apb_|presetn$|scan_(in|out)\[)} $name] && $name ni $own_chains && [$bterm getNet] ne "NULL"} {
+            lappend ports [list [[$bterm getBBox] xMin] $bterm]
+        }
+    }
+    set free_x [$row_box xMin]
+    set farthest 0
+    foreach entry [lsort -integer -index 0 $ports] {
+        lassign $entry pin_x bterm
+        # The port keeps the net of its own name, or the netlist's writer
+        # would join that net to the port; the core's pins move to a new one
+        set net [$bterm getNet]
+        set name port_[string trimright [regsub -all {[][]} [$bterm getName] _] _]
+        set buffer [odb::dbInst_create $block $master $name]
+        set core_net [odb::dbNet_create $block ${name}_core]
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $core_net
+        }
+        if {[$bterm getIoType] eq "INPUT"} {
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $core_net
+        } else {
+            [$buffer findITerm A] connect $core_net
+            [$buffer findITerm Y] connect $net
+        }
+        $net setDoNotTouch 1
+
+        set box [$bterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax] - [$master getWidth]) / 2}]
+        set x [expr {[$row_box xMin] + round(double($x - [$row_box xMin]) / $site) * $site}]
+        set offset [expr {($x - [$row_box xMin]) % $lattice}]
+        if {$offset < $tap_width} {
+            set x [expr {$x - $offset + $tap_width}]
+        } elseif {$offset + $reach > $lattice} {
+            set x [expr {$x - $offset + $lattice + $tap_width}]
+        }
+        set x [expr {max($x, $free_x)}]
+        set free_x [expr {$x + $reach}]
+        if {$free_x > [$row_box xMax]} {
+            error "the south port buffers do not fit the APB band's lowest row"
+        }
+        set farthest [expr {max($farthest, abs($x + [$master getWidth] / 2 - ([$box xMin] + [$box xMax]) / 2))}]
+        $buffer setOrient [$lowest getOrient]
+        $buffer setLocation $x [$row_box yMin]
+        $buffer setPlacementStatus FIRM
+    }
+    puts [format "South port buffers beside their pins: %d, farthest %.2f um from its pin" [llength $ports] \
+        [expr {double($farthest) / $dbu}]]
+}
+buffer_south_ports
