@@ -311,12 +311,27 @@ top's registers, local branches       510 to 550 ps  40 ps
 all registers and SRAM clock pins     510 to 550 ps  40 ps
 ====================================  =============  ======
 
+The built partitions came out a little off these figures: a lane's tree
+reaches its registers 285 to 321 ps after its pin and the manager's 273 to
+310 ps (route-8, flat at SS). With the derates, the skew across the lanes
+alone is then about ``1.05 * (L + 4 + 321) - 0.95 * (L + 285) = 70 + 0.1 * L``
+ps for lane pins at L ps, and every ps between the lanes' pins adds about
+another. The top therefore puts the lanes' pins at 231 ps, trimmed to within
+1.5 ps, and the manager's at 240 ps, which brings the manager's earliest
+registers up to the lanes'. Its own registers land in 524 to 553 ps as the
+flow measures them (the late arrival over the late derate, which at those
+registers reads 12 to 14 ps above the early arrival over the early derate):
+the lanes' latest registers reach about 583 ps with the late derate, so the
+earliest may come no sooner than 483 ps with the early one, and at 553 ps the
+top's latest stays below the lanes' latest. In route-8, with every pin at
+235 ps and the top's registers at 510 to 550 ps, the skew read 113.3 ps.
+
 The top's share is set by the farthest pin. Lane 0's clock pin is about 380 um
 north of the clock port and about 416 um of wire from it, and a buffered
 clock wire on M7 takes 33 to 39 ps per station at SS, so lane 0's station is
 reached in about 165 ps before any padding.
-We put every pin at 235 ps, which leaves room to pad the nearer pins and to
-trim each pin after routing. A partition tree for a few thousand registers and
+The plan put every pin at 235 ps, which leaves room to pad the nearer pins
+and to trim each pin after routing. A partition tree for a few thousand registers and
 five or seven SRAMs takes about 300 ps in ASAP7 at SS, and we allow 30 ps of
 spread for it. The sum gives the window. The top's registers sit in the
 channels and in the band east of the manager, and their branches carry the
@@ -349,7 +364,7 @@ stretch to the top's own registers.
   station in its channel. Every padding buffer stands in that channel,
   within 10 um of the pin, so no padding wire crosses a partition. The chain
   is grown at placement in LVT BUFx4 until the pin is within half a cell
-  of 235 ps, and then trimmed there (see below). Lane 0, whose station is the latest,
+  of its target, and then trimmed there (see below). Lane 0, whose station is the latest,
   gets the shortest chain (about 70 ps, 3 cells) and lane 3 the longest
   (about 175 ps, 6 cells).
 * The top's registers are grouped by where they stand, and each group
@@ -382,8 +397,12 @@ stretch to the top's own registers.
   (``clock_tree_synthesis -clk_nets`` with the group's root net). The chain
   stands in the tap's channel, and it is grown at placement until the middle
   of the group's latencies (halfway between its earliest and latest
-  register) reaches 530 ps. The window bounds both ends, so a mean would say
-  too little. The pipe groups' trees stay in their channels and span at
+  register) reaches the middle of the top's window. The window bounds both
+  ends, so a mean would say too little. The tree builder still spreads a
+  group's leaves by up to 46 ps (route-8), so the ends of a leaf net (register
+  clock pins or clock gates) that land more than 25 ps before the group's
+  latest register get a short delay chain of their own, grown and trimmed
+  like the others, and the group's chain is then trimmed again. The pipe groups' trees stay in their channels and span at
   most 76 um. The east band's chain
   runs east along the south pipe channel and then about 50 um north into the
   band. No top register hangs on a branch that leaves its own channel or
@@ -405,7 +424,9 @@ the router then varied the trunks by 45 ps (217.5 to 263.0 ps in route-3). A
 clock trim stage on the routed top therefore extracts the parasitics, reads
 each pin's latency and each group's mean latency at SS, and swaps the
 threshold voltage of the cells in each padding and delay chain until each
-lands nearest its target: 235 ps for the pins and 530 ps for the groups. An
+lands nearest its target: each pin's own target, the middle of the window
+for each group, and the window's width less 4 ps before the group's latest
+register for each padded end. An
 LVT, RVT and SLVT cell of one size have the same footprint and pins, so the
 swap moves no cell and changes no wire.
 

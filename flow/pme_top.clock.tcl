@@ -311,13 +311,13 @@ proc refresh_parasitics {} {
 # Swaps the threshold voltage of a chain's cells, one cell at a time, until
 # the measured latency is within half a step of the target. LVT, RVT and
 # SLVT cells of one size share their footprint and pins, so nothing moves.
-proc trim_chain {cells target measure} {
+proc trim_chain {cells target measure {tolerance 3.0}} {
     set db [ord::get_db]
     set latency [{*}$measure]
     set slower {SL L L R}
     set faster {R L L SL}
     for {set round 0} {$round < 4 * [llength $cells]} {incr round} {
-        if {abs($latency - $target) <= 3.0} break
+        if {abs($latency - $target) <= $tolerance} break
         set order [expr {$latency < $target ? $slower : $faster}]
         set swapped 0
         foreach inst $cells {
@@ -416,15 +416,123 @@ proc pin_measure {pin_name} {
     return [list pin_latency $pin_name]
 }
 
+proc pin_target {pin_name} {
+    global clock_pin_targets clock_partition_window
+    if {[dict exists $clock_pin_targets $pin_name]} {
+        return [dict get $clock_pin_targets $pin_name]
+    }
+    return [expr {([lindex $clock_partition_window 0] + [lindex $clock_partition_window 1]) / 2.0}]
+}
+
+# Earliest latency in ps of the registers behind a clock net
+proc earliest_behind {net} {
+    return [tcl::mathfunc::min {*}[lmap pin [tree_registers $net] {pin_latency $pin}]]
+}
+
+# Clock gates and register clock pins that end a clock tree
+proc tree_ends {net} {
+    set ends {}
+    foreach load [loads_of $net] {
+        set inst [$load getInst]
+        if {[string match clkload* [$inst getName]]} continue
+        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} {
+                lappend ends {*}[tree_ends $output]
+            }
+        } else {
+            lappend ends $load
+        }
+    }
+    return $ends
+}
+
+proc end_latency {iterm} {
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        return [earliest_behind [[$inst findITerm GCLK] getNet]]
+    }
+    return [pin_latency [pin_name_of $iterm]]
+}
+
+# The tree builder balances a group's ends coarsely: in route-8 one leaf of
+# south_east's pipe registers landed 46 ps before the group's latest, so
+# that the group's middle stood in the window while that leaf missed it and
+# set the flat skew. The ends of a net that land more than the given spread
+# before the group's latest register get a delay chain of their own, grown
+# in whole cells until they are inside the spread and then trimmed to just
+# inside it. A cell adds 15 to 25 ps, so no padded end passes the latest.
+proc pad_early_ends {group spread master} {
+    set block [ord::get_db_block]
+    set root_net [[[$block findInst clock_root_$group] findITerm Y] getNet]
+    set latest [tcl::mathfunc::max {*}[lmap pin [tree_registers $root_net] {pin_latency $pin}]]
+    set floor [expr {$latest - $spread}]
+    set early [dict create]
+    foreach end [tree_ends $root_net] {
+        if {[end_latency $end] < $floor} {
+            dict lappend early [[$end getNet] getName] $end
+        }
+    }
+    set padded 0
+    foreach prefix [lmap inst [$block getInsts] {
+        regexp -inline "^clock_leaf_${group}_(\\d+)_0\$" [$inst getName]
+    }] {
+        if {[llength $prefix]} {
+            set padded [expr {max($padded, [lindex $prefix 1] + 1)}]
+        }
+    }
+    set first $padded
+    dict for {net_name ends} $early {
+        lassign [[[lindex $ends 0] getInst] getLocation] x y
+        set loads $ends
+        set cells {}
+        set below ""
+        set latency [tcl::mathfunc::min {*}[lmap end $ends {end_latency $end}]]
+        while {$latency < $floor + 1.5} {
+            set buffer [insert_before $loads $master clock_leaf_${group}_${padded}_[llength $cells] $x $y]
+            if {$below eq ""} {
+                set below [[$buffer findITerm Y] getNet]
+            }
+            set cells [linsert $cells 0 $buffer]
+            set loads [list [$buffer findITerm A]]
+            estimate_parasitics -placement
+            set latency [earliest_behind $below]
+            if {[llength $cells] > 4} {
+                error "the ends on $net_name in group $group did not reach $floor ps"
+            }
+        }
+        set latency [trim_chain $cells [expr {$floor + 3.0}] [list earliest_behind $below]]
+        puts [format "Clock group %s: %d ends on %s padded with %d cells, earliest now %.1f ps, latest %.1f" \
+            $group [llength $ends] $net_name [llength $cells] $latency $latest]
+        incr padded
+    }
+    return [expr {$padded - $first}]
+}
+
+# Each padded end's cells, from its tap, and the clock net below them
+proc leaf_pads {group} {
+    set pads [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp "^clock_leaf_${group}_(\\d+)_(\\d+)\$" [$inst getName] -> leaf index]} {
+            dict lappend pads $leaf [list $index $inst]
+        }
+    }
+    set result {}
+    dict for {leaf entries} $pads {
+        set cells [lmap entry [lsort -integer -decreasing -index 0 $entries] {lindex $entry 1}]
+        lappend result $cells [[[lindex $cells end] findITerm Y] getNet]
+    }
+    return $result
+}
+
 # Spine, padding chains and group chains, each grown until it lands
 proc land_level_trees {} {
-    global partition_clocks clock_groups clock_trunk_buffer clock_chain_buffer clock_partition_window \
-        clock_register_window
+    global partition_clocks clock_groups clock_trunk_buffer clock_chain_buffer clock_register_window \
+        clock_pin_tolerance
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set bands [free_bands]
     set clock_net [[$block findBTerm clk] getNet]
-    set pin_target [expr {([lindex $clock_partition_window 0] + [lindex $clock_partition_window 1]) / 2.0}]
     set group_target [expr {([lindex $clock_register_window 0] + [lindex $clock_register_window 1]) / 2.0}]
 
     # Partition pins, and the spine's x at their mean
@@ -486,8 +594,8 @@ proc land_level_trees {} {
         estimate_parasitics -placement
         set inst_name [lindex [split $pin_name /] 0]
         set cells [grow_chain $iterm clock_pad_$inst_name $clock_chain_buffer $x [expr {($bottom + $top) / 2}] \
-            $pin_target [pin_measure $pin_name]]
-        set latency [trim_chain [pin_trim_cells $inst_name] $pin_target [pin_measure $pin_name]]
+            [pin_target $pin_name] [pin_measure $pin_name]]
+        set latency [trim_chain [pin_trim_cells $inst_name] [pin_target $pin_name] [pin_measure $pin_name] $clock_pin_tolerance]
         puts [format "Clock pin %s: station %d, %d padding buffers, %.1f ps" $pin_name $index [llength $cells] $latency]
     }
 
@@ -511,10 +619,21 @@ proc land_level_trees {} {
         puts [format "Clock group %s: tap %s, %d delay buffers, middle %.1f ps" $group $tap $count $latency]
     }
 
+    # Early ends padded, and each chain trimmed again with them, twice, since
+    # the trim moves the whole group
+    set spread [expr {[lindex $clock_register_window 1] - [lindex $clock_register_window 0] - 4.0}]
+    foreach {group input} $group_roots {
+        for {set pass 0} {$pass < 2} {incr pass} {
+            if {![pad_early_ends $group $spread $clock_chain_buffer]} break
+            set latency [trim_chain [chain_cells clock_chain_$group] $group_target [list group_latency $group]]
+            puts [format "Clock group %s: middle %.1f ps with its padded ends" $group $latency]
+        }
+    }
+
     # The group chains load the pin nets, so the pins are trimmed again
     foreach {pin_name entry} $pins {
         set inst_name [lindex [split $pin_name /] 0]
-        set latency [trim_chain [pin_trim_cells $inst_name] $pin_target [pin_measure $pin_name]]
+        set latency [trim_chain [pin_trim_cells $inst_name] [pin_target $pin_name] [pin_measure $pin_name] $clock_pin_tolerance]
         puts [format "Clock pin %s: %.1f ps after the group chains" $pin_name $latency]
     }
     report_level_clocks landed
@@ -555,19 +674,19 @@ proc keep_input_port_nets {} {
 
 # After routing: each pin and then each group trimmed on extracted parasitics
 proc trim_level_clocks {} {
-    global partition_cells clock_groups clock_partition_window clock_register_window
+    global partition_cells clock_groups clock_register_window clock_pin_tolerance
     set partition_clocks {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] getName] in $partition_cells} {
             lappend partition_clocks [$inst getName]/clk
         }
     }
-    set pin_target [expr {([lindex $clock_partition_window 0] + [lindex $clock_partition_window 1]) / 2.0}]
     set group_target [expr {([lindex $clock_register_window 0] + [lindex $clock_register_window 1]) / 2.0}]
+    set spread [expr {[lindex $clock_register_window 1] - [lindex $clock_register_window 0] - 4.0}]
     foreach pin_name $partition_clocks {
         set inst_name [lindex [split $pin_name /] 0]
         set before [pin_latency $pin_name]
-        set after [trim_chain [pin_trim_cells $inst_name] $pin_target [pin_measure $pin_name]]
+        set after [trim_chain [pin_trim_cells $inst_name] [pin_target $pin_name] [pin_measure $pin_name] $clock_pin_tolerance]
         puts [format "Clock trim %s: %.1f ps, now %.1f ps" $pin_name $before $after]
     }
     foreach {group kind partitions tap span} $clock_groups {
@@ -575,6 +694,14 @@ proc trim_level_clocks {} {
         set before [group_latency $group]
         set after [trim_chain [chain_cells clock_chain_$group] $group_target [list group_latency $group]]
         puts [format "Clock trim group %s: middle %.1f ps, now %.1f ps" $group $before $after]
+        set root_net [[[[ord::get_db_block] findInst clock_root_$group] findITerm Y] getNet]
+        set latest [tcl::mathfunc::max {*}[lmap pin [tree_registers $root_net] {pin_latency $pin}]]
+        set floor [expr {max([lindex $clock_register_window 0], $latest - $spread)}]
+        foreach {cells net} [leaf_pads $group] {
+            set before [earliest_behind $net]
+            set after [trim_chain $cells [expr {$floor + 3.0}] [list earliest_behind $net]]
+            puts [format "Clock trim padded ends %s: earliest %.1f ps, now %.1f ps" [[lindex $cells 0] getName] $before $after]
+        }
     }
 }
 

@@ -78,9 +78,25 @@ set clock_tree_options {-macro_clustering_size 4 -macro_clustering_max_diameter 
 set setup_margin 5
 set setup_repair_share 100
 # The top's tree reaches each partition pin in 230 to 240 ps, and its own
-# registers, in three groups, land in the partitions' window of 510 to 550 ps
+# registers, in three groups, land in 524 to 553 ps. The lanes' latest
+# registers reach 582.7 ps with the late derate (route-8), so for the 100 ps
+# skew limit the earliest register may come no sooner than 482.7 ps with
+# the early one. The flow measures the late arrival over the late derate,
+# which at the top's registers read 12 to 14 ps above the early arrival over
+# the early derate in route-8: hence 524. At 553 the top's latest register
+# stays below the lanes' latest.
 set clock_partition_window {230 240}
-set clock_register_window {510 550}
+set clock_register_window {524 553}
+# A lane's tree reaches its registers 285 to 321 ps after its pin, the
+# manager's 273 to 310 ps (route-8's flat timing at SS). With the derates,
+# the skew across the lanes alone is then 70 ps plus a tenth of their pins'
+# latency, and each ps between the lanes' pins adds another: the lanes'
+# pins go to 231 ps, trimmed to within 1.5 ps, and the manager's to 240 ps,
+# which brings its earliest registers up to the lanes'. Trimmed to within
+# 3 ps, the lanes' pins landed 6 ps apart and the flat skew read 99.9 ps
+# (trial E2 of top-3).
+set clock_pin_targets {u_lane0/clk 231 u_lane1/clk 231 u_lane2/clk 231 u_lane3/clk 231 u_manager/clk 240}
+set clock_pin_tolerance 1.5
 # The top's long wires, clock and signal, cross the partitions, where only
 # M7 is free
 set clock_wire_layer M7
