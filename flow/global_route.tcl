@@ -42,6 +42,25 @@ if {$repair_on_global_routes} {
     global_route -start_incremental
     detailed_placement -max_displacement {2000 300}
     global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_timing.rpt
+
+    # A level may repair again on the last incremental route, whose changed
+    # nets can take a longer way than the first route gave them, until a
+    # round changes no cell
+    if {![info exists global_route_repair_rounds]} {
+        set global_route_repair_rounds 0
+    }
+    for {set round 1} {$round <= $global_route_repair_rounds} {incr round} {
+        estimate_parasitics -global_routing
+        set before [lmap inst [[ord::get_db_block] getInsts] {[$inst getMaster] getName}]
+        repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+        if {[lmap inst [[ord::get_db_block] getInsts] {[$inst getMaster] getName}] eq $before} {
+            puts "Repair round $round on the global routes changed no cell"
+            break
+        }
+        global_route -start_incremental
+        detailed_placement -max_displacement {2000 300}
+        global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_$round.rpt
+    }
 }
 
 repair_antennas -iterations 5 -ratio_margin 20

@@ -9,6 +9,13 @@ set routing_adjustment 0.1
 # The incremental route after it runs with the 3D router below.
 set repair_on_global_routes 1
 set setup_repair_on_global_routes 0
+# The incremental route after a repair takes a few of the changed nets a
+# long way round, and the flow's second repair leaves those as they are: in
+# trial E2 of top-3 one net ended at 611 ps of slew on the global routes.
+# Further rounds of repair and incremental route took the pins over the
+# limit on the global routes' estimate to none within two rounds there, and
+# at sign-off trial F kept 7 pins over, against E2's 60.
+set global_route_repair_rounds 4
 
 # The top's wires may cross a partition only on M7. The router's default
 # 2D stage spread them over M2 to M5 there and ended with 188,000 of
