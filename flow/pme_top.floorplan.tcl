@@ -334,7 +334,7 @@ proc feed_scan_nets {} {
 }
 feed_scan_nets
 
-# The port buffers of the APB side and of the partitions' scan chains stand
+# The port buffers of the APB side and of the partitions' scan outputs stand
 # in the APB band's lowest row, each beside its pin. Left to the placer, the
 # APB ones gathered under the APB registers 30 to 135 um from their pins,
 # the port nets ran along the 8 um band, and the incremental routes after
@@ -345,8 +345,11 @@ feed_scan_nets
 # top-3). The buffers are placed here, ahead of the taps, on sites clear of
 # the columns where the taps will stand, with room for a larger drive, and
 # are firm from then on. Their port nets are kept, so that neither the port
-# buffering nor the placer's repair replaces them. The top's own chains,
-# which are stitched after placement, keep the flow's port buffers.
+# buffering nor the placer's repair replaces them. The scan inputs keep the
+# flow's buffering: with a buffer at each pin, scan_in[2] missed its budget
+# into lane 0 by 148 to 159 ps in trials E2 to H, and without, it passes
+# (trial I). The top's own chains, which are stitched after placement, keep
+# the flow's port buffers too.
 proc buffer_south_ports {} {
     global block dbu port_buffer tap_master scan_chains
     set master [[ord::get_db] findMaster $port_buffer]
@@ -367,7 +370,7 @@ proc buffer_south_ports {} {
     set ports {}
     foreach bterm [$block getBTerms] {
         set name [$bterm getName]
-        if {[regexp {^(apb_|presetn$|scan_(in|out)\[)} $name] && $name ni $own_chains && [$bterm getNet] ne "NULL"} {
+        if {[regexp {^(apb_|presetn$|scan_out\[)} $name] && $name ni $own_chains && [$bterm getNet] ne "NULL"} {
             lappend ports [list [[$bterm getBBox] xMin] $bterm]
         }
     }
