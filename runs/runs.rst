@@ -65,6 +65,12 @@ route-9 [#]_             ab3b0bb       pme_lane        GDS     -76.7   -24,610  
 route-9                  ab3b0bb       pme_manager     GDS     +0.3    0         +8.2      0      3,649
 route-9                  ab3b0bb       pme_top         GDS     +4.5    0         +8.9      0      1,385
 route-9                  ab3b0bb       lane respin     GDS     -76.8   -24,800   +3.7      0      5,516
+top-3 E1 [#]_            --            pme_top         GDS     +24.1   0         +8.1      0      --
+top-3 E2                 --            pme_top         GDS     -150.1  --        +8.2      0      --
+top-3 F                  --            pme_top         GDS     -149.0  --        +8.1      0      --
+top-3 G                  --            pme_top         GDS     -148.5  --        +8.1      0      --
+top-3 H                  --            pme_top         trim    -159.4  --        --        --     --
+top-3 I                  aae3fc9       pme_top         GDS     +26.2   0         +8.6      0      --
 =======================  ============  ==============  ======  ======  ========  ========  =====  ========
 
 .. [#] The flow scripts of this commit, before the spare mix and routing-layer
@@ -133,6 +139,11 @@ route-9                  ab3b0bb       lane respin     GDS     -76.8   -24,800  
    the partitions' stages taken as built by content hash (route-9); the
    sign-off command's figures. The top failed its netlist checks on 20
    shorted scan outputs, a fault of the flow from ca6401e on.
+
+.. [#] The top alone on copies of route-9's partitions, 6 threads a stage
+   (record top-3); ``signoff run --only`` on each final database, trial H the
+   flow's own reading at its clock trim stage. Only trial I's flow was
+   committed as such (aae3fc9, bar comments); G's is that of 2b460ad.
 
 Checks of the function and the constraints:
 
