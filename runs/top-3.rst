@@ -228,8 +228,7 @@ slack,electrical,clocks,structure,equiv,routing``::
     fail slew/func/SS: 1 pins over; worst request_wdata[23]$_DFF_P_/D 0.329 ns (at most 0.32)
 
 One slew pin is left, 9 ps over at SS only: the input of an APB request
-register in the east band, 90 um and more from the APB registers, which
-the repair stage's threshold swaps did not bring under. Flat timing at SS::
+register, which the repair stage's threshold swaps did not bring under. Flat timing at SS::
 
     FAIL setup.func_ss                  WNS -76.7 ps, TNS -98424.5 ps, 3677 violating endpoints
     PASS hold.func_ss                   WNS 18.5 ps, TNS 0.0 ps, 0 violating endpoints
