@@ -25,11 +25,20 @@ the partitions as built and built the top and the second stepping in the
 run. The release bars of `make release` ran beside it, level by level as
 each sign-off run finished. Every partition database came out equal byte
 for byte to route-7's, the build that release 1.0 named before (a7b82a4,
-whose partitions were seeded from an earlier build folder). The flow at
-later commits differs at the top (record top-2, trial B: lane 0's scan
-outputs pass); it has not been through a release build, and
-`signoff/pending` at those commits lists what that flow leaves open (no row
-for the top's slack, which trial B passes).
+whose partitions were seeded from an earlier build folder).
+
+The flow at later commits differs at the top. A release build of trial B's
+flow (route-9 at ab3b0bb, `runs/route-9.rst`) passed the top's slack but
+failed its netlist checks: the channel buffers on the scan nets had left 20
+partition pins on nets named like their ports, which the netlist writer
+joins to the ports. That is fixed from 03d2dee. The flow from aae3fc9
+(record top-3) also puts the APB and scan output port buffers beside their
+pins, lands the top's registers and the partitions' pins so that the flat
+skew passes, and repairs the last global routes again until nothing
+changes. Its trial I passes the top's slack (+26.2 ps), hold, clocks,
+structure, equivalence and routing with one slew pin left (329.0 ps), and
+the flat skew at SS reads 95.4 ps. It has not been through a release build;
+`signoff/pending` lists what it is expected to leave open.
 
 | Run | Sign-off | Release bars | What is open |
 |---|---|---|---|
@@ -113,15 +122,19 @@ Open, each listed in `signoff/pending` with its figure:
   (-72.2 ps). Their nets cross four partitions to the south edge; the
   repair on the global routes splits them and the incremental route takes
   some pieces along the channels to the die's east end and back
-  (`runs/top-2.rst`). The flow from ca6401e puts a buffer in every channel
-  on those nets and passes them (trial B of top-2, sign-off `--only`:
-  setup +4.5 ps, hold +8.9 ps), not yet through a release build;
-- the clock skew at SS: 113.3 ps against 100. The top's trunks land within
-  7.5 ps and the insertion passes; what is left is the top's own pipe
-  registers (the earliest pins) and the partitions' own spread of 32 to 37
-  ps in flat timing, to which the derates add 53 ps;
+  (`runs/top-2.rst`). A buffer in every channel on those nets passes them
+  (route-9: setup +4.5 ps; trial I of top-3: +26.2 ps), not yet in a
+  release that passes its other checks;
+- the clock skew at SS: 113.3 ps against 100 (route-9: 122.9 ps). The top's
+  own registers were the earliest pins and the manager's tree reaches its
+  registers 12 ps sooner than a lane's; the flow from f561cc3 pads a group's
+  early leaves and gives each partition pin its own target, and trial I of
+  top-3 reads 95.4 ps, not yet through a release build;
 - slew: five pins at the top, up to 470.4 ps, on APB nets that the router
-  takes round the partitions (trial B: three, up to 596.1 ps);
+  takes round the partitions (route-9: three, up to 596.1 ps). Trial I of
+  top-3 leaves one, at 329.0 ps, after the APB port buffers went beside
+  their pins and the last global routes were repaired again; a larger
+  repair margin stopped the incremental route (`GRT-0232`);
 - static drop: the sign-off check's point load of each partition at the top
   stays open as a fault of the check, with `scripts/top_drop.tcl` standing in;
 - the respin's match bit: NOT LIKE's XOR (XOR2xp5, the spares' only XOR)
@@ -135,7 +148,13 @@ Open, each listed in `signoff/pending` with its figure:
 - a weakness of the flow: the top's tree stage gives databases of the same
   content but with objects in another order from run to run at 6 threads,
   so its detailed route and final figures differ by a few ps between builds
-  of one commit (`runs/route-8.rst`). The partitions repeat byte for byte.
+  of one commit (`runs/route-8.rst`). The partitions repeat byte for byte;
+  route-9 repeated trial B's top exactly;
+- a weakness of the checks: the flat script reports `pclk`'s clock window
+  without a limit, though the plan holds it to 100 ps of skew (trial G of
+  top-3 read 106.9 ps with the derates; trial I 61.9 ps), and the router's
+  detours at the lanes' pin columns, which set the scan inputs' paths in
+  trials E2 to H of top-3, have no found cause.
 
 Closed since route-7 (record top-2): the out stage's setup from
 `m_res_tready` (-96.4 ps, now +16.1 ps); the repair after the tree no
