@@ -71,6 +71,9 @@ top-3 F                  --            pme_top         GDS     -149.0  --       
 top-3 G                  --            pme_top         GDS     -148.5  --        +8.1      0      --
 top-3 H                  --            pme_top         trim    -159.4  --        --        --     --
 top-3 I                  aae3fc9       pme_top         GDS     +26.2   0         +8.6      0      --
+route-10 [#]_            755cba5       pme_lane        GDS     -76.7   -24,610   +3.5      0      5,516
+route-10                 755cba5       pme_manager     GDS     +0.3    0         +8.2      0      3,649
+route-10                 755cba5       pme_top         GDS     +26.2   0         +8.6      0      1,387
 =======================  ============  ==============  ======  ======  ========  ========  =====  ========
 
 .. [#] The flow scripts of this commit, before the spare mix and routing-layer
@@ -144,6 +147,10 @@ top-3 I                  aae3fc9       pme_top         GDS     +26.2   0        
    (record top-3); ``signoff run --only`` on each final database, trial H the
    flow's own reading at its clock trim stage. Only trial I's flow was
    committed as such (aae3fc9, bar comments); G's is that of 2b460ad.
+
+.. [#] ``make signoff SIGNOFF_FLAGS=--record`` at 755cba5 in route-9's clone
+   (route-10, recorded while the second stepping and the own checks still
+   ran); the sign-off command's figures.
 
 Checks of the function and the constraints:
 
