@@ -74,6 +74,7 @@ top-3 I                  aae3fc9       pme_top         GDS     +26.2   0        
 route-10 [#]_            755cba5       pme_lane        GDS     -76.7   -24,610   +3.5      0      5,516
 route-10                 755cba5       pme_manager     GDS     +0.3    0         +8.2      0      3,649
 route-10                 755cba5       pme_top         GDS     +26.2   0         +8.6      0      1,387
+route-10                 755cba5       lane respin     GDS     -76.8   -24,800   +3.7      0      5,516
 =======================  ============  ==============  ======  ======  ========  ========  =====  ========
 
 .. [#] The flow scripts of this commit, before the spare mix and routing-layer
@@ -149,8 +150,7 @@ route-10                 755cba5       pme_top         GDS     +26.2   0        
    committed as such (aae3fc9, bar comments); G's is that of 2b460ad.
 
 .. [#] ``make signoff SIGNOFF_FLAGS=--record`` at 755cba5 in route-9's clone
-   (route-10, recorded while the second stepping and the own checks still
-   ran); the sign-off command's figures.
+   (route-10); the sign-off command's figures.
 
 Checks of the function and the constraints:
 

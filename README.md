@@ -38,11 +38,13 @@ skew passes, and repairs the last global routes again until nothing
 changes. Its trial I passes the top's slack (+26.2 ps), hold, clocks,
 structure, equivalence and routing with one slew pin left (329.0 ps), and
 the flat skew at SS reads 95.4 ps. Its release build (route-10 at 755cba5,
-`runs/route-10.rst`) was still running when this was written: the top's
-sign-off there is OPEN with 25 checks passed (setup +26.2 ps, hold +8.6 ps;
-open: the drop check's point load, one slew pin at 329.0 ps, and the lane's
-OPEN), the lane OPEN and the manager PASS as before; the second stepping's
-runs and the own checks of that build are not recorded yet.
+`runs/route-10.rst`) gives the top SIGNOFF OPEN with 25 checks passed
+(setup +26.2 ps, hold +8.6 ps; open: the drop check's point load, one slew
+pin at 329.0 ps, and the lane's OPEN), the lane OPEN and the manager PASS as
+before, the lane respin OPEN 26 and the top respin OPEN 24, every miss
+listed; the XOR, scan shift, drop shares and the flat skew (95.4 ps at SS,
+82.3 ps at FF) pass. The top's and the respins' release bars were not run on
+it, so release 1.0 stays at 7d85eaf.
 
 | Run | Sign-off | Release bars | What is open |
 |---|---|---|---|
