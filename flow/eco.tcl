@@ -1,12 +1,22 @@
-# Repair of slew, capacitance and hold on the extracted routed design, and
-# an incremental route of the nets that it changed
+# Repair of slew, capacitance and hold on the extracted routed design, with
+# an incremental route of the nets that it changed, and threshold swaps
+# that keep the routing
 source flow/load.tcl
 set ::clock_tree_built 1
 read_libs
 read_db $build_dir/clock_trim.odb
 
+if {[file exists flow/$level.eco.tcl]} {
+    source flow/$level.eco.tcl
+}
 if {![info exists eco_threshold_swap]} {
     set eco_threshold_swap 0
+}
+foreach {name value} {eco_setup_swap_rounds 0 eco_setup_target 0.0 eco_setup_reserve {} eco_fast_spares {}
+    eco_upsize_slew_drivers 0} {
+    if {![info exists $name]} {
+        set $name $value
+    }
 }
 
 # At the top the new buffers' nets route round the partitions, which the
@@ -176,6 +186,182 @@ proc swap_slew_drivers {} {
     return [llength $swapped]
 }
 
+# Drivers still over the slew limit at the fastest flavour take the next
+# larger drive of their kind. Their outline grows, so the placement after
+# the repair makes room for them and their nets are routed again.
+proc upsize_slew_drivers {} {
+    set db [ord::get_db]
+    set drives [dict create]
+    foreach lib [$db getLibs] {
+        foreach master [$lib getMasters] {
+            if {[regexp {^([A-Z0-9]+?)x(\d+)f?_ASAP7_75t_(R|L|SL)$} [$master getName] all kind drive vt]} {
+                dict lappend drives $kind/$vt [list $drive [$master getName]]
+            }
+        }
+    }
+    set count 0
+    foreach pin_name [slew_violators] {
+        set pin [get_pins [string map {[ \[ ] \]} $pin_name]]
+        if {[get_property $pin direction] ne "output"} {
+            set pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        }
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^([A-Z0-9]+?)x(\d+)f?_ASAP7_75t_(SL)$} $master all kind drive vt]} continue
+        set larger {}
+        foreach option [dict get $drives $kind/$vt] {
+            if {[lindex $option 0] > $drive} {
+                lappend larger $option
+            }
+        }
+        if {$larger eq ""} continue
+        set larger [lsort -integer -index 0 $larger]
+        $inst swapMaster [$db findMaster [lindex $larger 0 1]]
+        puts "ECO: [$inst getName] $master -> [[$inst getMaster] getName] for $pin_name"
+        incr count
+    }
+    return $count
+}
+
+# Instances on a list of path ends, clock tree cells left out
+proc path_cells {ends} {
+    set cells [dict create]
+    foreach end $ends {
+        foreach pin [[$end path] pins] {
+            set cell [get_cells -quiet -of_objects $pin]
+            if {$cell eq ""} continue
+            set inst [sta::sta_to_db_inst $cell]
+            set master [[$inst getMaster] getName]
+            if {[string match ICG* $master]} continue
+            set clock_net 0
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                    set clock_net 1
+                }
+            }
+            if {!$clock_net} {
+                dict set cells [$inst getName] $inst
+            }
+        }
+    }
+    return $cells
+}
+
+# Cells on setup paths at SS short of their target: the level's own target,
+# or a larger one kept on registers that a later metal-only change will
+# lengthen. A search frees the paths of the one before, so each search's
+# cells are taken at once.
+proc setup_cells_short {} {
+    global eco_setup_target eco_setup_reserve
+    set ends [find_timing_paths -path_delay max -corner ss -group_path_count 100000 \
+        -endpoint_path_count 4 -slack_max $eco_setup_target]
+    set count [llength $ends]
+    set cells [path_cells $ends]
+    foreach {pattern margin} $eco_setup_reserve {
+        set pins [get_pins $pattern]
+        if {$pins eq ""} {
+            error "no pin matches the reserved setup end $pattern"
+        }
+        set ends [find_timing_paths -path_delay max -corner ss -to $pins -group_path_count 1000 \
+            -endpoint_path_count 4 -slack_max $margin]
+        incr count [llength $ends]
+        set cells [dict merge $cells [path_cells $ends]]
+    }
+    return [list $count $cells]
+}
+
+# The extracted wires stay valid through a threshold swap, and are read
+# again because the resizer drops a swapped cell's nets to estimates
+proc read_eco_parasitics {} {
+    global build_dir
+    foreach corner {ss ff} {
+        read_spef -corner $corner $build_dir/eco_before.spef
+    }
+}
+
+# Cells on setup paths short of their target move to a faster threshold
+# flavour, one step a round, flops included. The flavours share outline and
+# pins, so the routing stays as it is. A cell that the swaps left on a hold
+# path under zero at either corner then goes back one step.
+proc swap_setup_paths {} {
+    global eco_setup_swap_rounds
+    set db [ord::get_db]
+    set faster {R L L SL}
+    set history [dict create]
+    for {set round 1} {$round <= $eco_setup_swap_rounds} {incr round} {
+        lassign [setup_cells_short] paths cells
+        if {$paths == 0} break
+        set count 0
+        dict for {name inst} $cells {
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master all stem vt]} continue
+            $inst swapMaster [$db findMaster $stem[dict get $faster $vt]]
+            dict lappend history $name $master
+            incr count
+        }
+        read_eco_parasitics
+        puts [format "ECO: setup round %d, %d paths short, %d cells made faster, setup %.1f ps, hold %.1f ps" \
+            $round $paths $count [sta::worst_slack -corner ss -max] [sta::worst_slack -corner ff -min]]
+        if {$count == 0} break
+    }
+
+    for {set round 1} {$round <= 5} {incr round} {
+        set cells [dict create]
+        foreach corner {ss ff} {
+            set cells [dict merge $cells [path_cells [find_timing_paths -path_delay min -corner $corner \
+                -group_path_count 10000 -endpoint_path_count 4 -slack_max 0.0]]]
+        }
+        if {[dict size $cells] == 0} break
+        set count 0
+        dict for {name inst} $cells {
+            if {![dict exists $history $name]} continue
+            set masters [dict get $history $name]
+            $inst swapMaster [$db findMaster [lindex $masters end]]
+            if {[llength $masters] == 1} {
+                dict unset history $name
+            } else {
+                dict set history $name [lrange $masters 0 end-1]
+            }
+            incr count
+        }
+        read_eco_parasitics
+        puts [format "ECO: hold round %d, %d cells back one step, setup %.1f ps, hold %.1f ps" \
+            $round $count [sta::worst_slack -corner ss -max] [sta::worst_slack -corner ff -min]]
+        if {$count == 0} break
+    }
+
+    dict for {name masters} $history {
+        set inst [[ord::get_db_block] findInst $name]
+        puts "ECO: $name [lindex $masters 0] -> [[$inst getMaster] getName]"
+    }
+    return [dict size $history]
+}
+
+# Free spare gates of the listed types take the fastest flavour, so that a
+# metal-only change through them costs the path less. A free spare is kept
+# from repair and has its output open.
+proc speed_up_spares {types} {
+    set db [ord::get_db]
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![$inst isDoNotTouch]} continue
+        set master [[$inst getMaster] getName]
+        if {![regexp {^([A-Za-z0-9]+)_ASAP7_75t_(R|L)$} $master all type vt] || $type ni $types} continue
+        set open 1
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set open 0
+            }
+        }
+        if {!$open} continue
+        $inst setDoNotTouch 0
+        $inst swapMaster [$db findMaster ${type}_ASAP7_75t_SL]
+        $inst setDoNotTouch 1
+        incr count
+    }
+    puts "ECO: $count free spare gates of [join $types {, }] made SLVT"
+}
+
 # Placement estimates first: the resizer then estimates only the nets that
 # it changes and keeps the extracted parasitics of the rest. Without them,
 # repair on a routed design switches to the global router's estimates,
@@ -187,6 +373,15 @@ if {$eco_threshold_swap} {
     set swaps [swap_slew_drivers]
     puts [format "ECO threshold swaps: %d, setup %.1f ps, hold %.1f ps, %d slew violations" $swaps \
         [sta::worst_slack -corner ss -max] [sta::worst_slack -corner ff -min] [sta::max_slew_violation_count]]
+}
+if {$eco_fast_spares ne ""} {
+    speed_up_spares $eco_fast_spares
+}
+if {$eco_setup_swap_rounds > 0} {
+    set swaps [swap_setup_paths]
+    puts [format "ECO setup swaps: %d cells, setup %.1f ps, hold %.1f ps at ff and %.1f ps at ss, %d slew violations" \
+        $swaps [sta::worst_slack -corner ss -max] [sta::worst_slack -corner ff -min] \
+        [sta::worst_slack -corner ss -min] [sta::max_slew_violation_count]]
 }
 if {$eco_repair eq "0"} {
     report_utilization "after the ECO"
@@ -227,6 +422,9 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 set_dont_use $hold_cells
 if {$eco_repair ne "hold"} {
     repair_design -slew_margin 5 -cap_margin 5
+}
+if {$eco_upsize_slew_drivers} {
+    puts "ECO: [upsize_slew_drivers] slew drivers made larger"
 }
 
 # Only new cells and those of another size move. A threshold swap keeps the

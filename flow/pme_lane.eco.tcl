@@ -1,0 +1,20 @@
+# Match lane partition, settings of the routed ECO
+
+# The segment step misses at SS on the routed lane by about 77 ps, where the
+# tree stage had passed. Cells on its paths, flops included, move to a
+# faster threshold flavour until every path end has 5 ps to spare. The
+# rounds after the seventh each take fewer than ten cells.
+set eco_setup_swap_rounds 12
+set eco_setup_target 5.0
+
+# NOT LIKE in the second stepping puts a spare XOR ahead of the three
+# registers that take the row's decision. The XOR costs up to 75 ps, and
+# each register keeps 90 ps for it.
+set eco_setup_reserve {
+    res_match*/D 90.0
+    u_results.stage_match*/D 90.0
+    stat_match*/D 90.0
+}
+
+# Free spare XOR and XNOR gates take SLVT for the same change
+set eco_fast_spares {XOR2xp5 XNOR2xp5}
