@@ -531,11 +531,16 @@ foreach entry [lrange [lsort -real -decreasing -index 2 $ranked] 0 9] {
     puts [format "  %7.1f %7.1f  %s" [lindex $entry 1] [lindex $entry 2] [lindex $entry 0]]
 }
 
-# The APB clock, for the record
+# The APB clock's own tree, held to the same cap and skew
 set pclk_pins [pairs_of nominal pclk]
 if {[llength $pclk_pins]} {
     report INFO window.pclk.$corner.nominal [spread_text [llength $pclk_pins] [spread $pclk_pins]]
-    report INFO window.pclk.$corner.derated [spread_text [llength $pclk_pins] [spread [pairs_of derated pclk]]]
+    lassign [spread [pairs_of derated pclk]] earliest latest mean skew
+    report INFO window.pclk.$corner.derated [spread_text [llength $pclk_pins] [list $earliest $latest $mean $skew]]
+    report [expr {$latest <= 595 ? "PASS" : "FAIL"}] insertion.pclk.$corner \
+        [format "latest %.1f ps with the derates, cap 595" $latest]
+    report [expr {$skew <= 100 ? "PASS" : "FAIL"}] skew.pclk.$corner \
+        [format "%.1f ps with the derates, limit 100" $skew]
 } else {
     report FAIL window.pclk.$corner "no pin of pclk has an arrival"
 }

@@ -49,6 +49,17 @@ make_case() {
             END { if (done != 1) exit 1 }' "$good_dir/pme_lane/final.spef" "$good_dir/pme_lane/final.spef" \
             > "$dir/pme_lane/final.spef" || return 1
         ;;
+    pclk_leaf_loaded)
+        # One of the APB clock's leaf nets carries 0.5 pF more at its first node
+        rm "$dir/pme_top/final.spef"
+        awk 'FNR == NR { if ($2 == "clknet_2_3__leaf_pclk_regs" && $1 ~ /^\*[0-9]+$/) key = $1; next }
+            $1 == "*D_NET" && $2 == key { inside = 1 }
+            inside && started && !done { $3 = 0.5; done = 1 }
+            inside && $1 == "*CAP" { started = 1 }
+            { print }
+            END { if (done != 1) exit 1 }' "$good_dir/pme_top/final.spef" "$good_dir/pme_top/final.spef" \
+            > "$dir/pme_top/final.spef" || return 1
+        ;;
     *)
         return 1
         ;;
