@@ -971,6 +971,21 @@ to a scan output. Clock gates are the kit's ICG cell behind
 registers shift. SDFHx1 has only an inverted output. A chain can therefore
 invert between stages, and the scan netlist gives each chain's polarity.
 
+Threshold voltages
+------------------
+
+Synthesis maps every flop to RVT and takes logic from all three flavours,
+RVT first, and repair picks among them. The specification allows 32% SLVT.
+The lane's segment step passes at the tree stage but misses by about 77 ps
+once routed, and the routed lane takes no repair that adds or moves cells,
+because the route of new cells in its dense rows does not converge (route-5).
+The lane's routed ECO therefore moves every cell on a setup path with less
+than 5 ps of slack at SS one flavour faster (RVT to LVT, LVT to SLVT), flops
+included, in rounds on the extracted design. The flavours of a cell share
+outline, pins and pin shapes, so no wire changes. A cell that the swaps leave
+on a hold path under zero goes back one step. On route-10's lane this took
+3,474 cells, and the lane's setup from -76.7 to +4.9 ps (record eco-4).
+
 Spare cells
 -----------
 
@@ -1015,7 +1030,11 @@ each segment copy stay, the current segment's REMAIN reaches the sequencer as
 a real net, and segment 0's NOT flop has a reader. The done term is built for
 the swap. Its operand path is already as wide as REMAIN and carries working
 logic in the base. Replacing LEN by REMAIN then changes a few gates and adds
-no adder stage. The term keeps enough slack at SS for the added gates. No cell
+no adder stage. The term keeps enough slack at SS for the added gates.
+NOT LIKE's XOR sits between the row's decision and the three registers that
+take it, so the lane's routed ECO keeps 90 ps of setup slack at those
+registers (the RVT XOR2xp5 cost 72 ps in record respin-4) and makes the free
+spare XOR and XNOR gates SLVT. No cell
 is kept by attribute alone, and no software switch selects the new behaviour.
 
 Each change is a script on the routed lane database, with its RTL change kept

@@ -75,6 +75,8 @@ route-10 [#]_            755cba5       pme_lane        GDS     -76.7   -24,610  
 route-10                 755cba5       pme_manager     GDS     +0.3    0         +8.2      0      3,649
 route-10                 755cba5       pme_top         GDS     +26.2   0         +8.6      0      1,387
 route-10                 755cba5       lane respin     GDS     -76.8   -24,800   +3.7      0      5,516
+eco-4 [#]_               89b3c09       pme_lane        GDS     +4.9    0         +3.2      0      5,516
+eco-4                    89b3c09       pme_top         ECO     --      --        +8.6      --     --
 =======================  ============  ==============  ======  ======  ========  ========  =====  ========
 
 .. [#] The flow scripts of this commit, before the spare mix and routing-layer
@@ -151,6 +153,12 @@ route-10                 755cba5       lane respin     GDS     -76.8   -24,800  
 
 .. [#] ``make signoff SIGNOFF_FLAGS=--record`` at 755cba5 in route-9's clone
    (route-10); the sign-off command's figures.
+
+.. [#] Trials of the routed ECO's threshold swaps on copies of route-10's
+   build folder (record eco-4). The lane at 6 threads through its views, timed
+   by ``signoff run --only slack,electrical,clocks,structure,equiv``; the top's
+   ECO stage alone at 4 threads with route-10's partition views, its slew
+   pins read by ``--only electrical`` (0 over the limit).
 
 Checks of the function and the constraints:
 
