@@ -32,14 +32,15 @@ neighbour balances its port registers to the middle of that window, about
 530 ps at SS, and needs no longer tree. ``pclk`` reaches its registers within
 595 ps with at most 100 ps of skew.
 
-The release build (route-8) meets the cap but not the skew at SS. Measured
-flat at SS, the latest clock pin is at 582.7 ps with the late derate, the
-pins span 494.1 to 554.9 ps nominal, and the skew at the derates is
-113.3 ps (91.7 ps at FF). The top's tree reaches the partitions' pins at
-230.0 to 237.5 ps and their trees take 273.2 to 320.7 ps from there. The
-earliest pins are the top's south pipe registers. The port registers sit
-within 7.7 ps of their mean at SS on ``clk`` and 24.8 ps on ``pclk``. A neighbour that balances to 530 ps is
-within 36 ps of the earliest register and 25 ps of the latest.
+The release build (route-11) meets the cap and the skew at both corners.
+Measured flat at SS, the latest clock pin is at 584.7 ps with the late
+derate, the pins span 510.8 to 556.9 ps nominal, and the skew at the
+derates is 99.4 ps (87.6 ps at FF). ``pclk`` reaches its latest register at
+258.8 ps with the derate, with 94.3 ps of skew. The top's tree reaches the
+partitions' pins at 226.6 to 246.0 ps and their trees take 274.2 to
+320.5 ps from there. Every port register passes the sign-off command's
+port skew check at every level. A neighbour that balances to 530 ps is
+within 20 ps of the earliest register and 27 ps of the latest.
 
 Port budgets
 ------------
@@ -85,10 +86,10 @@ for each of the 27 SRAMs, the block keeps its static drop within 3% of 0.63 V
 from those feed points, 1.0% inside its partitions and 2.0% in its top. The
 chip's own drop down to M8 comes on top of that. The block is expected to
 draw about 133 mW at 900 MHz, 81 mW of it assumed for the SRAMs. In the
-release build (route-8) the partitions dropped 0.83% (lane) and 0.82%
-(manager) and the top 1.58% on VDD and 1.45% on VSS, measured by the
+release build (route-11) the partitions dropped 0.83% (lane) and 0.82%
+(manager) and the top 1.60% on VDD and 1.45% on VSS, measured by the
 project's own check with each partition's current at its feed crossings,
-which leaves the chip's grid 0.59% of the 3% on VDD.
+which leaves the chip's grid 0.57% of the 3% on VDD.
 
 Scan
 ----
@@ -213,13 +214,14 @@ this target.
 Open items
 ----------
 
-Release 1.0 is not signed off. Every open item stands in
-``signoff/pending`` with its figure, and the README lists them: the lane's
-segment step in setup, three of lane 0's scan outputs in the functional
-mode at the top (-72.2 ps), the flat clock skew at SS, five slew pins at
-the top, and the respin's match bit in setup. The sign-off
-command's drop check at the top loads each partition at one point, so its
-figure (9.2%) is not the block's drop; the figure above is.
+Release 1.0 is not signed off, though both partitions are. Every open item
+stands in ``signoff/pending`` with its figure, and the README lists them:
+five slew pins at the top (up to 401.1 ps at SS), the flat setup at SS at
+one manager clock gate's enable from ``s_vals_tvalid`` (-4.5 ps), and the
+plan's own clock window checks. The sign-off command's drop check at the
+top loads each partition at one point, so its figure (9.3%) is not the
+block's drop; the figure above is. Until the gate's path is closed, a
+neighbour should give ``s_vals_tvalid`` 5 ps more than its budget.
 
 Estimates
 ---------

@@ -78,13 +78,13 @@ structure, equiv       pass                pass
 The pending row of the lane's slack then fails as stale, as it must. The
 reserved registers, read in a prototype session of the same swaps:
 
-======================  =========  ========
-Register                before     after
-======================  =========  ========
-``res_match``           +14.1 ps   +112.5 ps
-``u_results.stage_match``  +68.3 ps   +151.7 ps
-``stat_match``          +94.9 ps   +144.4 ps
-======================  =========  ========
+==========================  =========  =========
+Register                    before     after
+==========================  =========  =========
+``res_match``               +14.1 ps   +112.5 ps
+``u_results.stage_match``   +68.3 ps   +151.7 ps
+``stat_match``              +94.9 ps   +144.4 ps
+==========================  =========  =========
 
 The lane's views change only in their numbers (the swapped flops load the
 clock tree a little differently: the SS clock latency at one pin moved from

@@ -77,6 +77,10 @@ route-10                 755cba5       pme_top         GDS     +26.2   0        
 route-10                 755cba5       lane respin     GDS     -76.8   -24,800   +3.7      0      5,516
 eco-4 [#]_               89b3c09       pme_lane        GDS     +4.9    0         +3.2      0      5,516
 eco-4                    89b3c09       pme_top         ECO     --      --        +8.6      --     --
+route-11 [#]_            3297f40       pme_lane        GDS     +4.9    0         +3.2      0      5,516
+route-11                 3297f40       pme_manager     GDS     +0.3    0         +8.2      0      3,649
+route-11                 3297f40       pme_top         GDS     +28.0   0         +8.5      0      1,392
+route-11                 3297f40       lane respin     GDS     +4.8    0         +1.8      0      5,516
 =======================  ============  ==============  ======  ======  ========  ========  =====  ========
 
 .. [#] The flow scripts of this commit, before the spare mix and routing-layer
@@ -159,6 +163,10 @@ eco-4                    89b3c09       pme_top         ECO     --      --       
    by ``signoff run --only slack,electrical,clocks,structure,equiv``; the top's
    ECO stage alone at 4 threads with route-10's partition views, its slew
    pins read by ``--only electrical`` (0 over the limit).
+
+.. [#] Release 1.0: ``make signoff SIGNOFF_FLAGS=--record`` at 3297f40 in
+   route-10's clone (route-11), stages taken by content; the sign-off
+   command's figures.
 
 Checks of the function and the constraints:
 

@@ -5,10 +5,10 @@ pme_lane,core_area_um2,16912.3
 pme_lane,die_area_um2,17562.4
 pme_lane,excepted_endpoints,0
 pme_lane,exceptions,4
-pme_lane,hold_slack_ns,0.003536
+pme_lane,hold_slack_ns,0.003213
 pme_lane,period_ns,1.111
-pme_lane,power_mw,34.2028
-pme_lane,setup_slack_ns,-0.076662
+pme_lane,power_mw,34.5737
+pme_lane,setup_slack_ns,0.004931
 pme_lane,synth_cells,28663
 pme_lane,timed_endpoints,28874
 pme_lane,wire_length_um,390460
@@ -18,10 +18,10 @@ pme_lane_respin,core_area_um2,16912.3
 pme_lane_respin,die_area_um2,17562.4
 pme_lane_respin,excepted_endpoints,0
 pme_lane_respin,exceptions,4
-pme_lane_respin,hold_slack_ns,0.003671
+pme_lane_respin,hold_slack_ns,0.001756
 pme_lane_respin,period_ns,1.111
-pme_lane_respin,power_mw,34.2036
-pme_lane_respin,setup_slack_ns,-0.076825
+pme_lane_respin,power_mw,34.5745
+pme_lane_respin,setup_slack_ns,0.004771
 pme_lane_respin,synth_cells,28930
 pme_lane_respin,timed_endpoints,28874
 pme_lane_respin,wire_length_um,390674
@@ -39,30 +39,30 @@ pme_manager,synth_cells,19979
 pme_manager,timed_endpoints,23586
 pme_manager,wire_length_um,245485
 pme_top,bench_values_bytes_per_cycle,64
-pme_top,cell_area_um2,1381.95
+pme_top,cell_area_um2,1392.1
 pme_top,core_area_um2,102275
 pme_top,die_area_um2,105229
 pme_top,excepted_endpoints,344
 pme_top,exceptions,10
-pme_top,hold_slack_ns,0.008133
+pme_top,hold_slack_ns,0.0085
 pme_top,max_delays_ns,1.111
 pme_top,period_ns,1.111
-pme_top,power_mw,186.432
-pme_top,setup_slack_ns,-0.072208
+pme_top,power_mw,187.952
+pme_top,setup_slack_ns,0.028027
 pme_top,synth_cells,6443
-pme_top,timed_endpoints,15396
-pme_top,wire_length_um,274469
+pme_top,timed_endpoints,15394
+pme_top,wire_length_um,274122
 pme_top_respin,bench_values_bytes_per_cycle,64
-pme_top_respin,cell_area_um2,1381.95
+pme_top_respin,cell_area_um2,1392.1
 pme_top_respin,core_area_um2,102275
 pme_top_respin,die_area_um2,105229
 pme_top_respin,excepted_endpoints,344
 pme_top_respin,exceptions,10
-pme_top_respin,hold_slack_ns,0.008133
+pme_top_respin,hold_slack_ns,0.0085
 pme_top_respin,max_delays_ns,1.111
 pme_top_respin,period_ns,1.111
-pme_top_respin,power_mw,186.435
-pme_top_respin,setup_slack_ns,-0.072209
+pme_top_respin,power_mw,187.956
+pme_top_respin,setup_slack_ns,0.028027
 pme_top_respin,synth_cells,6443
-pme_top_respin,timed_endpoints,15396
-pme_top_respin,wire_length_um,274469
+pme_top_respin,timed_endpoints,15394
+pme_top_respin,wire_length_um,274122
