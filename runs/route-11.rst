@@ -137,6 +137,24 @@ The SLVT spare XOR costs the match bit 43.9 ps, where route-7's RVT one cost
 72.1 ps, and the 90 ps kept at its registers leaves +93.1 ps (route-7:
 -23.8 ps).
 
+A first way at the flat miss
+----------------------------
+
+A trial on a copy of this build folder gave the manager the same setup
+swaps with 15 ps to keep at every path end (``flow/pme_manager.eco.tcl``,
+not committed). Its swap rounds took 10 cells and the manager's flow
+timing from +1.2 to +15.6 ps, but the manager's ECO goes on to its own
+repair and incremental route, and that stopped::
+
+    ECO setup swaps: 10 cells, setup 15.6 ps, hold 2.9 ps at ff and 22.8 ps at ss, 21 slew violations
+    [ERROR EST-0104] inconsistent parasitics state
+
+The swaps leave the extracted parasitics read in, and the incremental
+global route then finds them mixed with the placement estimates, the same
+stop that the hold-only repair avoids by reading the parasitics again after
+``estimate_parasitics -placement``. The manager and the top were not built
+further, so the trial says nothing yet about the flat path.
+
 Not checked
 -----------
 

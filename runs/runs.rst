@@ -220,6 +220,10 @@ ci-16               a7b82a4       ``make ci`` in a fresh clone with an empty HOM
                                   25 minutes beside the release build
 ci-17               6465c82       ``make ci`` in a fresh clone with an empty HOME: 13 passed, 0 failed,
                                   29 minutes beside the release build's last sign-off runs
+ci-26               b499c36       ``make ci`` in a fresh clone with an empty HOME: 13 passed, 0 failed,
+                                  beside the lane's ECO trials
+ci-27               850a811       ``make ci`` in a fresh clone with an empty HOME: 13 passed, 0 failed,
+                                  beside a manager ECO trial
 respin-compare-1    7b9957d       ``make -f eco/eco.mk`` and ``compare`` in a fresh clone: model checks
                                   pass; not_like, NOT with parity and early_exit fail on the frozen RTL
                                   and pass on the patched one (respin-1)
