@@ -125,7 +125,8 @@ Open, each listed in `signoff/pending` with its figure:
   outside its pin; at the top the port has 400 ps outside, and the top's
   port buffer drives 21 fF of wire to the manager's pin (58.3 ps) with a
   slew of 80.6 ps that slows the manager's input buffer, so the 50 ps
-  between the two budgets falls short. No way at it has been tried yet. The plan's own clock checks
+  between the two budgets falls short. A first trial, setup swaps in the
+  manager's ECO, stopped on EST-0104 in its later repair (`runs/route-11.rst`). The plan's own clock checks
   fail as well, while the specification's cap and skew pass: the window
   (510.8 to 556.9 ps nominal against 510 to 550), the partitions' trees
   (spreads of 31.4 to 36.6 ps against 30) and the top's pins (226.6 to
