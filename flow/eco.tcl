@@ -13,7 +13,7 @@ if {![info exists eco_threshold_swap]} {
     set eco_threshold_swap 0
 }
 foreach {name value} {eco_setup_swap_rounds 0 eco_setup_target 0.0 eco_setup_reserve {} eco_fast_spares {}
-    eco_upsize_slew_drivers 0} {
+    eco_upsize_slew_drivers 0 eco_buffer_block_drivers 0 eco_hold_buffers_at_load 0} {
     if {![info exists $name]} {
         set $name $value
     }
@@ -223,6 +223,62 @@ proc upsize_slew_drivers {} {
     return $count
 }
 
+# A partition's output pin over the slew limit at a far load gets a buffer
+# beside the pin, which takes the loads over the limit. The partition's own
+# driver then sees only the short stub.
+proc buffer_block_drivers {} {
+    global port_buffer
+    set loads [dict create]
+    foreach pin_name [slew_violators] {
+        set pin [get_pins [string map {[ \[ ] \]} $pin_name]]
+        if {[get_property $pin direction] eq "output"} continue
+        set net [get_nets -of_objects $pin]
+        set driver [get_pins -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} continue
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+        if {![[$inst getMaster] isBlock]} continue
+        dict lappend loads [get_full_name $net] $pin
+    }
+    set count 0
+    dict for {net_name pins} $loads {
+        set net [get_nets [string map {[ \[ ] \]} $net_name]]
+        set driver [get_pins -of_objects $net -filter "direction == output"]
+        lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
+        set name block_drive_$count
+        insert_buffer -buffer_cell $port_buffer -net $net -load_pins $pins -location [list [ord::dbu_to_microns $x] \
+            [ord::dbu_to_microns $y]] -buffer_name $name -net_name ${name}_out
+        puts "ECO: $name at the pin [get_full_name $driver] for [join [lmap pin $pins {get_full_name $pin}] {, }]"
+        incr count
+    }
+    return $count
+}
+
+# Hold buffers go beside their loads, so that the wire to a far register is
+# driven by the path's own driver and not by a weak hold buffer
+proc move_hold_buffers {before} {
+    set moved 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $before [$inst getName]]} continue
+        set output [[$inst getMaster] findMTerm Y]
+        if {$output eq "NULL"} continue
+        set net [[$inst findITerm Y] getNet]
+        set x 0
+        set y 0
+        set count 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm getInst] eq $inst} continue
+            lassign [[$iterm getInst] getLocation] load_x load_y
+            incr x $load_x
+            incr y $load_y
+            incr count
+        }
+        if {$count == 0} continue
+        $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
+        incr moved
+    }
+    return $moved
+}
+
 # Instances on a list of path ends, clock tree cells left out
 proc path_cells {ends} {
     set cells [dict create]
@@ -399,10 +455,10 @@ foreach inst [$block getInsts] {
 }
 set cells_before [llength [$block getInsts]]
 
-# A hold-only repair follows the threshold swaps, whose cells lost their
+# The repair follows the threshold swaps, whose cells lost their
 # parasitics. The incremental global route would then estimate those nets
 # and stop (EST-0104), so the extracted parasitics are read again first.
-if {$eco_repair eq "hold"} {
+if {$eco_repair eq "hold" || $eco_threshold_swap || $eco_setup_swap_rounds > 0} {
     estimate_parasitics -placement
     foreach corner {ss ff} {
         read_spef -corner $corner $build_dir/eco_before.spef
@@ -417,8 +473,22 @@ global_route -start_incremental
 if {$eco_repair ne "hold"} {
     repair_design -slew_margin 5 -cap_margin 5
 }
+if {$eco_buffer_block_drivers} {
+    puts "ECO: [buffer_block_drivers] partition pins buffered"
+}
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+for {set round 1} {$round <= 2} {incr round} {
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] 1
+    }
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+    if {!$eco_hold_buffers_at_load} break
+    set moved [move_hold_buffers $before]
+    puts [format "ECO: hold round %d, %d hold buffers moved beside their loads, hold %.1f ps" $round $moved \
+        [sta::worst_slack -corner ff -min]]
+    if {$moved == 0} break
+}
 set_dont_use $hold_cells
 if {$eco_repair ne "hold"} {
     repair_design -slew_margin 5 -cap_margin 5
