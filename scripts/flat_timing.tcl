@@ -235,6 +235,46 @@ report_checks -path_delay max -group_path_count 3 -sort_by_slack -fields {slew c
 report_checks -path_delay min -group_path_count 3 -sort_by_slack -fields {slew cap fanout} -digits 1 >> $rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $rpt
 
+# Slew and capacitance across the partition pins. Each level's own sign-off
+# sees only its side of such a net: the partitions take a driving cell at
+# their inputs, and the top a pin capacitance at the partitions' pins.
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set electrical [sta::redirect_string_end]
+set section ""
+set over [dict create]
+set unparsed {}
+foreach line [split $electrical \n] {
+    if {[regexp {^\s*$} $line] || [regexp {^-+$} $line] || [regexp {^Pin\s+Limit\s+\S+\s+Slack$} $line]} continue
+    if {[regexp {^max (slew|capacitance)$} $line -> kind]} {
+        set section $kind
+        continue
+    }
+    if {$section ne "" && [regexp {^\s*(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)$} $line \
+        -> pin limit value slack]} {
+        dict set over $section $pin [list $value $limit]
+        continue
+    }
+    lappend unparsed $line
+}
+if {[llength $unparsed]} {
+    report FAIL electrical.$run "[llength $unparsed] unparsed lines: [first_items $unparsed 3]"
+} elseif {[dict size $over] == 0} {
+    report PASS electrical.$run "no pin over its slew or capacitance limit"
+} else {
+    set text {}
+    foreach {kind unit} {slew ps capacitance fF} {
+        if {![dict exists $over $kind]} continue
+        set pins [dict get $over $kind]
+        set sorted [lsort -real -decreasing -stride 2 -index {1 0} $pins]
+        set worst_pin [lindex $sorted 0]
+        set worst [lindex $sorted 1]
+        lappend text [format "%d pins over the %s limit, worst %s at %.1f %s (limit %.1f)" [dict size $pins] $kind \
+            $worst_pin [lindex $worst 0] $unit [lindex $worst 1]]
+    }
+    report FAIL electrical.$run [join $text ", "]
+}
+
 puts "Worst setup endpoints, $run"
 report_checks -path_delay max -group_path_count 5 -sort_by_slack -format end -digits 1
 puts "Worst hold endpoints, $run"
