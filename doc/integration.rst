@@ -32,13 +32,13 @@ neighbour balances its port registers to the middle of that window, about
 530 ps at SS, and needs no longer tree. ``pclk`` reaches its registers within
 595 ps with at most 100 ps of skew.
 
-The release build (route-11) meets the cap and the skew at both corners.
-Measured flat at SS, the latest clock pin is at 584.7 ps with the late
-derate, the pins span 510.8 to 556.9 ps nominal, and the skew at the
-derates is 99.4 ps (87.6 ps at FF). ``pclk`` reaches its latest register at
-258.8 ps with the derate, with 94.3 ps of skew. The top's tree reaches the
-partitions' pins at 226.6 to 246.0 ps and their trees take 274.2 to
-320.5 ps from there. Every port register passes the sign-off command's
+The release build (route-12) meets the cap and the skew at both corners.
+Measured flat at SS, the latest clock pin is at 585.3 ps with the late
+derate, the pins span 511.8 to 557.4 ps nominal, and the skew at the
+derates is 99.1 ps (88.0 ps at FF). ``pclk`` reaches its latest register at
+236.7 ps with the derate, with 74.1 ps of skew. The top's tree reaches the
+partitions' pins at 226.1 to 246.5 ps and their trees take 274.2 to
+320.9 ps from there. Every port register passes the sign-off command's
 port skew check at every level. A neighbour that balances to 530 ps is
 within 20 ps of the earliest register and 27 ps of the latest.
 
@@ -86,7 +86,7 @@ for each of the 27 SRAMs, the block keeps its static drop within 3% of 0.63 V
 from those feed points, 1.0% inside its partitions and 2.0% in its top. The
 chip's own drop down to M8 comes on top of that. The block is expected to
 draw about 133 mW at 900 MHz, 81 mW of it assumed for the SRAMs. In the
-release build (route-11) the partitions dropped 0.83% (lane) and 0.82%
+release build (route-12) the partitions dropped 0.83% (lane) and 0.82%
 (manager) and the top 1.60% on VDD and 1.45% on VSS, measured by the
 project's own check with each partition's current at its feed crossings,
 which leaves the chip's grid 0.57% of the 3% on VDD.
@@ -214,14 +214,13 @@ this target.
 Open items
 ----------
 
-Release 1.0 is not signed off, though both partitions are. Every open item
+Release 1.1 is not signed off, though both partitions are. Every open item
 stands in ``signoff/pending`` with its figure, and the README lists them:
-five slew pins at the top (up to 401.1 ps at SS), the flat setup at SS at
-one manager clock gate's enable from ``s_vals_tvalid`` (-4.5 ps), and the
-plan's own clock window checks. The sign-off command's drop check at the
-top loads each partition at one point, so its figure (9.3%) is not the
-block's drop; the figure above is. Until the gate's path is closed, a
-neighbour should give ``s_vals_tvalid`` 5 ps more than its budget.
+the slew at partition pins in flat timing (25 pins over 320 ps at SS, on
+the lanes' input nets and on pipe registers behind manager outputs), which
+neither level's own sign-off reads, and the plan's own clock window checks.
+The sign-off command's drop check at the top loads each partition at one
+point, so its figure (9.3%) is not the block's drop; the figure above is.
 
 Estimates
 ---------

@@ -81,6 +81,12 @@ route-11 [#]_            3297f40       pme_lane        GDS     +4.9    0        
 route-11                 3297f40       pme_manager     GDS     +0.3    0         +8.2      0      3,649
 route-11                 3297f40       pme_top         GDS     +28.0   0         +8.5      0      1,392
 route-11                 3297f40       lane respin     GDS     +4.8    0         +1.8      0      5,516
+eco-5 [#]_               b0781b1       pme_manager     ECO     +15.6   --        +8.2      --     --
+eco-5                    b0781b1       pme_top         ECO     --      --        +8.5      --     --
+route-12 [#]_            57dd424       pme_lane        GDS     +4.9    0         +3.2      0      5,516
+route-12                 57dd424       pme_manager     GDS     +14.6   0         +8.2      0      3,649
+route-12                 57dd424       pme_top         GDS     +40.1   0         +8.6      0      1,380
+route-12                 57dd424       lane respin     GDS     +4.8    0         +1.8      0      5,516
 =======================  ============  ==============  ======  ======  ========  ========  =====  ========
 
 .. [#] The flow scripts of this commit, before the spare mix and routing-layer
@@ -167,6 +173,15 @@ route-11                 3297f40       lane respin     GDS     +4.8    0        
 .. [#] Release 1.0: ``make signoff SIGNOFF_FLAGS=--record`` at 3297f40 in
    route-10's clone (route-11), stages taken by content; the sign-off
    command's figures.
+
+.. [#] Trials of the ECO stage on copies of route-11's build folder, 6
+   threads: the flow's own timing of the manager with its stream gates
+   kept at 60 ps, and the top's hold after its ECO on route-11's views
+   (eco-5).
+
+.. [#] Release 1.1: ``make signoff SIGNOFF_FLAGS=--record`` at 57dd424 in
+   route-11's clone (route-12), the flow stages built at b0781b1 and taken
+   by content; the sign-off command's figures.
 
 Checks of the function and the constraints:
 

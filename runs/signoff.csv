@@ -33,36 +33,36 @@ pme_manager,excepted_endpoints,0
 pme_manager,exceptions,4
 pme_manager,hold_slack_ns,0.008184
 pme_manager,period_ns,1.111
-pme_manager,power_mw,46.6759
-pme_manager,setup_slack_ns,0.000259
+pme_manager,power_mw,46.6765
+pme_manager,setup_slack_ns,0.01463
 pme_manager,synth_cells,19979
 pme_manager,timed_endpoints,23586
 pme_manager,wire_length_um,245485
 pme_top,bench_values_bytes_per_cycle,64
-pme_top,cell_area_um2,1392.1
+pme_top,cell_area_um2,1380.24
 pme_top,core_area_um2,102275
 pme_top,die_area_um2,105229
 pme_top,excepted_endpoints,344
 pme_top,exceptions,10
-pme_top,hold_slack_ns,0.0085
+pme_top,hold_slack_ns,0.008568
 pme_top,max_delays_ns,1.111
 pme_top,period_ns,1.111
-pme_top,power_mw,187.952
-pme_top,setup_slack_ns,0.028027
+pme_top,power_mw,187.955
+pme_top,setup_slack_ns,0.040119
 pme_top,synth_cells,6443
-pme_top,timed_endpoints,15394
-pme_top,wire_length_um,274122
+pme_top,timed_endpoints,15402
+pme_top,wire_length_um,271536
 pme_top_respin,bench_values_bytes_per_cycle,64
-pme_top_respin,cell_area_um2,1392.1
+pme_top_respin,cell_area_um2,1380.24
 pme_top_respin,core_area_um2,102275
 pme_top_respin,die_area_um2,105229
 pme_top_respin,excepted_endpoints,344
 pme_top_respin,exceptions,10
-pme_top_respin,hold_slack_ns,0.0085
+pme_top_respin,hold_slack_ns,0.008568
 pme_top_respin,max_delays_ns,1.111
 pme_top_respin,period_ns,1.111
-pme_top_respin,power_mw,187.956
-pme_top_respin,setup_slack_ns,0.028027
+pme_top_respin,power_mw,187.958
+pme_top_respin,setup_slack_ns,0.040119
 pme_top_respin,synth_cells,6443
-pme_top_respin,timed_endpoints,15394
-pme_top_respin,wire_length_um,274122
+pme_top_respin,timed_endpoints,15402
+pme_top_respin,wire_length_um,271536
