@@ -26,14 +26,14 @@ unless marked.
 =====================  ===============================  ==========================
 Level                  Sign-off                         Release bar
 =====================  ===============================  ==========================
-``pme_lane``           **PASS**, 27 passed              running
-``pme_manager``        **PASS**, 27 passed              running
-``pme_top``            OPEN, 27 passed; open: ir        running
-                       (the check's point load)
-``pme_lane_respin``    OPEN, 27 passed; open: frozen    running
-                       (the check's M1 via count)
-``pme_top_respin``     OPEN, 25 passed; open: frozen,   running
-                       ir, levels, goals (each listed)
+``pme_lane``           **PASS**, 27 passed              **PASS**, 28 passed
+``pme_manager``        **PASS**, 27 passed              **PASS**, 28 passed
+``pme_top``            OPEN, 27 passed; open: ir        FAIL, 28 passed; failed: ir
+                       (the check's point load)         (listed)
+``pme_lane_respin``    OPEN, 27 passed; open: frozen    FAIL, 28 passed; failed:
+                       (the check's M1 via count)       frozen (listed)
+``pme_top_respin``     OPEN, 25 passed; open: frozen,   FAIL, 26 passed; failed:
+                       ir, levels, goals (each listed)  frozen, ir, levels, goals
 =====================  ===============================  ==========================
 
 Against route-11, the manager's setup goes from +0.3 to +14.6 ps (hold

@@ -34,11 +34,11 @@ across the partition pins and the plan's own clock window checks.
 
 | Run | Sign-off | Release bars | What is open |
 |---|---|---|---|
-| `pme_lane` | **SIGNOFF PASS**, 27 checks | running at this commit's landing (route-11's: **SIGNOFF PASS**, 28 checks) | nothing |
-| `pme_manager` | **SIGNOFF PASS**, 27 checks | running at this commit's landing (route-11's: **SIGNOFF PASS**, 28 checks) | nothing; its sign-off stands for both revisions |
-| `pme_top` | SIGNOFF OPEN, 27 checks passed | running at this commit's landing (route-11's: FAIL on ir and electrical) | the drop check's point load (a fault of the check) |
-| `pme_lane_respin` | SIGNOFF OPEN, 27 checks passed | running at this commit's landing (route-11's: FAIL on frozen) | the frozen check's M1 via count (a fault of the check) |
-| `pme_top_respin` | SIGNOFF OPEN, 25 checks passed | running at this commit's landing (route-11's: FAIL on frozen, ir, electrical, levels, goals) | the drop check's point load and the frozen check's stop on the top's own database, which is the base's (faults of the check); the respin lane's open item |
+| `pme_lane` | **SIGNOFF PASS**, 27 checks | **SIGNOFF PASS**, 28 checks | nothing |
+| `pme_manager` | **SIGNOFF PASS**, 27 checks | **SIGNOFF PASS**, 28 checks | nothing; its sign-off stands for both revisions |
+| `pme_top` | SIGNOFF OPEN, 27 checks passed | FAIL (ir), 28 passed | the drop check's point load (a fault of the check) |
+| `pme_lane_respin` | SIGNOFF OPEN, 27 checks passed | FAIL (frozen), 28 passed | the frozen check's M1 via count (a fault of the check) |
+| `pme_top_respin` | SIGNOFF OPEN, 25 checks passed | FAIL (frozen, ir, levels, goals), 26 passed | the drop check's point load and the frozen check's stop on the top's own database, which is the base's (faults of the check); the respin lane's open item |
 
 Route-12 closes two misses of route-11 (`runs/eco-5.rst`). The flat setup
 miss at a manager clock gate (-4.5 ps) passes at +4.9 ps, because the
