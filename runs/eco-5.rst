@@ -58,7 +58,7 @@ clk skew, SS           99.4 ps             99.4 ps
 =====================  ==================  ==================
 
 The stream gate's path is no longer among the 20 worst endpoints. Hold at
-FF was not run on this combination; the release build runs it.
+FF was not run on this combination; route-12 read +3.2 ps there.
 
 The top's slew pins
 -------------------
