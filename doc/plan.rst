@@ -986,6 +986,13 @@ outline, pins and pin shapes, so no wire changes. A cell that the swaps leave
 on a hold path under zero goes back one step. On route-10's lane this took
 3,474 cells, and the lane's setup from -76.7 to +4.9 ps (record eco-4).
 
+The manager's routed ECO does the same with 15 ps to keep at every path end,
+and 60 ps at the enables of the values staging's clock gates. Those gates
+take ``s_vals_tvalid`` and are clocked about 145 ps ahead of the port's
+reference register. The manager's budget gives that input 440 ps, but the
+top's port buffer and its wire and the derates of flat timing add about
+45 ps, which the block alone cannot see (record eco-5).
+
 Spare cells
 -----------
 
