@@ -241,6 +241,7 @@ ci-27               850a811       ``make ci`` in a fresh clone with an empty HOM
                                   beside a manager ECO trial
 ci-28               57dd424       ``make ci`` in a fresh clone with an empty HOME: 13 passed, 0 failed,
                                   beside the release build route-12
+ci-29               e1475d4       ``make ci`` in a fresh clone with an empty HOME: 13 passed, 0 failed
 respin-compare-1    7b9957d       ``make -f eco/eco.mk`` and ``compare`` in a fresh clone: model checks
                                   pass; not_like, NOT with parity and early_exit fail on the frozen RTL
                                   and pass on the patched one (respin-1)
