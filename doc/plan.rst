@@ -70,17 +70,21 @@ sequencer keeps the row's position and segment pointer.
   in the next window.
 
 A row of ``n`` bytes and ``s`` segments settles in at most
-``ceil(n / 32) + s + 1`` cycles. The windows are counted from the row's first
-byte, so the bound holds at every line alignment. A pattern with CHAIN
-segments spends one extra cycle for each CHAIN segment in every window that
-holds a head hit, so a floating piece longer than 8 bytes can exceed the bound
-on rows over 64 bytes. That case is a listed miss against the requirement.
-Its worst case is larger than the ``ceil(n / 32) * (1 + c) + s + 1`` cycles
-for ``c`` CHAIN segments that this plan first gave: a failed CHAIN test
-resumes in the shifted window, which covers only 8 new offsets a step.
-``'%aaaaaaaab%'`` against a 256-byte row of ``a`` takes 57 cycles by the
-model's step count (which matched the RTL's own count on every case it was
-run on), where that formula gives 19. No tight bound has been derived.
+``ceil(n / 32) + s + 1`` cycles. Windows keep to the bank's 32-byte grid, so
+a row that starts off the grid can touch one window more, and the bound's
+last cycle covers it. A pattern with CHAIN
+segments spends one extra cycle for each CHAIN segment that it tests in a
+window that holds a head hit. Once every head hit of a window has failed, the
+search goes on in the next window, or the row ends there if the head no
+longer fits. A row of up to 64 bytes that starts on the 32-byte grid
+therefore keeps the bound with one CHAIN segment. With false head hits in
+several windows a floating piece longer than 8 bytes can exceed it: on rows
+over 64 bytes, on rows that start off the grid and so touch one window more,
+and with two or more CHAIN segments. That case is a listed miss against the
+requirement. It takes at most ``w * (1 + c) + s + 1`` cycles, for ``w``
+windows of the grid that the row touches and ``c`` CHAIN segments.
+``'%aaaaaaaab%'`` against a 256-byte row of ``a`` takes 17 cycles, where the
+bound gives 11.
 
 Batches
 -------

@@ -12,7 +12,7 @@
  * Prefix and suffix checks test their piece at one offset, one segment a
    cycle.
  * A floating piece with CHAIN segments tests each CHAIN segment, one a cycle,
-@@ -889,7 +894,10 @@
+@@ -1025,7 +1030,10 @@
  
  * Early exit. The sequencer gives up on a row once the position passes ``n``
    minus REMAIN of the current segment, in place of ``n`` minus its LEN. Only
@@ -24,7 +24,7 @@
  * NOT LIKE. NOT, bit 25 of segment 0's control word, inverts the match bit of
    a valid row. Null rows stay 0, and so does a row with a parity error.
  
-@@ -909,14 +917,26 @@
+@@ -1049,14 +1057,26 @@
  to the patched RTL and signed off again with the same limits. The manager does
  not change, and its base sign-off stands for both revisions.
  
@@ -83,7 +83,7 @@
  
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -524,6 +524,50 @@
+@@ -556,6 +556,50 @@
      return case
  
  
@@ -134,7 +134,7 @@
  def random_case():
      case = Case("random", 6)
      rng = case.rng
-@@ -593,10 +637,10 @@
+@@ -625,10 +669,10 @@
      return case
  
  
@@ -147,7 +147,7 @@
  
  
  # Writer
-@@ -627,12 +671,18 @@
+@@ -659,12 +703,18 @@
      values_lines = []
      result_lines = []
      chunk_lines = []
@@ -167,7 +167,7 @@
              decision = model.match_row(decoded[chunk.slot], row.data, row.valid)
              if row.expect is not None and row.expect != decision.match:
                  raise ValueError("%s chunk %d row %d: expected %d" % (
-@@ -664,10 +714,11 @@
+@@ -696,10 +746,11 @@
      size = os.path.getsize(os.path.join(folder, "values.hex"))
      segments = sum(len(decoded[slot]) for slot in decoded)
      print("%-9s chunks %4d  rows %6d  matches %5d  offsets %5d  values %6d  words %5d  "
@@ -216,7 +216,7 @@
      pieces = group_pieces(segments)
      steps = 0
  
-@@ -377,13 +378,101 @@
+@@ -377,13 +378,97 @@
      for piece in pieces:
          if piece is prefix or piece is suffix:
              continue
@@ -287,25 +287,21 @@
 +                position = base
 +                continue
 +
-+            # Chain tests shift the window one word each. A failed test of up
-+            # to four words resumes in the shifted window past the old one,
-+            # a longer one from the copy saved four words on.
-+            failed = 0
++            # Chain tests shift the window one word each. Once every head hit
++            # has failed, the row ends where the done term of this window
++            # would end it, and the search goes on in the next window.
 +            for index, segment in enumerate(piece.segments[1:], 1):
 +                steps += 1
 +                candidates = [start for start in candidates
 +                              if segment_hits(segment, read, start + SEGMENT_BYTES * index)]
 +                if not candidates:
-+                    failed = index
 +                    break
 +            if candidates:
 +                break
-+            if failed > offsets // SEGMENT_BYTES:
-+                base += offsets
-+                position = base
-+            else:
-+                position = base + offsets
-+                base += SEGMENT_BYTES * failed
++            if base + offsets > stop:
++                return False, steps
++            base += offsets
++            position = base
 +
 +        base += SEGMENT_BYTES * (len(piece.segments) - 1)
 +        if piece.segments[-1].last:
@@ -528,7 +524,7 @@
      input [31:0] head_control,
      input parity_error,
      input [95:0] next_segment,
-@@ -190,7 +189,6 @@
+@@ -191,7 +190,6 @@
  
      // Current and next segment fields
      wire [3:0] current_length = current_control[11:8];
@@ -536,7 +532,7 @@
      wire current_last = current_control[24];
      wire chain_on = next_segment[86] && !current_last;
      wire next_anchor_end = next_segment[85];
-@@ -199,14 +197,11 @@
+@@ -200,14 +198,11 @@
  
      assign next_index = segment + 4'd1;
  

@@ -184,6 +184,7 @@ module pme_lane_sequencer #(
     reg [1:0] read_off;
     reg [14:0] lines_left;
     reg long_phase;
+    reg head_done;
     reg [2:0] saved_ptr;
     reg [1:0] saved_off;
     reg [14:0] saved_left;
@@ -276,7 +277,6 @@ module pme_lane_sequencer #(
     // Start of the next segment's search after a hit
     wire [6:0] next_start_at = {{(7 - LEVELS){1'b0}}, leftmost} + {3'd0, current_length};
     wire [6:0] next_start_moved = next_start_at - C;
-    wire [5:0] rewind_start = C - {chain_step, 3'd0};
 
     // Ring readiness. The next row's readiness is registered, and worked
     // out for the row behind it too so that it is ready after a start.
@@ -325,7 +325,6 @@ module pme_lane_sequencer #(
     localparam F_FOUND = 11;
     localparam F_WAIT = 12;
     localparam F_MISS = 13;
-    localparam F_INPLACE = 14;
     localparam F_SAVE = 15;
     localparam F_WINDOW_LOAD = 16;
     localparam F_WINDOW_SOURCE = 17;
@@ -334,7 +333,6 @@ module pme_lane_sequencer #(
     localparam FLAGS = 22;
 
     wire [3 * FLAGS - 1:0] outcome;
-    wire long_fail = (chain_step > STEP);
     wire save_step = (chain_step + 4'd1 == STEP_WORDS);
 
     genvar o;
@@ -375,14 +373,11 @@ module pme_lane_sequencer #(
                             f[F_ADVANCE] = 1'b1;
                             f[F_MISS] = 1'b1;
                         end
-                    end else if (!floating) begin
+                    end else if (!floating || head_done) begin
                         f[F_FINISH] = 1'b1;
-                    end else if (long_fail) begin
+                    end else begin
                         f[F_SAVED] = 1'b1;
                         f[F_HEAD] = 1'b1;
-                    end else begin
-                        f[F_HEAD] = 1'b1;
-                        f[F_INPLACE] = 1'b1;
                     end
                 end else if (chain_on) begin
                     f[F_SHIFT] = 1'b1;
@@ -457,7 +452,7 @@ module pme_lane_sequencer #(
     // Window and segment controls
     assign window_load = flags[F_WINDOW_LOAD];
     assign window_source = any ? window_source_hit : window_source_miss;
-    assign save_load = flags[F_SAVE];
+    assign save_load = flags[F_ENTER];
     assign read_slot = (lines_done && row_valid) ? next_start[1:0] : read_ptr[1:0];
     assign read_word = lines_done ? 2'd0 : read_off;
     assign current_load = any ? current_load_hit : current_load_miss;
@@ -485,7 +480,7 @@ module pme_lane_sequencer #(
     endfunction
 
     // The fetcher keeps slots up to the release point: the read position, or
-    // the position saved for a long chain test while one runs.
+    // the saved position once a chain test has shifted past it.
     assign release_pointer = long_phase ? saved_ptr : read_ptr;
 
     // Bank release
@@ -530,10 +525,11 @@ module pme_lane_sequencer #(
     end
 
     // Distance and limit candidates, worked out before the step decides
-    wire [21:0] window_back = {15'd0, chain_step - STEP_WORDS, 3'd0};
+    wire signed [5:0] chain_back = $signed({2'd0, chain_step}) - $signed({2'd0, STEP_WORDS});
+    wire signed [21:0] window_back = {{13{chain_back[5]}}, chain_back, 3'd0};
     wire signed [21:0] left_advanced = row_left - C;
     wire signed [21:0] left_shifted = row_left - 22'sd8;
-    wire signed [21:0] left_restored = row_left + $signed(window_back);
+    wire signed [21:0] left_restored = row_left + window_back;
     wire signed [15:0] bank_advanced = bank_left - C;
     wire signed [15:0] bank_shifted = bank_left - 16'sd8;
     wire signed [15:0] bank_restored = bank_left + $signed(window_back[15:0]);
@@ -542,8 +538,7 @@ module pme_lane_sequencer #(
     wire signed [21:0] next_limit = row_left - $signed({14'd0, next_remain});
     wire [9:0] next_remain_moved = {2'd0, next_remain} + C;
     wire signed [21:0] next_limit_moved = row_left - $signed({12'd0, next_remain_moved});
-    wire signed [21:0] head_limit = row_left - $signed({14'd0, head_remain});
-    wire signed [10:0] head_remain_back = $signed({3'd0, head_remain}) - $signed({1'b0, window_back[9:0]});
+    wire signed [10:0] head_remain_back = $signed({3'd0, head_remain}) - $signed(window_back[10:0]);
     wire signed [21:0] head_limit_back = row_left - head_remain_back;
     wire signed [21:0] start_limit = {next_limit_start[20], next_limit_start};
 
@@ -572,7 +567,7 @@ module pme_lane_sequencer #(
         end else if (flags[F_FOUND]) begin
             limit_next = flags[F_ADVANCE] ? next_limit_moved : next_limit;
         end else if (flags[F_HEAD]) begin
-            limit_next = do_saved ? head_limit_back : head_limit;
+            limit_next = head_limit_back;
         end else if (do_advance) begin
             limit_next = limit_advanced;
         end else begin
@@ -583,11 +578,11 @@ module pme_lane_sequencer #(
     wire [C - 1:0] limit_window_next = start ? reach_window(start_limit) :
                                        (flags[F_FOUND] ? (flags[F_ADVANCE] ? reach_window(next_limit_moved) :
                                                                             reach_window(next_limit)) :
-                                       (flags[F_HEAD] ? (do_saved ? reach_window(head_limit_back) : reach_window(head_limit)) :
+                                       (flags[F_HEAD] ? reach_window(head_limit_back) :
                                        (do_advance ? reach_window(limit_advanced) : limit_window)));
     wire [1:0] limit_range_next = start ? range(start_limit) :
                                   (flags[F_FOUND] ? (flags[F_ADVANCE] ? range(next_limit_moved) : range(next_limit)) :
-                                  (flags[F_HEAD] ? (do_saved ? range(head_limit_back) : range(head_limit)) :
+                                  (flags[F_HEAD] ? range(head_limit_back) :
                                   (do_advance ? range(limit_advanced) : {limit_huge, limit_high})));
 
     // Stream position candidates with their end-of-row flags
@@ -632,7 +627,7 @@ module pme_lane_sequencer #(
                 pending <= 1'b1;
             end
 
-            if (flags[F_SAVE]) begin
+            if (flags[F_SAVE] && floating) begin
                 long_phase <= 1'b1;
             end else if (start || finish || flags[F_FOUND] || flags[F_HEAD]) begin
                 long_phase <= 1'b0;
@@ -660,8 +655,9 @@ module pme_lane_sequencer #(
     end
 
     always @(posedge clk) begin
-        if (flags[F_SAVE]) begin
-            {saved_ptr, saved_off, saved_left} <= after_shift;
+        if (flags[F_ENTER]) begin
+            {saved_ptr, saved_off, saved_left} <= after_advance;
+            head_done <= done;
         end
     end
 
@@ -725,7 +721,7 @@ module pme_lane_sequencer #(
                 mode <= MODE_SEARCH;
                 chain_step <= 4'd0;
                 segment <= head_segment;
-                start_at <= do_saved ? 6'd0 : rewind_start;
+                start_at <= 6'd0;
             end else if (flags[F_MISS]) begin
                 start_at <= 6'd0;
             end

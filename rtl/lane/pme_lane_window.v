@@ -4,9 +4,9 @@
 // 1 and 3. The 64-byte window holds the bytes the comparators see, aligned to
 // the bank's 32-byte grid, and is reloaded in one step: by COMPARE_OFFSETS
 // bytes from the ring, by one 8-byte word for a chain test, with the first
-// two half-lines of a new row, or from the copy saved during a long chain
-// test. The row's start offset inside the window is handled by the masks,
-// so no byte rotation sits in front of the comparators.
+// two half-lines of a new row, or from the copy of the next window saved as
+// a chain test starts. The row's start offset inside the window is handled
+// by the masks, so no byte rotation sits in front of the comparators.
 module pme_lane_window #(
     parameter COMPARE_OFFSETS = 32
 ) (
@@ -125,7 +125,7 @@ module pme_lane_window #(
 
     always @(posedge clk) begin
         if (save_load) begin
-            saved <= shifted;
+            saved <= advanced;
         end
     end
 
