@@ -49,7 +49,7 @@ of the top-level testbench, selected by its name (run ``long`` is
      - serious
      - A long row continues in further batches to the same lane, which keeps
        its position and segment pointer. The FIFO word packs three rows with
-       the count and chunk end.
+       their count and each row's chunk flags.
      - run ``long`` (4,096-byte rows at every line alignment, 5,000 and
        20,000 bytes)
    * - R4

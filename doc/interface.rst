@@ -104,10 +104,11 @@ than 524,287 bytes sets ``STATUS.LONG_ROW`` and its match bit is 0; its bytes
 are skipped.
 
 The two streams are independent. Either may run ahead of the other: up to 768
-rows of offsets wait in the offsets FIFO and up to 128 lines of values in the
-values staging, and a full store holds back its own stream only. The block
-never needs a beat on one stream to accept a beat on the other that is within
-these depths, so the streams cannot deadlock against each other.
+rows of offsets (a chunk without rows counts as one) wait in the offsets FIFO
+and up to 128 lines of values in the values staging, and a full store holds
+back its own stream only. The block never needs a beat on one stream to accept
+a beat on the other that is within these depths, so the streams cannot
+deadlock against each other.
 
 Results out (``m_res_``, east edge)
 

@@ -82,6 +82,36 @@ resumes in the shifted window, which covers only 8 new offsets a step.
 model's step count (which matched the RTL's own count on every case it was
 run on), where that formula gives 19. No tight bound has been derived.
 
+Offsets FIFO
+------------
+
+The offsets input walks two offset slots a cycle and turns them into rows,
+which wait for the batch cutter in the offsets FIFO, one 256x128 SRAM. A word
+holds three entries and their count. An entry is a row, or a chunk without
+rows, and carries its own chunk flags and pattern slot, so a word can hold
+rows of up to three chunks and the FIFO holds 768 rows whatever the chunk
+sizes. The read-ahead registers, the cutter's queue and the input stage hold a
+few more.
+
+=======  ===================================================================
+Bits     Field
+=======  ===================================================================
+32:0     entry 0, validity in bit 32 and length in bits 31:0
+65:33    entry 1, as entry 0
+98:66    entry 2, as entry 0
+100:99   entries in the word, 1 to 3
+107:101  entry 0 flags, slot in 107:104, no row in 103, chunk end in 102 and
+         chunk start in 101
+114:108  entry 1 flags, as entry 0
+121:115  entry 2 flags, as entry 0
+=======  ===================================================================
+
+For example, the last row of chunk 5 and the first two rows of chunk 6 share
+a word, with chunk end set on entry 0 and chunk start on entry 1. The input
+stage writes a part-filled word only while the SRAM holds no word. Rows thus
+reach the cutter once it has used the rows ahead of them, and while the values
+stream holds the cutter back the SRAM fills with whole words.
+
 Batches
 -------
 

@@ -10,7 +10,7 @@ module pme_batch_cutter (
     input rst_n,
     input scan_en,
     input word_valid,
-    input [106:0] word_data,
+    input [121:0] word_data,
     output word_pop,
     output stage_read,
     output stage_reread,

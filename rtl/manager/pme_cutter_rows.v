@@ -7,7 +7,7 @@ module pme_cutter_rows (
     input clk,
     input rst_n,
     input word_valid,
-    input [106:0] word_data,
+    input [121:0] word_data,
     output word_pop,
     output op_valid,
     output [84:0] op_data,
@@ -17,20 +17,21 @@ module pme_cutter_rows (
 
     localparam DEPTH = 3'd5;
 
-    // Unpack one row a cycle
+    // Unpack one entry a cycle, a row or a chunk without rows
     reg [1:0] row_index;
     reg [2:0] outstanding;
-    wire [1:0] word_rows = word_data[100:99];
-    wire word_start = word_data[101];
-    wire word_end = word_data[102];
-    wire [3:0] word_slot = word_data[106:103];
+    wire [1:0] word_entries = word_data[100:99];
     wire issue = word_valid && (outstanding < DEPTH);
-    wire last_row = (word_rows == 2'd0) || (row_index == word_rows - 2'd1);
+    wire last_row = (row_index == word_entries - 2'd1);
     wire [32:0] row = (row_index == 2'd0) ? word_data[32:0] :
                       (row_index == 2'd1) ? word_data[65:33] : word_data[98:66];
+    wire [6:0] flags = (row_index == 2'd0) ? word_data[107:101] :
+                       (row_index == 2'd1) ? word_data[114:108] : word_data[121:115];
     wire [31:0] length = row[31:0];
-    wire chunk_first = word_start && (row_index == 2'd0);
-    wire no_row = (word_rows == 2'd0);
+    wire chunk_first = flags[0];
+    wire chunk_last = flags[1];
+    wire no_row = flags[2];
+    wire [3:0] row_slot = flags[6:3];
     wire too_long = (length[31:19] != 13'd0);
 
     assign word_pop = issue && last_row;
@@ -96,9 +97,9 @@ module pme_cutter_rows (
             s1_null <= !row[32] || too_long;
             s1_length <= length[18:0];
             s1_chunk_first <= chunk_first;
-            s1_chunk_last <= word_end && last_row;
+            s1_chunk_last <= chunk_last;
             s1_no_row <= no_row;
-            s1_slot <= word_slot;
+            s1_slot <= row_slot;
         end
     end
 

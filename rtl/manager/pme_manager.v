@@ -55,10 +55,11 @@ module pme_manager (
 
     // Offsets path
     wire fifo_wvalid;
-    wire [106:0] fifo_wdata;
+    wire [121:0] fifo_wdata;
     wire fifo_wready;
+    wire fifo_empty;
     wire word_valid;
-    wire [106:0] word_data;
+    wire [121:0] word_data;
     wire word_pop;
     wire offsets_idle;
     wire fifo_idle;
@@ -78,6 +79,7 @@ module pme_manager (
         .fifo_wvalid(fifo_wvalid),
         .fifo_wdata(fifo_wdata),
         .fifo_wready(fifo_wready),
+        .fifo_empty(fifo_empty),
         .stat_offs_beat(stat_offs_beat),
         .stat_offset_error(stat_offset_error),
         .stat_long_row(stat_long_row),
@@ -91,6 +93,7 @@ module pme_manager (
         .wvalid(fifo_wvalid),
         .wdata(fifo_wdata),
         .wready(fifo_wready),
+        .empty(fifo_empty),
         .word_valid(word_valid),
         .word_data(word_data),
         .word_pop(word_pop),

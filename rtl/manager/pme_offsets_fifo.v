@@ -1,17 +1,19 @@
 // Offsets FIFO: 256 packed row words in one single-port SRAM.
 // A read takes the port ahead of a write, and words read ahead wait in a
 // head and a second register, so the cutter sees the head word without the
-// SRAM latency. Reads come at most once per three rows, which leaves the
-// port free for writes in the other cycles.
+// SRAM latency. A part-filled word is written only into an empty SRAM, so
+// reads of waiting words come about once per three rows and leave the port
+// to writes in the other cycles.
 module pme_offsets_fifo (
     input clk,
     input rst_n,
     input scan_en,
     input wvalid,
-    input [106:0] wdata,
+    input [121:0] wdata,
     output wready,
+    output reg empty,
     output word_valid,
-    output [106:0] word_data,
+    output [121:0] word_data,
     input word_pop,
     output idle
 );
@@ -22,8 +24,8 @@ module pme_offsets_fifo (
     reg inflight;
     reg head_valid;
     reg second_valid;
-    reg [106:0] head_word;
-    reg [106:0] second_word;
+    reg [121:0] head_word;
+    reg [121:0] second_word;
     wire [127:0] ram_rdata;
 
     wire read_issue = (count != 9'd0) &&
@@ -37,7 +39,7 @@ module pme_offsets_fifo (
         .ce(read_issue || write),
         .we(write),
         .addr(write ? write_pointer : read_pointer),
-        .wdata({21'd0, wdata}),
+        .wdata({6'd0, wdata}),
         .rdata(ram_rdata)
     );
 
@@ -46,9 +48,11 @@ module pme_offsets_fifo (
             write_pointer <= 8'd0;
             read_pointer <= 8'd0;
             count <= 9'd0;
+            empty <= 1'b1;
             inflight <= 1'b0;
         end else begin
             inflight <= read_issue;
+            empty <= ((count == 9'd0) && !write) || ((count == 9'd1) && read_issue);
             if (write) begin
                 write_pointer <= write_pointer + 8'd1;
             end
@@ -91,11 +95,11 @@ module pme_offsets_fifo (
     );
 
     always @(posedge gclk_head) begin
-        head_word <= move_second ? second_word : ram_rdata[106:0];
+        head_word <= move_second ? second_word : ram_rdata[121:0];
     end
 
     always @(posedge gclk_second) begin
-        second_word <= ram_rdata[106:0];
+        second_word <= ram_rdata[121:0];
     end
 
     assign word_valid = head_valid;

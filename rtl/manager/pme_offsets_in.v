@@ -1,8 +1,8 @@
 // Offsets input stage: beats wait in a two-entry skid buffer and are walked
 // two offset slots a cycle. Every slot after a chunk's first offset closes a
 // row whose length is the difference to the previous offset, or zero when it
-// decreases. Rows are packed three to a word for the offsets FIFO, and a word
-// never holds rows of two chunks.
+// decreases. Rows of any chunks are packed three to a word for the offsets
+// FIFO, each with its own chunk flags and slot.
 module pme_offsets_in (
     input clk,
     input rst_n,
@@ -16,8 +16,9 @@ module pme_offsets_in (
     input [15:0] s_offs_tkeep,
     input s_offs_tlast,
     output fifo_wvalid,
-    output [106:0] fifo_wdata,
+    output [121:0] fifo_wdata,
     input fifo_wready,
+    input fifo_empty,
     output reg stat_offs_beat,
     output reg stat_offset_error,
     output reg stat_long_row,
@@ -238,18 +239,28 @@ module pme_offsets_in (
     reg pair_start;
     reg pair_end;
     reg [3:0] pair_slot;
+    reg pair_empty;
+    reg [1:0] pair_entries;
     wire pair_take;
 
     assign select_take = select_valid && (!pair_valid || pair_take);
 
+    // FIFO entries of the pair, zero while the register is empty; a chunk
+    // without rows takes one of its own
+    wire [1:0] select_entries = (select_row_a && select_present_b) ? 2'd2 :
+                                {1'b0, select_row_a || select_present_b || select_end};
+
     always @(posedge clk) begin
         if (!rst_n) begin
             pair_valid <= 1'b0;
+            pair_entries <= 2'd0;
         end else begin
             if (select_take) begin
                 pair_valid <= 1'b1;
+                pair_entries <= select_entries;
             end else if (pair_take) begin
                 pair_valid <= 1'b0;
+                pair_entries <= 2'd0;
             end
         end
     end
@@ -267,6 +278,7 @@ module pme_offsets_in (
             pair_start <= select_start;
             pair_end <= select_end;
             pair_slot <= select_slot;
+            pair_empty <= select_end && !select_row_a && !select_present_b;
         end
     end
 
@@ -275,7 +287,6 @@ module pme_offsets_in (
     wire [31:0] length_b = pair_order_b ? pair_diff_b : 32'd0;
     wire long_a = pair_prev_user && pair_order_a && (pair_diff_a[31:19] != 13'd0);
     wire long_b = pair_user_a && pair_order_b && (pair_diff_b[31:19] != 13'd0);
-    wire [1:0] pair_rows = {1'b0, pair_row_a} + {1'b0, pair_present_b};
     wire [32:0] pair_row0 = pair_row_a ? {pair_prev_user, length_a} : {pair_user_a, length_b};
     wire [32:0] pair_row1 = {pair_user_a, length_b};
 
@@ -289,63 +300,54 @@ module pme_offsets_in (
         end
     end
 
+    // Pair entries: {slot, no row, chunk end, chunk start, row}
+    reg start_pending;
+    wire pair_first = pair_start || start_pending;
+    wire [39:0] pair_entry0 = {pair_slot, pair_empty, pair_end && !pair_entries[1], pair_first, pair_row0};
+    wire [39:0] pair_entry1 = {pair_slot, 1'b0, pair_end, 1'b0, pair_row1};
+
     // Word packer
     reg [1:0] word_count;
-    reg [32:0] word_row0;
-    reg [32:0] word_row1;
-    reg [32:0] word_row2;
-    reg word_start;
-    reg [3:0] word_slot;
-    reg word_flush;
+    reg [39:0] word_entry0;
+    reg [39:0] word_entry1;
+    reg [39:0] word_entry2;
     reg write_valid;
-    reg [106:0] write_word;
+    reg [121:0] write_word;
 
     wire write_free = !write_valid || fifo_wready;
-    wire [2:0] total = {1'b0, word_count} + {1'b0, pair_rows};
-    wire overflow = (total == 3'd4);
-    wire fills = (total == 3'd3) || pair_end;
-    wire ship_pair = pair_valid && !word_flush && (fills || overflow);
-    assign pair_take = pair_valid && !word_flush && (!(fills || overflow) || write_free);
-    wire ship_flush = word_flush && write_free;
-    wire ship = (ship_pair && write_free) || ship_flush;
+    wire [2:0] total = {1'b0, word_count} + {1'b0, pair_entries};
+    wire overflow = total[2];
+    wire full = overflow || (total[1:0] == 2'd3);
 
-    // rows of the word after appending the pair
-    wire [32:0] fill_row0 = (word_count == 2'd0) ? pair_row0 : word_row0;
-    wire [32:0] fill_row1 = (word_count == 2'd0) ? pair_row1 :
-                            (word_count == 2'd1) ? pair_row0 : word_row1;
-    wire [32:0] fill_row2 = (word_count == 2'd1) ? pair_row1 :
-                            (word_count == 2'd2) ? pair_row0 : word_row2;
+    // A part-filled word leaves only while the FIFO holds no word. The FIFO
+    // then fills with whole words while the values stream is stalled, and no
+    // row waits for later offsets once the rows ahead of it are used.
+    wire ship = write_free && (full || (fifo_empty && (total != 3'd0)));
+    assign pair_take = pair_valid && (!full || write_free);
+
+    // entries of the word after appending the pair
+    wire [39:0] fill_entry0 = (word_count == 2'd0) ? pair_entry0 : word_entry0;
+    wire [39:0] fill_entry1 = (word_count == 2'd0) ? pair_entry1 :
+                              (word_count == 2'd1) ? pair_entry0 : word_entry1;
+    wire [39:0] fill_entry2 = (word_count == 2'd1) ? pair_entry1 :
+                              (word_count == 2'd2) ? pair_entry0 : word_entry2;
     wire [1:0] fill_count = overflow ? 2'd3 : total[1:0];
-    wire fill_start = word_start || (pair_start && word_count == 2'd0);
-    wire [3:0] fill_slot = (word_count == 2'd0) ? pair_slot : word_slot;
-    wire [106:0] pair_word = {fill_slot, pair_end && !overflow, fill_start, fill_count,
-                              fill_row2, fill_row1, fill_row0};
-    wire [106:0] flush_word = {word_slot, 1'b1, word_start, word_count,
-                               word_row2, word_row1, word_row0};
+    wire [121:0] fill_word = {fill_entry2[39:33], fill_entry1[39:33], fill_entry0[39:33], fill_count,
+                              fill_entry2[32:0], fill_entry1[32:0], fill_entry0[32:0]};
 
     always @(posedge clk) begin
         if (!rst_n) begin
             word_count <= 2'd0;
-            word_start <= 1'b0;
-            word_flush <= 1'b0;
+            start_pending <= 1'b0;
             write_valid <= 1'b0;
         end else begin
-            if (ship_flush) begin
-                word_count <= 2'd0;
-                word_start <= 1'b0;
-                word_flush <= 1'b0;
+            if (ship) begin
+                word_count <= {1'b0, overflow};
             end else if (pair_take) begin
-                if (overflow) begin
-                    word_count <= 2'd1;
-                    word_start <= 1'b0;
-                    word_flush <= pair_end;
-                end else if (fills) begin
-                    word_count <= 2'd0;
-                    word_start <= 1'b0;
-                end else begin
-                    word_count <= total[1:0];
-                    word_start <= fill_start;
-                end
+                word_count <= total[1:0];
+            end
+            if (pair_take) begin
+                start_pending <= pair_first && (pair_entries == 2'd0);
             end
             if (ship) begin
                 write_valid <= 1'b1;
@@ -358,13 +360,11 @@ module pme_offsets_in (
     always @(posedge clk) begin
         if (pair_take) begin
             if (overflow) begin
-                word_row0 <= pair_row1;
-                word_slot <= word_slot;
+                word_entry0 <= pair_entry1;
             end else begin
-                word_row0 <= fill_row0;
-                word_row1 <= fill_row1;
-                word_row2 <= fill_row2;
-                word_slot <= fill_slot;
+                word_entry0 <= fill_entry0;
+                word_entry1 <= fill_entry1;
+                word_entry2 <= fill_entry2;
             end
         end
     end
@@ -379,7 +379,7 @@ module pme_offsets_in (
     );
 
     always @(posedge gclk_write) begin
-        write_word <= ship_flush ? flush_word : pair_word;
+        write_word <= fill_word;
     end
 
     assign fifo_wvalid = write_valid;
