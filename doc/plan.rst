@@ -69,22 +69,20 @@ sequencer keeps the row's position and segment pointer.
   leftmost hit that survives all of them. If none survives, the search goes on
   in the next window.
 
-A row of ``n`` bytes and ``s`` segments settles in at most
-``ceil(n / 32) + s + 1`` cycles. Windows keep to the bank's 32-byte grid, so
-a row that starts off the grid can touch one window more, and the bound's
-last cycle covers it. A pattern with CHAIN
-segments spends one extra cycle for each CHAIN segment that it tests in a
-window that holds a head hit. Once every head hit of a window has failed, the
-search goes on in the next window, or the row ends there if the head no
-longer fits. A row of up to 64 bytes that starts on the 32-byte grid
+A row of ``n`` bytes and ``s`` segments settles in at most ``ceil(n / 32) + s +
+1`` cycles. Windows keep to the bank's 32-byte grid, so a row that starts off
+the grid can touch one window more, and the bound's last cycle covers it. A
+pattern with CHAIN segments spends one extra cycle for each CHAIN segment that
+it tests in a window that holds a head hit. Once every head hit of a window has
+failed, the search goes on in the next window, or the row ends there if the
+head no longer fits. A row of up to 64 bytes that starts on the 32-byte grid
 therefore keeps the bound with one CHAIN segment. With false head hits in
 several windows a floating piece longer than 8 bytes can exceed it: on rows
 over 64 bytes, on rows that start off the grid and so touch one window more,
 and with two or more CHAIN segments. That case is a listed miss against the
-requirement. It takes at most ``w * (1 + c) + s + 1`` cycles, for ``w``
-windows of the grid that the row touches and ``c`` CHAIN segments.
-``'%aaaaaaaab%'`` against a 256-byte row of ``a`` takes 17 cycles, where the
-bound gives 11.
+requirement. It takes at most ``w * (1 + c) + s + 1`` cycles, for ``w`` windows
+of the grid that the row touches and ``c`` CHAIN segments. ``'%aaaaaaaab%'``
+against a 256-byte row of ``a`` takes 17 cycles, where the bound gives 11.
 
 Offsets FIFO
 ------------
