@@ -1,9 +1,11 @@
 // APB side of the register access handshake. The slave captures an access,
 // raises the request level and holds the captured address and data until the
 // synchronized acknowledgment comes back, then takes the read data and error
-// and answers with pready. While the core is in reset an access is answered
-// in its first access cycle with pslverr, and one whose answer is still open
-// when the core enters reset is turned into an error.
+// and answers with pready. The core reset reaches this side through a
+// two-stage synchronizer, so every decision and output here changes only at
+// pclk edges. While the core is in reset an access is answered in its first
+// access cycle with pslverr, and one whose answer is still open when the core
+// enters reset is turned into an error.
 module pme_apb_regs (
     input pclk,
     input rst_n,
@@ -26,7 +28,7 @@ module pme_apb_regs (
     input response_error
 );
 
-    // The request level is state bit 0 and pready is state bit 1
+    // The request level is state bit 0, and 2'b11 is never entered
     localparam IDLE = 2'b00;
     localparam WAIT = 2'b01;
     localparam RESPOND = 2'b10;
@@ -41,6 +43,7 @@ module pme_apb_regs (
     reg [31:0] access_wdata;
 
     wire acknowledge_sync;
+    wire core_running_sync;
     wire capture_clk;
 
     // Acknowledge crossing
@@ -51,8 +54,16 @@ module pme_apb_regs (
         .q(acknowledge_sync)
     );
 
-    // After reset the synchronizer needs two cycles to show the core's level,
-    // so no request is raised before then.
+    // The core reset level is asynchronous on its falling edge
+    pme_sync u_core_running_sync (
+        .clk(pclk),
+        .rst_n(rst_n),
+        .d(core_running),
+        .q(core_running_sync)
+    );
+
+    // After reset the synchronizers need two cycles to show the core's levels,
+    // so no access is started or refused before then.
     always @(posedge pclk) begin
         if (!rst_n) begin
             settle <= 2'b00;
@@ -61,18 +72,21 @@ module pme_apb_regs (
         end
     end
 
-    wire handshake_idle = settle[1] & !acknowledge_sync;
+    wire settled = settle[1];
+    wire handshake_idle = settled & !acknowledge_sync;
     wire error_out = local_error | remote_error;
-    wire answer_visible = error_out | core_running;
     wire start = (state == IDLE) & psel;
-    wire start_request = start & core_running & handshake_idle;
+    wire start_request = start & core_running_sync & handshake_idle;
 
     // Refusal waits for the access phase, so that an access set up in the
     // cycle that the core leaves reset still goes through.
-    wire start_error = start & penable & !core_running;
-    wire abort = (state == WAIT) & !core_running;
-    wire take_response = (state == WAIT) & core_running & acknowledge_sync;
-    wire complete = (state == RESPOND) & psel & penable & answer_visible;
+    wire start_error = start & penable & settled & !core_running_sync;
+    wire abort = (state == WAIT) & !core_running_sync;
+    wire take_response = (state == WAIT) & core_running_sync & acknowledge_sync;
+
+    // A plain answer is held back once the core is seen in reset
+    wire answer = (state == RESPOND) & (error_out | core_running_sync);
+    wire complete = answer & psel & penable;
 
     // Access state
     always @(posedge pclk) begin
@@ -93,17 +107,21 @@ module pme_apb_regs (
                         state <= RESPOND;
                     end
                 end
-                default: begin
+                RESPOND: begin
                     if (complete | !psel) begin
                         state <= IDLE;
                     end
                 end
+                default: begin
+                    state <= RESPOND;
+                end
             endcase
 
-            // An answer that the core reset holds back becomes an error
+            // An answer that the core reset holds back becomes an error, and
+            // so does the unused state, which drops the request at once.
             if (start_request) begin
                 local_error <= 1'b0;
-            end else if (start_error | abort | ((state == RESPOND) & !core_running)) begin
+            end else if (start_error | abort | ((state == RESPOND) & !core_running_sync) | (state == 2'b11)) begin
                 local_error <= 1'b1;
             end
         end
@@ -135,7 +153,7 @@ module pme_apb_regs (
     end
 
     assign prdata = rdata;
-    assign pready = state[1];
+    assign pready = answer;
     assign pslverr = error_out;
     assign request = state[0];
     assign request_write = access_write;

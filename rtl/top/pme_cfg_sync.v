@@ -213,11 +213,10 @@ module pme_cfg_sync (
         endcase
     end
 
+    // The response has no reset. The APB side can still see an acknowledgment
+    // raised before rst_n fell, and takes the response with it.
     always @(posedge clk) begin
-        if (!rst_n) begin
-            error <= 1'b0;
-            rdata <= 32'd0;
-        end else if (execute) begin
+        if (execute) begin
             error <= !mapped;
             rdata <= access_write ? 32'd0 : read_value;
         end else if (snapshot_taken) begin

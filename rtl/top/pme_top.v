@@ -464,9 +464,8 @@ module pme_top (
         .response_error(response_error)
     );
 
-    // pready falls with presetn, and a plain answer is held back while the
-    // core is in reset; the APB side turns it into an error a cycle later.
-    assign apb_pready = apb_answer & apb_rst_n & (apb_error | core_running);
+    // pready falls with presetn
+    assign apb_pready = apb_answer & apb_rst_n;
     assign apb_pslverr = apb_error;
 
     // Register access, core side
