@@ -38,7 +38,9 @@ A reset of one domain alone does the following.
   cycle that ``rst_n`` falls and stay low until the synchronized release. An APB access that is
   pending when ``rst_n`` falls, or that starts while the core is in reset,
   ends with ``pslverr`` high and has no effect. The APB side sees the core
-  reset within one ``pclk`` cycle through its own synchronizer of ``rst_n``.
+  reset through a two-stage synchronizer in ``pclk``, so an access that the
+  core answered just before the fall can still complete normally up to two
+  ``pclk`` periods (20 ns) after ``rst_n`` falls.
 * ``presetn`` alone clears the APB side. ``pready`` falls with it. A core
   access that was already handed over completes in the core, and its
   acknowledgment is dropped. The next access waits until the handshake has

@@ -242,7 +242,7 @@ Both clocks must run while a reset is held. ``s_offs_tready``,
 ``s_vals_tready`` and ``m_res_tvalid`` are gated by the asynchronously
 asserted output of the ``clk`` reset synchronizer. No beat or word moves in
 the cycle that ``rst_n`` falls. ``pready`` is gated in the same way by the
-``pclk`` reset synchronizer, and an acknowledgment from the core does not
+``presetn`` reset synchronizer, and an acknowledgment from the core does not
 reach ``pready`` while the APB side sees the core in reset.
 
 The minimum length of ``rst_n`` is set by the APB side, not by the core.
@@ -252,29 +252,42 @@ The minimum length of ``rst_n`` is set by the APB side, not by the core.
    tree is still settling. Wide datapath registers have no reset, but their
    valid bits do, and the deepest pipeline (the five result stages) clears in
    that edge too. Two ``clk`` cycles (2.2 ns) are enough.
-2. The APB side sees the core reset through a second synchronizer of
-   ``rst_n``, which also asserts at once, and acts at its next ``pclk`` edge.
-   If ``rst_n`` falls just before an edge, the side acts only at the edge
-   after. This takes up to two ``pclk`` periods (20 ns).
+2. The APB side sees the core reset through a second reset synchronizer of
+   ``rst_n``, which also asserts at once. Its output is asynchronous when it
+   falls, so it passes a two-stage synchronizer in ``pclk`` before the state
+   machine and the answer use it. The second stage falls at the second
+   ``pclk`` edge after ``rst_n``, or at the third if the fall lands in the
+   first stage's setup window, and from then on a plain answer is held back.
+   The state machine acts at the next edge, within three ``pclk`` periods
+   (30 ns) of the fall.
 3. At that edge the APB side ends a pending access with ``pslverr`` and drops
    its request. The core's request synchronizer is held in reset meanwhile,
-   and first samples again two ``clk`` edges after ``rst_n`` rises, by which
-   time the request is low.
+   and first samples again at the third ``clk`` edge after ``rst_n`` rises,
+   which is at least two ``clk`` periods after the release. The request must
+   be low by then.
 
-So ``rst_n`` needs 20 ns, and 30 ns (27 ``clk`` and 3 ``pclk`` periods) leaves
-one ``pclk`` period in hand. ``presetn`` needs the same two ``pclk`` edges for
-step 2 in the APB domain. The core does not have to see it, because the
-dropped request reaches the core through the request synchronizer. The
-handshake returns to idle within four ``pclk`` cycles after release, and
-``pready`` stays low until then. With both resets each side clears as above,
-the handshake is idle on both sides, and either may be released first.
+So ``rst_n`` needs three ``pclk`` periods less two ``clk`` periods (27.8 ns),
+and 30 ns (27 ``clk`` and 3 ``pclk`` periods) leaves two ``clk`` periods in
+hand. ``presetn`` needs two ``pclk`` edges for the APB registers to take the
+reset. The core does not have to see it, because the dropped request reaches
+the core through the request synchronizer. The handshake returns to idle
+within four ``pclk`` cycles after release, and ``pready`` stays low until
+then. With both resets each side clears as above, the handshake is idle on
+both sides, and either may be released first.
 
-Two outcomes at the edges of a core reset are free, because the clocks are
+Three outcomes at the edges of a core reset are free, because the clocks are
 asynchronous.
 
+* An access that the core answered just before ``rst_n`` falls either ends
+  with ``pslverr`` or completes normally, within the time that the interface
+  specification gives. The core's response registers have no reset, so such
+  an access returns the core's answer.
 * An access that starts in the first three ``pclk`` cycles after ``rst_n``
   rises either ends with ``pslverr`` and has no effect, or completes normally.
-  A later one completes normally.
+  A later one completes normally. The second stage of the APB side's
+  synchronizer rises at the fourth ``pclk`` edge after ``rst_n`` rises, or at
+  the fifth, and an access is refused if that stage is still low at the edge
+  that first samples its ``penable``.
 * A PAT_CTRL write that the core has already carried out when ``rst_n`` falls
   stays in the pattern store, although the access ends with ``pslverr``.
   Software rewrites a segment whose write ended with ``pslverr``.
@@ -1104,11 +1117,9 @@ reset_cdc          each reset swept across an APB access one ``clk`` period
                    plus 13 ps at a time
 =================  ==============================================================
 
-Where the interface specification leaves a window open, the testbench
-accepts either outcome. An access pending when ``rst_n`` falls must end with
-``pslverr`` only when it ends two or more ``pclk`` cycles later, and an access
-in the first four ``pclk`` cycles after ``rst_n`` is released may end either
-way, but must be consistent.
+Where an outcome at the edges of a core reset is free (Resets), the
+testbench accepts either, but the registers must then agree with the outcome
+it saw.
 
 Sign-off is the installed ``signoff`` command, configured for each hardened
 partition and for the top, with the targets in the locked limits files, and
