@@ -58,7 +58,7 @@ A chunk is one packet on each input stream. The offsets packet carries the
 chunk's ``n + 1`` Arrow offsets ``o[0]`` to ``o[n]`` and the values packet
 carries the ``o[n] - o[0]`` value bytes. Row ``i`` is the byte string from
 ``o[i] - o[0]`` to ``o[i+1] - o[0]`` of the values packet. A chunk with no
-rows has a single offset.
+rows has a single offset. A null row may carry bytes, which are skipped.
 
 Offsets in (``s_offs_``, west edge)
 
@@ -95,7 +95,7 @@ The block reads one ``tkeep`` bit of each offsets slot (bit ``4k``) and no
 values ``tkeep`` bit, since the offsets give every row's length.
 
 Exactly one values packet is sent for each chunk. A chunk without value bytes
-(no rows, or only empty and null rows) sends one beat with ``tkeep`` zero and
+(no rows, or only rows of length 0) sends one beat with ``tkeep`` zero and
 ``tlast`` set, which the block consumes and discards. A values packet whose
 length differs from ``o[n] - o[0]`` is a protocol error, and the match bits of
 that chunk are then undefined.
@@ -103,7 +103,7 @@ that chunk are then undefined.
 Offsets must not decrease within a chunk. A decreasing offset sets
 ``STATUS.OFFSET_ERR`` and the row's length is taken as zero. A valid row longer
 than 524,287 bytes sets ``STATUS.LONG_ROW`` and its match bit is 0; its bytes
-are skipped.
+are skipped. A null row never sets LONG_ROW.
 
 The two streams are independent. Either may run ahead of the other: up to 768
 rows of offsets (a chunk without rows counts as one) wait in the offsets FIFO
@@ -127,10 +127,13 @@ tkeep        out   ``[7:0]``, bytes that hold match bits; all set but on the
 tlast        out   last word of the chunk
 ===========  ====  ==========================================================
 
-A match bit is 1 when the row is valid and matches the pattern. Null rows
-give 0. A chunk with no rows gives one word with ``tkeep`` zero and ``tlast``
-set. A word leaves at most six ``clk`` cycles after the lane decision that
-completes it when ``m_res_tready`` is high.
+A match bit is 1 when the row is valid and matches the pattern. Null rows,
+long rows and rows with a parity error give 0. A valid row checks the parity of
+segment 0 and of each later segment that the lane tests for it, and a row
+decided before the lane tests a bad segment keeps its bit. A chunk with no rows
+gives one word with ``tkeep`` zero and ``tlast`` set. A word leaves at most six
+``clk`` cycles after the lane decision that completes it when ``m_res_tready``
+is high.
 
 APB (south edge)
 ----------------
@@ -151,11 +154,15 @@ Registers
 Offset   Name         Access  Description
 =======  ===========  ======  ===============================================
 0x000    ID           RO      0x504D_4501
-0x004    CTRL         RW      [0] ENABLE, streams are accepted only when set;
+0x004    CTRL         RW      [0] ENABLE, streams are accepted only when set,
+                              and chunks already taken are matched and their
+                              words sent while it is 0;
                               [7:4] SLOT, pattern for the next chunk;
                               [31] CNT_CLEAR, write 1 to clear every counter
                               (reads 0)
-0x008    STATUS       RO/W1C  [0] IDLE (RO), no chunk in flight;
+0x008    STATUS       RO/W1C  [0] IDLE (RO), 1 when no chunk has been taken
+                              in part on either stream and every word of the
+                              chunks taken has left;
                               [8] PARITY_ERR, [9] OFFSET_ERR, [10] LONG_ROW,
                               sticky, write 1 to clear
 0x010    PAT_ADDR     RW      [7:0] segment address, ``16 * slot + index``
@@ -164,18 +171,21 @@ Offset   Name         Access  Description
 0x01C    PAT_CTRL     WO      control word; a write stores PAT_LO, PAT_HI and
                               this word at PAT_ADDR and then increments
                               PAT_ADDR; reads 0
-0x040    CNT_ROWS     RO      rows decided by the lanes
+0x040    CNT_ROWS     RO      every row of every chunk, null, long and
+                              offset-error rows included
 0x048    CNT_MATCHES  RO      rows that matched
 0x050    CNT_VALUES   RO      values beats accepted
 0x058    CNT_OFFSETS  RO      offsets beats accepted
-0x060    CNT_WORDS    RO      result words sent
+0x060    CNT_WORDS    RO      result words handed to the output stage, up to
+                              two ahead of the words taken at ``m_res``
 0x068    CNT_STALLS   RO      cycles with ``s_vals_tvalid`` high and
                               ``s_vals_tready`` low
 =======  ===========  ======  ===============================================
 
-Each counter is 64 bits wide, at offset ``X`` for the low half and ``X + 4``
+Bits not listed read as 0, and writes to them are ignored. Each counter is 64
+bits wide, at offset ``X`` for the low half and ``X + 4``
 for the high half. Reading the low half captures the high half, so read the
-low half first. Counters wrap.
+low half first. Each counter keeps its own captured high half. Counters wrap.
 
 The pattern slot of a chunk is the value of ``CTRL.SLOT`` when the chunk's
 first offsets beat is accepted. It travels with the chunk through the offsets
@@ -193,7 +203,8 @@ Requests that meet
   reloads it before its next batch.
 * A write of ``CTRL.SLOT`` affects only chunks whose first offsets beat is
   accepted after the write completes. A chunk already in the FIFO keeps its
-  slot.
+  slot. A chunk whose first offsets beat is accepted during the write may take
+  either slot.
 * A pattern change reaches a lane only after the lane has finished its
   previous batch, so one chunk never mixes patterns.
 * When the values stream runs ahead, staging fills and ``s_vals_tready``
@@ -202,6 +213,8 @@ Requests that meet
   room.
 * ``CNT_CLEAR`` in the same cycle as an event clears the counter; the event
   is lost.
+* Clearing ENABLE can leave a chunk taken in part, which holds IDLE at 0. To
+  quiesce, stop the sources at a chunk boundary and wait for IDLE.
 
 Pattern segments
 ----------------

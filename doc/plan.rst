@@ -181,9 +181,11 @@ case-insensitive ``'A_c%'``, whose letters are stored in lower case and whose
 PARITY is chosen so that the 96 bits of the segment hold an even number of
 ones. For ``'abc%'`` the bytes hold 10 ones (0x61, 0x62 and 0x63 have 3, 3 and
 4) and the control word holds 6 below bit 31, which makes PARITY 0. The lane
-checks parity on each segment word that a row uses. A row that uses a word
-with odd parity gives 0, and the lane pulses ``stat_parity_error`` once for
-that row, which sets STATUS.PARITY_ERR.
+checks the parity of segment 0 for every valid row and of each later segment
+that it tests for the row. A row that meets a word with odd parity gives 0, and
+the lane pulses ``stat_parity_error`` once for that row, which sets
+STATUS.PARITY_ERR. A row decided before the lane tests a bad segment keeps its
+bit.
 
 The settle bound by example
 ---------------------------
@@ -1072,7 +1074,7 @@ layers through M1 must XOR clean against the base GDS.
   minus REMAIN of the current segment, in place of ``n`` minus its LEN. Only
   the done term of the segment step changes.
 * NOT LIKE. NOT, bit 25 of segment 0's control word, inverts the match bit of
-  a valid row. Null rows stay 0, and so does a row with a parity error.
+  a valid row. Null rows, long rows and rows with a parity error stay 0.
 
 Changes this small are possible only if the base lane already holds, as
 working logic, each flop and net that they connect to, since synthesis removes

@@ -12,7 +12,7 @@
  * Prefix and suffix checks test their piece at one offset, one segment a
    cycle.
  * A floating piece with CHAIN segments tests each CHAIN segment, one a cycle,
-@@ -1025,7 +1030,10 @@
+@@ -1072,7 +1077,10 @@
  
  * Early exit. The sequencer gives up on a row once the position passes ``n``
    minus REMAIN of the current segment, in place of ``n`` minus its LEN. Only
@@ -22,9 +22,9 @@
 +  window width for every head, so the registered bound of the first stepping
 +  has no reader left.
  * NOT LIKE. NOT, bit 25 of segment 0's control word, inverts the match bit of
-   a valid row. Null rows stay 0, and so does a row with a parity error.
+   a valid row. Null rows, long rows and rows with a parity error stay 0.
  
-@@ -1049,14 +1057,26 @@
+@@ -1096,14 +1104,26 @@
  to the patched RTL and signed off again with the same limits. The manager does
  not change, and its base sign-off stands for both revisions.
  
@@ -199,8 +199,8 @@
      """
      size = len(data)
      count = len(segments)
-@@ -339,13 +340,13 @@
-     if any(segment.parity_error for segment in segments):
+@@ -339,8 +340,8 @@
+     if any(segment.parity_error for segment in tested_segments(segments, data)):
          return Decision(False, 0, bound, worst, parity_error=True)
  
 -    matched, steps = _match(segments, RowReader(data), size, offsets, respin)
@@ -210,13 +210,16 @@
          matched = not matched
      return Decision(matched, steps, bound, worst)
  
+@@ -389,7 +390,7 @@
+     return tested
+ 
  
 -def _match(segments, read, size, offsets, respin):
 +def _match(segments, read, size, offsets, early_exit):
      pieces = group_pieces(segments)
      steps = 0
  
-@@ -377,13 +378,97 @@
+@@ -421,13 +422,97 @@
      for piece in pieces:
          if piece is prefix or piece is suffix:
              continue

@@ -1,33 +1,32 @@
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -124,10 +124,13 @@
+@@ -127,10 +127,12 @@
  tlast        out   last word of the chunk
  ===========  ====  ==========================================================
  
--A match bit is 1 when the row is valid and matches the pattern. Null rows
--give 0. A chunk with no rows gives one word with ``tkeep`` zero and ``tlast``
--set. A word leaves at most six ``clk`` cycles after the lane decision that
--completes it when ``m_res_tready`` is high.
+-A match bit is 1 when the row is valid and matches the pattern. Null rows,
+-long rows and rows with a parity error give 0. A valid row checks the parity of
+-segment 0 and of each later segment that the lane tests for it, and a row
+-decided before the lane tests a bad segment keeps its bit. A chunk with no rows
 +A match bit is 1 when the row is valid and matches the pattern. With NOT set
 +in the pattern's first segment (NOT LIKE) the bit of a valid row is inverted,
-+so it is 1 when the row does not match. Null rows give 0 in both cases, and so
-+does a row whose segment words fail their parity check. A chunk with no rows
-+gives one word with ``tkeep`` zero and ``tlast`` set. A word leaves at most six
-+``clk`` cycles after the lane decision that completes it when ``m_res_tready``
-+is high.
- 
- APB (south edge)
- ----------------
-@@ -162,7 +165,7 @@
-                               this word at PAT_ADDR and then increments
++so it is 1 when the row does not match. Null rows, long rows and rows with a
++parity error stay 0. A valid row checks the parity of segment 0 and of each
++later segment that the lane tests for it, and a row decided before the lane
++tests a bad segment keeps its bit, with or without NOT. A chunk with no rows
+ gives one word with ``tkeep`` zero and ``tlast`` set. A word leaves at most six
+ ``clk`` cycles after the lane decision that completes it when ``m_res_tready``
+ is high.
+@@ -173,7 +175,7 @@
                                PAT_ADDR; reads 0
- 0x040    CNT_ROWS     RO      rows decided by the lanes
+ 0x040    CNT_ROWS     RO      every row of every chunk, null, long and
+                               offset-error rows included
 -0x048    CNT_MATCHES  RO      rows that matched
 +0x048    CNT_MATCHES  RO      rows whose match bit is 1
  0x050    CNT_VALUES   RO      values beats accepted
  0x058    CNT_OFFSETS  RO      offsets beats accepted
- 0x060    CNT_WORDS    RO      result words sent
-@@ -219,7 +222,8 @@
+ 0x060    CNT_WORDS    RO      result words handed to the output stage, up to
+@@ -235,7 +237,8 @@
  22       CHAIN      continues the previous segment's literal 8 bytes on
  23       FOLD       ASCII letters match either case
  24       LAST       final segment of the pattern
@@ -37,7 +36,7 @@
  30:26    --         reserved, must be 0
  31       PARITY     even parity: the XOR of all 96 bits is 0
  =======  =========  ==========================================================
-@@ -298,14 +302,14 @@
+@@ -314,14 +317,14 @@
  res_last            the bit of the batch's last descriptor
  res_bank_free       one-cycle pulse, the lane has released a bank
  stat_row            one-cycle pulse for each decided row
@@ -70,7 +69,7 @@
  Example: ``'www.%.com'`` against ``www.com`` has ``P = 4``, ``Q = 4`` and
  ``n = 7``, so rule 2 fails and the row gives 0. ``'abcdefghij'`` against
  ``abcdefghxxij`` fails rule 1 because ``n`` is 12 and REMAIN is 10.
-@@ -116,8 +121,8 @@
+@@ -152,8 +157,8 @@
  The table shows the segments that software writes for a few patterns. The
  pattern field is the PAT_HI and PAT_LO pair with byte 0 in the low bits. Bytes
  past LEN are written as zero, and so is a byte under a WILD bit. In the flags
@@ -81,7 +80,7 @@
  
  ===========================  ===  =========  =====================  ====  ===  ======  =====  ======  ============
  Pattern                      Seg  Bytes      Pattern field          WILD  LEN  REMAIN  Flags  PARITY  Control word
-@@ -134,6 +139,7 @@
+@@ -170,6 +175,7 @@
  \                            1    Complain   0x6E69_616C_706D_6F43  0x00  8    10      none   0       0x0000_A800
  \                            2    ts         0x0000_0000_0000_7374  0x00  2    2       C L    1       0x8140_2200
  ``'A_c%'`` folded            0    a, any, c  0x0000_0000_0063_0061  0x02  3    3       S F L  1       0x8190_3302
@@ -89,7 +88,7 @@
  ===========================  ===  =========  =====================  ====  ===  ======  =====  ======  ============
  
  ``'%'`` is one floating segment of length 0. It hits at the position, so every
-@@ -145,7 +151,8 @@
+@@ -181,7 +187,8 @@
  ``'%Customer%Complaints%'`` the second piece is longer than 8 bytes and is
  split into ``Complain`` and a CHAIN segment ``ts``. The last row shows a
  case-insensitive ``'A_c%'``, whose letters are stored in lower case and whose
@@ -99,18 +98,18 @@
  
  PARITY is chosen so that the 96 bits of the segment hold an even number of
  ones. For ``'abc%'`` the bytes hold 10 ones (0x61, 0x62 and 0x63 have 3, 3 and
-@@ -899,7 +906,9 @@
+@@ -1082,7 +1089,9 @@
    window width for every head, so the registered bound of the first stepping
    has no reader left.
  * NOT LIKE. NOT, bit 25 of segment 0's control word, inverts the match bit of
--  a valid row. Null rows stay 0, and so does a row with a parity error.
-+  a valid row. Null rows stay 0, and so does a row with a parity error. The
+-  a valid row. Null rows, long rows and rows with a parity error stay 0.
++  a valid row. Null rows, long rows and rows with a parity error stay 0. The
 +  sequencer puts one XOR on its decision bit, between the hit select and the
 +  result buffer, whose null and parity gating then follows it.
  
  Changes this small are possible only if the base lane already holds, as
  working logic, each flop and net that they connect to, since synthesis removes
-@@ -970,6 +979,13 @@
+@@ -1171,6 +1180,13 @@
                     plus 13 ps at a time
  =================  ==============================================================
  
@@ -121,9 +120,9 @@
 +the respin's lane and top add a run over ``tests/cases/respin/not_like``,
 +which puts every kind of pattern under NOT.
 +
- Where the interface specification leaves a window open, the testbench
- accepts either outcome. An access pending when ``rst_n`` falls must end with
- ``pslverr`` only when it ends two or more ``pclk`` cycles later, and an access
+ Where an outcome at the edges of a core reset is free (Resets), the
+ testbench accepts either, but the registers must then agree with the outcome
+ it saw.
 --- a/model/check_model.py
 +++ b/model/check_model.py
 @@ -124,7 +124,10 @@
@@ -199,7 +198,7 @@
  
      def chunk(self, slot, rows, base=0):
          if slot not in self.slots:
-@@ -568,6 +568,94 @@
+@@ -600,6 +600,94 @@
      return case
  
  
@@ -294,7 +293,7 @@
  def random_case():
      case = Case("random", 6)
      rng = case.rng
-@@ -637,10 +725,11 @@
+@@ -669,10 +757,11 @@
      return case
  
  
@@ -308,7 +307,7 @@
  
  
  # Writer
-@@ -659,8 +748,8 @@
+@@ -691,8 +780,8 @@
  
      words = [(0, 0)] * (model.SLOTS * model.SEGMENTS)
      decoded = {}
@@ -348,7 +347,7 @@
      count = len(segments)
 --- a/rtl/lane/pme_lane_sequencer.v
 +++ b/rtl/lane/pme_lane_sequencer.v
-@@ -736,9 +736,12 @@
+@@ -732,9 +732,12 @@
          end
      end
  

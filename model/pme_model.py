@@ -336,13 +336,57 @@ def match_row(segments, data, valid=True, offsets=COMPARE_OFFSETS, respin=False)
         return Decision(False, 0, bound, worst)
     if size > LONG_ROW:
         return Decision(False, 0, bound, worst, long_row=True)
-    if any(segment.parity_error for segment in segments):
+    if any(segment.parity_error for segment in tested_segments(segments, data)):
         return Decision(False, 0, bound, worst, parity_error=True)
 
     matched, steps = _match(segments, RowReader(data), size, offsets, respin)
     if respin and segments[0].negate:
         matched = not matched
     return Decision(matched, steps, bound, worst)
+
+
+def tested_segments(segments, data):
+    """Segments whose parity the lane checks for one valid row.
+
+    Segment 0 is checked for every row. The lane then works through the
+    pieces in segment order and tests each segment that it reaches: every
+    segment of the prefix and the suffix up to the first miss, a floating
+    head, and a CHAIN segment wherever some head hit of the piece has passed
+    the segments before it. A piece that fails ends the row.
+    """
+    read = RowReader(data)
+    size = len(data)
+    first = segments[0]
+    tested = [first]
+    whole = first.anchor_start and first.anchor_end
+    if first.length == 0 or ((size != first.remain) if whole else (size < first.remain)):
+        return tested
+
+    position = 0
+    for piece in group_pieces(segments):
+        if piece.anchor_start or piece.anchor_end:
+            start = 0 if piece.anchor_start else size - piece.length
+            for index, segment in enumerate(piece.segments):
+                tested.append(segment)
+                if not segment_hits(segment, read, start + SEGMENT_BYTES * index):
+                    return tested
+            position = start + piece.length
+            continue
+
+        head = piece.segments[0]
+        tested.append(head)
+        candidates = [start for start in range(position, size - head.remain + 1)
+                      if segment_hits(head, read, start)]
+        for index, segment in enumerate(piece.segments[1:], 1):
+            if not candidates:
+                break
+            tested.append(segment)
+            candidates = [start for start in candidates
+                          if segment_hits(segment, read, start + SEGMENT_BYTES * index)]
+        if not candidates:
+            return tested
+        position = candidates[0] + piece.length
+    return tested
 
 
 def _match(segments, read, size, offsets, respin):
