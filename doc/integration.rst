@@ -23,7 +23,9 @@ presetn    APB reset, active low, asserted asynchronously, at least 30 ns
 Both clocks must run while a reset is held. Each reset is released inside the
 block through a two-stage synchronizer in its own domain, so its release needs
 no timing relation to either clock. The resets may be asserted alone or
-together and released in any order. In shift mode both clocks run at 100 MHz.
+together and released in any order. ``rst_n`` is also the reset of the stream
+neighbours, so after it each stream starts with a new chunk. In shift mode
+both clocks run at 100 MHz.
 
 Every register and SRAM clock pin receives ``clk`` 510 to 550 ps after the
 ``clk`` pin at SS. With the 5% late derate that is at most 578 ps, against the
