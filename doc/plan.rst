@@ -1084,9 +1084,12 @@ beat waits inside its chunk.
 Run                What it does
 =================  ==============================================================
 basic, patterns,   one checked pass over the case of that name, with random gaps
-long, sparse,      on both streams and on ``m_res_tready``. Basic ends by
-random             rewriting a slot that every lane holds, three times, and
-                   checks that each lane loads it again
+long, sparse,      on both streams and on ``m_res_tready``. Basic then
+random             rewrites a slot that every lane holds, three times, and
+                   checks that each lane loads it again. Last it holds the
+                   values back while chunks of 1, 2, 4 and 7 rows fill the
+                   offsets FIFO, which must take 768 rows of each size, and
+                   as many of one chunk of 2,000 rows, before the values follow
 backpressure       ``m_res_tready`` low for long stretches, and the two streams
                    at very different rates
 workload           64-byte rows against one floating segment, aligned and then

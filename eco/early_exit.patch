@@ -134,16 +134,17 @@
  def random_case():
      case = Case("random", 6)
      rng = case.rng
-@@ -593,10 +637,10 @@
+@@ -593,10 +637,11 @@
      return case
  
  
--CASES = [basic, patterns, long_rows, sparse, workload, random_case, rate]
-+CASES = [basic, patterns, long_rows, sparse, workload, random_case, rate, early_exit]
+-CASES = [basic, patterns, long_rows, sparse, workload, random_case, rate, depth]
++CASES = [basic, patterns, long_rows, sparse, workload, random_case, rate, depth, early_exit]
  
  # Folders of tests/cases that this generator owns
--CASE_NAMES = ("basic", "patterns", "long", "sparse", "workload", "random", "rate")
-+CASE_NAMES = ("basic", "patterns", "long", "sparse", "workload", "random", "rate", "respin/early_exit")
+-CASE_NAMES = ("basic", "patterns", "long", "sparse", "workload", "random", "rate", "depth")
++CASE_NAMES = ("basic", "patterns", "long", "sparse", "workload", "random", "rate", "depth",
++              "respin/early_exit")
  
  
  # Writer

@@ -294,17 +294,17 @@
  def random_case():
      case = Case("random", 6)
      rng = case.rng
-@@ -637,10 +725,11 @@
+@@ -637,11 +725,11 @@
      return case
  
  
--CASES = [basic, patterns, long_rows, sparse, workload, random_case, rate, early_exit]
-+CASES = [basic, patterns, long_rows, sparse, workload, random_case, rate, early_exit, not_like]
+-CASES = [basic, patterns, long_rows, sparse, workload, random_case, rate, depth, early_exit]
++CASES = [basic, patterns, long_rows, sparse, workload, random_case, rate, depth, early_exit, not_like]
  
  # Folders of tests/cases that this generator owns
--CASE_NAMES = ("basic", "patterns", "long", "sparse", "workload", "random", "rate", "respin/early_exit")
-+CASE_NAMES = ("basic", "patterns", "long", "sparse", "workload", "random", "rate", "respin/early_exit",
-+              "respin/not_like")
+ CASE_NAMES = ("basic", "patterns", "long", "sparse", "workload", "random", "rate", "depth",
+-              "respin/early_exit")
++              "respin/early_exit", "respin/not_like")
  
  
  # Writer

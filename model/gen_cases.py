@@ -556,6 +556,32 @@ def rate():
     return case
 
 
+def depth():
+    """Short chunks that fill the offsets FIFO while the values wait.
+
+    Chunks of 1, 2, 4 and 7 rows come to 768 rows for each size, the
+    FIFO's depth, and then one chunk of 2,000 rows follows. Each size has a
+    slot of its own, so the bench finds where one size ends and the next
+    begins.
+    """
+    case = Case("depth", 10)
+    rng = case.rng
+
+    def row():
+        return Row(bytes(case.text(rng.randint(0, 12), b"abxy ")), valid=rng.random() < 0.9)
+
+    for slot, size in enumerate((1, 2, 4, 7)):
+        case.pattern(slot, b"%ab%")
+        left = 768
+        while left:
+            count = min(size, left)
+            case.chunk(slot, [row() for _ in range(count)], base=rng.randrange(1 << 20))
+            left -= count
+    case.pattern(4, b"%ab%")
+    case.chunk(4, [row() for _ in range(2000)])
+    return case
+
+
 def random_case():
     case = Case("random", 6)
     rng = case.rng
@@ -625,10 +651,10 @@ def random_case():
     return case
 
 
-CASES = [basic, patterns, long_rows, sparse, workload, random_case, rate]
+CASES = [basic, patterns, long_rows, sparse, workload, random_case, rate, depth]
 
 # Folders of tests/cases that this generator owns
-CASE_NAMES = ("basic", "patterns", "long", "sparse", "workload", "random", "rate")
+CASE_NAMES = ("basic", "patterns", "long", "sparse", "workload", "random", "rate", "depth")
 
 
 # Writer

@@ -172,6 +172,7 @@ module pme_tb;
     int chunk_rows [0:CHUNK_DEPTH-1];
     int chunk_row_base [0:CHUNK_DEPTH-1];
     int chunk_first_beat [0:CHUNK_DEPTH-1];
+    int chunk_first_value [0:CHUNK_DEPTH];
     bit chunk_disable [0:CHUNK_DEPTH-1];
     bit row_valid [0:ROW_DEPTH-1];
     bit slot_used [0:15];
@@ -194,6 +195,8 @@ module pme_tb;
     bit slot_rewrite = 1'b0;
     bit hold_offsets = 1'b0;
     bit hold_values = 1'b0;
+    int offs_limit = OFFS_DEPTH;
+    int vals_limit = VALS_DEPTH;
     int disable_hold = 200;
     int res_index = 0;
     int res_chunk = 0;
@@ -962,6 +965,7 @@ module pme_tb;
         int row_base;
         int words;
         int offsets;
+        int value_beat;
         logic [151:0] line;
         bit seen_gap;
 
@@ -1027,11 +1031,32 @@ module pme_tb;
             row_base += offsets - 1;
             words += offsets - 1 == 0 ? 1 : (offsets - 1 + 63) / 64;
         end
-        if (beat != n_offs || row_base != n_rows || words != n_res)
-            report_error($sformatf("case %s is inconsistent: %0d beats, %0d rows and %0d words from the offsets, counts.hex gives %0d, %0d, %0d",
-                                   case_dir, beat, row_base, words, n_offs, n_rows, n_res));
+        value_beat = 0;
+        for (int c = 0; c < n_chunks; c++) begin
+            chunk_first_value[c] = value_beat;
+            while (value_beat < n_vals - 1 && !vals_mem[value_beat][576])
+                value_beat++;
+            value_beat++;
+        end
+        chunk_first_value[n_chunks] = value_beat;
+
+        if (beat != n_offs || row_base != n_rows || words != n_res || value_beat != n_vals)
+            report_error($sformatf("case %s is inconsistent: %0d beats, %0d rows and %0d words from the offsets and %0d values beats, counts.hex gives %0d, %0d, %0d and %0d",
+                                   case_dir, beat, row_base, words, value_beat, n_offs, n_rows, n_res, n_vals));
         $display("case %s: %0d chunks, %0d rows, %0d offsets beats, %0d values beats, %0d words, %0d matches",
                  case_dir, n_chunks, n_rows, n_offs, n_vals, n_res, n_matches);
+    endtask
+
+    // A case beside the run's own, and its patterns
+    task automatic load_next_case(input string name);
+        int cut;
+        cut = case_dir.len() - 1;
+        while (cut >= 0 && case_dir[cut] != "/")
+            cut--;
+        case_dir = {case_dir.substr(0, cut), name};
+        case_name = name;
+        load_case();
+        load_patterns();
     endtask
 
     // The highest slot that no chunk of the case uses, or -1
@@ -1205,7 +1230,7 @@ module pme_tb;
                 end
                 slot_done = 1'b1;
             end
-            if (!presenting && !hold_offsets && random_percent(RNG_OFFS, offs_rate)) begin
+            if (!presenting && !hold_offsets && beat < offs_limit && random_percent(RNG_OFFS, offs_rate)) begin
                 present_offsets(beat);
                 presenting = 1'b1;
             end
@@ -1236,7 +1261,7 @@ module pme_tb;
         @(posedge clk);
         #(DRIVE_SKEW);
         while (beat < n_vals && !traffic_abort) begin
-            if (!presenting && !hold_values && random_percent(RNG_VALS, vals_rate)) begin
+            if (!presenting && !hold_values && beat < vals_limit && random_percent(RNG_VALS, vals_rate)) begin
                 line = vals_mem[beat];
                 s_vals_tvalid = 1'b1;
                 s_vals_tdata = line[511:0];
@@ -1688,6 +1713,82 @@ module pme_tb;
                 hold_values = 1'b0;
             end
         join
+    endtask
+
+    // Chunks of one size fill the offsets FIFO while the values wait, a
+    // size at a time, each size in a slot of its own. Every row up to the
+    // FIFO's depth must go in, however short the chunks. The values then
+    // follow and every word is checked.
+    localparam int OFFSETS_FIFO_ROWS = 768;
+
+    task automatic offsets_depth_steps();
+        int first;
+        int last;
+        int rows;
+        int beats_end;
+        int taken;
+        int needed;
+        int quiet;
+        int seen;
+
+        first = 0;
+        while (!case_active)
+            @(posedge clk);
+        while (first < n_chunks && !traffic_abort) begin
+            last = first;
+            rows = chunk_rows[first];
+            while (last + 1 < n_chunks && chunk_mem[last + 1][3:0] == chunk_mem[first][3:0]) begin
+                last++;
+                rows += chunk_rows[last];
+            end
+            beats_end = chunk_first_beat[last] + int'(chunk_mem[last][31:16]);
+
+            // offsets alone, until they are all in or none has gone in for a while
+            offs_limit = beats_end;
+            quiet = 0;
+            seen = -1;
+            while (offs_accepted < beats_end && quiet < 1000) begin
+                @(posedge clk);
+                quiet = offs_accepted == seen ? quiet + 1 : 0;
+                seen = offs_accepted;
+            end
+            taken = 0;
+            for (int c = first; c <= last; c++) begin
+                if (offs_accepted >= chunk_first_beat[c] + int'(chunk_mem[c][31:16]))
+                    taken += chunk_rows[c];
+                else if (offs_accepted > chunk_first_beat[c])
+                    taken += 4 * (offs_accepted - chunk_first_beat[c]) - 1;
+            end
+            needed = rows < OFFSETS_FIFO_ROWS ? rows : OFFSETS_FIFO_ROWS;
+            $display("%0.1f ns: %0d of %0d rows in chunks of %0d taken while the values wait (%0d offsets beats)",
+                     $realtime, taken, rows, chunk_rows[first], offs_accepted - chunk_first_beat[first]);
+            if (taken < needed)
+                report_error($sformatf("only %0d rows in chunks of %0d went into the offsets FIFO while the values waited (%0d offsets beats), %0d must",
+                                       taken, chunk_rows[first], offs_accepted - chunk_first_beat[first], needed));
+
+            vals_limit = chunk_first_value[last + 1];
+            while (res_chunk <= last && case_active)
+                @(posedge clk);
+            first = last + 1;
+        end
+    endtask
+
+    task automatic offsets_depth_test();
+        $display("%0.1f ns: offsets FIFO depth with the values held back", $realtime);
+        load_next_case("depth");
+        rates_random = 1'b0;
+        slot_rewrite = 1'b0;
+        offs_rate = 100;
+        vals_rate = 100;
+        ready_mode = READY_ALWAYS;
+        offs_limit = 0;
+        vals_limit = 0;
+        fork
+            run_case_checked(1'b1);
+            offsets_depth_steps();
+        join
+        offs_limit = OFFS_DEPTH;
+        vals_limit = VALS_DEPTH;
     endtask
 
     // A values beat offered while the block is disabled stalls for more
@@ -2345,6 +2446,7 @@ module pme_tb;
             idle_probe_pass(1'b0);
             offset_error_check();
             reload_check(4'(free_slot()));
+            offsets_depth_test();
         end else if (test_name == "patterns") begin
             stream_test(1'b0, 2, -1);
             parity_error_check();
