@@ -138,12 +138,12 @@
      return case
  
  
--CASES = [basic, patterns, long_rows, sparse, workload, random_case, rate, depth]
-+CASES = [basic, patterns, long_rows, sparse, workload, random_case, rate, depth, early_exit]
+-CASES = [basic, patterns, long_rows, sparse, workload, random_case, rate, depth, nulls]
++CASES = [basic, patterns, long_rows, sparse, workload, random_case, rate, depth, nulls, early_exit]
  
  # Folders of tests/cases that this generator owns
--CASE_NAMES = ("basic", "patterns", "long", "sparse", "workload", "random", "rate", "depth")
-+CASE_NAMES = ("basic", "patterns", "long", "sparse", "workload", "random", "rate", "depth",
+-CASE_NAMES = ("basic", "patterns", "long", "sparse", "workload", "random", "rate", "depth", "nulls")
++CASE_NAMES = ("basic", "patterns", "long", "sparse", "workload", "random", "rate", "depth", "nulls",
 +              "respin/early_exit")
  
  

@@ -582,6 +582,34 @@ def depth():
     return case
 
 
+def nulls():
+    """The workload's 64-byte rows with null rows among them.
+
+    Every second row is null in the first six chunks, every fourth in the
+    next six and one in ten at random in the last six. Every other chunk
+    starts with an 8-byte row, which puts its rows 8 bytes into a line.
+    """
+    case = Case("nulls", 12)
+    rng = case.rng
+    case.pattern(0, b"%needle%")
+    filler = b"abcfghijkmopqrstuvwxyz _-0123456789"
+
+    def row(valid):
+        data = case.text(64, filler)
+        if rng.random() < 0.25:
+            place(data, rng.randint(0, 58), b"needle")
+        return Row(bytes(data), valid=valid)
+
+    for every in (2, 4, 10):
+        for lead in (0, 8, 0, 8, 0, 8):
+            rows = [Row(bytes(case.text(lead, filler)))] if lead else []
+            for index in range(512):
+                null = rng.random() < 0.1 if every == 10 else index % every == every - 1
+                rows.append(row(not null))
+            case.chunk(0, rows)
+    return case
+
+
 def random_case():
     case = Case("random", 6)
     rng = case.rng
@@ -651,10 +679,10 @@ def random_case():
     return case
 
 
-CASES = [basic, patterns, long_rows, sparse, workload, random_case, rate, depth]
+CASES = [basic, patterns, long_rows, sparse, workload, random_case, rate, depth, nulls]
 
 # Folders of tests/cases that this generator owns
-CASE_NAMES = ("basic", "patterns", "long", "sparse", "workload", "random", "rate", "depth")
+CASE_NAMES = ("basic", "patterns", "long", "sparse", "workload", "random", "rate", "depth", "nulls")
 
 
 # Writer

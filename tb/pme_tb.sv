@@ -227,6 +227,7 @@ module pme_tb;
     longint vals_last_cycle = -1;
     longint vals_beats_run = 0;
     bit res_stalled = 1'b0;
+    longint vals_cycle [0:VALS_DEPTH-1];
     logic [72:0] res_held = '0;
     int progress_limit = 200000;
 
@@ -493,6 +494,8 @@ module pme_tb;
         end
 
         if (rst_n && s_vals_tvalid && s_vals_tready) begin
+            if (vals_accepted < VALS_DEPTH)
+                vals_cycle[vals_accepted] = cycle;
             vals_accepted++;
             vals_beats_run++;
             if (vals_first_cycle < 0)
@@ -1974,6 +1977,41 @@ module pme_tb;
             report_error($sformatf("values beats waited %0d cycles inside their chunks", chunk_waits));
     endtask
 
+    // The workload's 64-byte rows with every second row null, every fourth
+    // and one in ten at random, six chunks each, every other one with its
+    // rows 8 bytes into a line. Null rows still have bytes, and the values
+    // must still go in at 64 bytes per cycle, with the workload's 1% for
+    // the turns between chunks.
+    task automatic null_rate_test();
+        string parts [0:2];
+        int first;
+        int last;
+        longint cycles;
+        real figure;
+
+        parts = '{"every second row", "every fourth row", "one row in ten"};
+        $display("%0.1f ns: values rate with null rows", $realtime);
+        load_next_case("nulls");
+        rates_random = 1'b0;
+        slot_rewrite = 1'b0;
+        offs_rate = 100;
+        vals_rate = 100;
+        ready_mode = READY_ALWAYS;
+        run_case_checked(1'b1);
+
+        for (int part = 0; part < 3; part++) begin
+            first = chunk_first_value[6 * part];
+            last = chunk_first_value[6 * part + 6] - 1;
+            cycles = vals_cycle[last] - vals_cycle[first] + 1;
+            figure = 64.0 * (last - first + 1) / cycles;
+            $display("null %s: values beats %0d in %0d cycles, %0.3f bytes per cycle",
+                     parts[part], last - first + 1, cycles, figure);
+            if (figure < 0.99 * 64.0)
+                report_error($sformatf("with %s null the values stream ran at %0.3f bytes per cycle, below 64",
+                                       parts[part], figure));
+        end
+    endtask
+
     // Cycles in which a values beat waits although the beat before it,
     // already taken, belongs to the same chunk
     int chunk_waits = 0;
@@ -2461,6 +2499,8 @@ module pme_tb;
             backpressure_test();
         end else if (test_name == "workload") begin
             workload_test();
+            if (case_name == "workload")
+                null_rate_test();
         end else if (test_name == "reset_core") begin
             reset_core_test();
         end else if (test_name == "reset_apb") begin
