@@ -1101,7 +1101,12 @@ workload           64-byte rows against one floating segment, aligned and then
 workload on rate   the workload run on 64-byte rows against ``'%ab%e%'``, 24
                    bytes into a line, each of which takes a lane all four of
                    its cycles. A row starts on the half-line where the one
-                   before it ended, so the lane keeps up only by sharing it
+                   before it ended, so the lane keeps up only by sharing it.
+                   Then ``'%Complaints%'`` on 64-byte rows with ``Complained``
+                   at bytes 4 and 36, and on the example row of the settle
+                   bound. The result words, timed over whole rounds of the
+                   four lanes, must show 5 and 9 cycles a row in each lane,
+                   within 1%
 reset_core,        each reset alone and both together, at the minimum length,
 reset_apb,         in mid-traffic and from a random start, with an access in the
 reset_both         first cycle after each reset ends and the case run again

@@ -134,17 +134,18 @@
  def random_case():
      case = Case("random", 6)
      rng = case.rng
-@@ -593,10 +637,11 @@
+@@ -593,11 +637,12 @@
      return case
  
  
--CASES = [basic, patterns, long_rows, sparse, workload, random_case, rate, depth, nulls]
-+CASES = [basic, patterns, long_rows, sparse, workload, random_case, rate, depth, nulls, early_exit]
+-CASES = [basic, patterns, long_rows, sparse, workload, random_case, rate, depth, settle, nulls]
++CASES = [basic, patterns, long_rows, sparse, workload, random_case, rate, depth, settle, nulls,
++         early_exit]
  
  # Folders of tests/cases that this generator owns
--CASE_NAMES = ("basic", "patterns", "long", "sparse", "workload", "random", "rate", "depth", "nulls")
-+CASE_NAMES = ("basic", "patterns", "long", "sparse", "workload", "random", "rate", "depth", "nulls",
-+              "respin/early_exit")
+ CASE_NAMES = ("basic", "patterns", "long", "sparse", "workload", "random", "rate", "depth", "settle",
+-              "nulls")
++              "nulls", "respin/early_exit")
  
  
  # Writer

@@ -294,18 +294,19 @@
  def random_case():
      case = Case("random", 6)
      rng = case.rng
-@@ -637,11 +725,12 @@
+@@ -637,12 +725,12 @@
      return case
  
  
--CASES = [basic, patterns, long_rows, sparse, workload, random_case, rate, depth, nulls, early_exit]
-+CASES = [basic, patterns, long_rows, sparse, workload, random_case, rate, depth, nulls, early_exit,
-+         not_like]
+-CASES = [basic, patterns, long_rows, sparse, workload, random_case, rate, depth, settle, nulls,
+-         early_exit]
++CASES = [basic, patterns, long_rows, sparse, workload, random_case, rate, depth, settle, nulls,
++         early_exit, not_like]
  
  # Folders of tests/cases that this generator owns
- CASE_NAMES = ("basic", "patterns", "long", "sparse", "workload", "random", "rate", "depth", "nulls",
--              "respin/early_exit")
-+              "respin/early_exit", "respin/not_like")
+ CASE_NAMES = ("basic", "patterns", "long", "sparse", "workload", "random", "rate", "depth", "settle",
+-              "nulls", "respin/early_exit")
++              "nulls", "respin/early_exit", "respin/not_like")
  
  
  # Writer

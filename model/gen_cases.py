@@ -582,6 +582,27 @@ def depth():
     return case
 
 
+def settle():
+    """False head hits of a chained piece in every window.
+
+    Against '%Complaints%' a 64-byte row with 'Complained' at bytes 4 and
+    36 settles in 5 cycles, and the plan's 128-byte example row, which
+    adds one at 68 and 'Complaints' at 100, in 9.
+    """
+    case = Case("settle", 11)
+    case.pattern(0, b"%Complaints%")
+    short = bytearray(b"x" * 64)
+    for position in (4, 36):
+        place(short, position, b"Complained")
+    example = bytearray(b"x" * 128)
+    for position in (4, 36, 68):
+        place(example, position, b"Complained")
+    place(example, 100, b"Complaints")
+    case.chunk(0, [Row(bytes(short), expect=False) for _ in range(1500)])
+    case.chunk(0, [Row(bytes(example), expect=True) for _ in range(1200)])
+    return case
+
+
 def nulls():
     """The workload's 64-byte rows with null rows among them.
 
@@ -679,10 +700,11 @@ def random_case():
     return case
 
 
-CASES = [basic, patterns, long_rows, sparse, workload, random_case, rate, depth, nulls]
+CASES = [basic, patterns, long_rows, sparse, workload, random_case, rate, depth, settle, nulls]
 
 # Folders of tests/cases that this generator owns
-CASE_NAMES = ("basic", "patterns", "long", "sparse", "workload", "random", "rate", "depth", "nulls")
+CASE_NAMES = ("basic", "patterns", "long", "sparse", "workload", "random", "rate", "depth", "settle",
+              "nulls")
 
 
 # Writer

@@ -228,6 +228,7 @@ module pme_tb;
     longint vals_beats_run = 0;
     bit res_stalled = 1'b0;
     longint vals_cycle [0:VALS_DEPTH-1];
+    longint res_cycle [0:RES_DEPTH-1];
     logic [72:0] res_held = '0;
     int progress_limit = 200000;
 
@@ -508,9 +509,10 @@ module pme_tb;
             last_progress = cycle;
             if (custom_expect && !custom_done)
                 check_custom_word();
-            else if (res_expect && res_index < n_res)
+            else if (res_expect && res_index < n_res) begin
+                res_cycle[res_index] = cycle;
                 check_result_word();
-            else
+            end else
                 report_error($sformatf("unexpected result word %h (tkeep %h, tlast %b)",
                                        m_res_tdata, m_res_tkeep, m_res_tlast));
         end
@@ -2012,6 +2014,57 @@ module pme_tb;
         end
     endtask
 
+    // Against '%Complaints%' the lanes are the limit, so the result words
+    // give their rate. The settle bound ceil(n / 32) + s + 1 is 5 cycles for
+    // the 64-byte rows, and the plan's 128-byte example row takes 9, the
+    // listed miss. A chunk's words are timed over whole rounds of the four
+    // lanes, from its second word on, so no chunk turn falls inside. The 1%
+    // is the workload run's allowance, here for the lanes' turns between
+    // banks.
+    task automatic settle_rate_test();
+        int settle_cycles [0:1];
+        int first_word;
+        int words;
+        int lines;
+        int round_words;
+        int from;
+        int to;
+        real rate;
+        real lane_cycles;
+
+        settle_cycles = '{5, 9};
+        $display("%0.1f ns: lane rate against a chained floating piece", $realtime);
+        load_next_case("settle");
+        rates_random = 1'b0;
+        slot_rewrite = 1'b0;
+        offs_rate = 100;
+        vals_rate = 100;
+        ready_mode = READY_ALWAYS;
+        run_case_checked(1'b1);
+
+        first_word = 0;
+        for (int c = 0; c < n_chunks; c++) begin
+            words = (chunk_rows[c] + 63) / 64;
+            lines = chunk_first_value[c + 1] - chunk_first_value[c];
+            // a round of the lanes is four batches of 64 lines; the first
+            // round and the last two words are left out
+            round_words = 4 * chunk_rows[c] / lines;
+            from = first_word + round_words;
+            to = from;
+            while (to + round_words <= first_word + words - 2)
+                to += round_words;
+            rate = 64.0 * (to - from) / (res_cycle[to] - res_cycle[from]);
+            lane_cycles = 4.0 / rate;
+            $display("chunk %0d: %0d rows over %0d cycles, %0.3f rows per cycle, %0.2f cycles a row in each lane (bound %0d)",
+                     c, 64 * (to - from), res_cycle[to] - res_cycle[from], rate, lane_cycles, settle_cycles[c]);
+            if (lane_cycles > 1.01 * settle_cycles[c])
+                report_error($sformatf("rows of %0d bytes against '%%Complaints%%' took %0.2f cycles each in a lane (%0.3f rows per cycle for four), the settle bound gives %0d (%0.3f)",
+                                       64 * lines / chunk_rows[c], lane_cycles, rate,
+                                       settle_cycles[c], 4.0 / settle_cycles[c]));
+            first_word += words;
+        end
+    endtask
+
     // Cycles in which a values beat waits although the beat before it,
     // already taken, belongs to the same chunk
     int chunk_waits = 0;
@@ -2501,6 +2554,8 @@ module pme_tb;
             workload_test();
             if (case_name == "workload")
                 null_rate_test();
+            else if (case_name == "rate")
+                settle_rate_test();
         end else if (test_name == "reset_core") begin
             reset_core_test();
         end else if (test_name == "reset_apb") begin
