@@ -1111,14 +1111,16 @@ reset_core,        each reset alone and both together, at the minimum length,
 reset_apb,         in mid-traffic and from a random start, with an access in the
 reset_both         first cycle after each reset ends and the case run again
 reset_cdc          each reset swept across an APB access one ``clk`` period
-                   plus 13 ps at a time
+                   plus 13 ps at a time, then ``rst_n`` alone at 80 phases of
+                   ``pclk`` in back-to-back accesses, a few picoseconds before
+                   each edge, just after it and in mid-cycle. ``pready``,
+                   ``prdata`` and ``pslverr`` may change only just after a
+                   ``pclk`` edge, and no access may act after the release
 =================  ==============================================================
 
-Where the interface specification leaves a window open, the testbench
-accepts either outcome. An access pending when ``rst_n`` falls must end with
-``pslverr`` only when it ends two or more ``pclk`` cycles later, and an access
-in the first four ``pclk`` cycles after ``rst_n`` is released may end either
-way, but must be consistent.
+Where an outcome at the edges of a core reset is free (Resets), the
+testbench accepts either, but the registers must then agree with the outcome
+it saw.
 
 Sign-off is the installed ``signoff`` command, configured for each hardened
 partition and for the top, with the targets in the locked limits files, and

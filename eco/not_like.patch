@@ -111,7 +111,7 @@
  Changes this small are possible only if the base lane already holds, as
  working logic, each flop and net that they connect to, since synthesis removes
 @@ -970,6 +979,13 @@
-                    plus 13 ps at a time
+                    ``pclk`` edge, and no access may act after the release
  =================  ==============================================================
  
 +The patterns run ends with segments whose parity fails. The first is ``'%'``
@@ -121,9 +121,9 @@
 +the respin's lane and top add a run over ``tests/cases/respin/not_like``,
 +which puts every kind of pattern under NOT.
 +
- Where the interface specification leaves a window open, the testbench
- accepts either outcome. An access pending when ``rst_n`` falls must end with
- ``pslverr`` only when it ends two or more ``pclk`` cycles later, and an access
+ Where an outcome at the edges of a core reset is free (Resets), the
+ testbench accepts either, but the registers must then agree with the outcome
+ it saw.
 --- a/model/check_model.py
 +++ b/model/check_model.py
 @@ -124,7 +124,10 @@

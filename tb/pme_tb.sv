@@ -237,13 +237,24 @@ module pme_tb;
     bit ctrl_enable = 1'b0;
     logic [3:0] ctrl_slot_pending = '0;
 
+    // Reset figures: the shortest pulse of each reset, the pclk periods
+    // after rst_n falls in which an access that the core has answered may
+    // still complete normally, and the pclk cycles after its release in
+    // which an access that starts may still be refused
+    localparam real CORE_RESET_NS = 30.0;
+    localparam int CORE_RESET_CLK_CYCLES = 27;
+    localparam int CORE_RESET_PCLK_CYCLES = 3;
+    localparam real APB_RESET_NS = 30.0;
+    localparam int CORE_FALL_ANSWER_PCLK = 2;
+    localparam int CORE_RELEASE_PCLK = 3;
+
     // Reset bookkeeping
     real core_fall_time = -1.0e9;
     real core_rise_time = -1.0e9;
     real apb_fall_time = -1.0e9;
     real apb_rise_time = -1.0e9;
-    real core_reset_min = 30.009;
-    real apb_reset_min = 30.0;
+    real core_reset_min = CORE_RESET_NS;
+    real apb_reset_min = APB_RESET_NS;
     bit quiet_resets = 1'b0;
     bit trace = 1'b0;
 
@@ -534,6 +545,28 @@ module pme_tb;
         end
     end
 
+    // APB3 samples pready, prdata and pslverr at the pclk edge, so while
+    // presetn is high they may change only just after an edge. Each is
+    // taken once the master has driven after one edge and compared at the
+    // next, whatever rst_n does in between.
+    bit apb_pins_watch = 1'b0;
+    bit apb_pins_taken = 1'b0;
+    logic [33:0] apb_pins_after = '0;
+    real apb_pins_time = 0.0;
+
+    always @(posedge pclk) begin
+        if (apb_pins_watch && apb_pins_taken && presetn && apb_fall_time < apb_pins_time
+                && {apb_pready, apb_pslverr, apb_prdata} !== apb_pins_after)
+            report_error($sformatf("APB outputs changed between pclk edges: pready %b pslverr %b prdata %h at %0.3f ns, pready %b pslverr %b prdata %h at the edge %0.3f ns (rst_n fell at %0.3f ns)",
+                                   apb_pins_after[33], apb_pins_after[32], apb_pins_after[31:0], apb_pins_time,
+                                   apb_pready, apb_pslverr, apb_prdata, $realtime, core_fall_time));
+        apb_pins_taken = 1'b0;
+        #(2.0 * DRIVE_SKEW);
+        apb_pins_after = {apb_pready, apb_pslverr, apb_prdata};
+        apb_pins_time = $realtime;
+        apb_pins_taken = presetn;
+    end
+
     // Known values, checked in mid-cycle once each reset has been released
     // for a few cycles
     int core_up_cycles = 0;
@@ -696,12 +729,12 @@ module pme_tb;
         else if (core_low_at_start)
             either = 1'b1;
         if (core_fall_time >= start_time && core_fall_time < end_time) begin
-            if (end_time - core_fall_time >= 2.0 * pclk_period)
+            if (end_time - core_fall_time > CORE_FALL_ANSWER_PCLK * pclk_period)
                 must_err = 1'b1;
             else
                 either = 1'b1;
         end
-        if (core_rise_time <= start_time && start_time - core_rise_time < 4.0 * pclk_period)
+        if (core_rise_time <= start_time && start_time - DRIVE_SKEW - core_rise_time < CORE_RELEASE_PCLK * pclk_period)
             either = 1'b1;
 
         if (must_err) begin
@@ -2485,6 +2518,209 @@ module pme_tb;
         rates_random = 1'b1;
         slot_rewrite = 1'b1;
         run_case_checked(1'b1);
+        core_reset_phases();
+    endtask
+
+    // rst_n alone falls while accesses run back to back: at each of the
+    // pclk edges of the first two accesses, a few picoseconds before the
+    // edge, just after it and twice in mid-cycle. The accesses go round
+    // the registers that the core reset clears, so a value that the bench
+    // did not write after the release shows an access that acted late.
+    localparam int PHASE_EDGES = 20;
+    localparam int PHASE_KINDS = 8;
+    localparam int REGISTERS = 4;
+    logic [11:0] register_addresses [0:REGISTERS-1] = '{REG_CTRL, REG_PAT_ADDR, REG_PAT_LO, REG_PAT_HI};
+    logic [31:0] register_masks [0:REGISTERS-1] = '{32'hFFFF_FFFF, 32'h0000_00FF, 32'hFFFF_FFFF, 32'hFFFF_FFFF};
+    string register_names [0:REGISTERS-1] = '{"CTRL", "PAT_ADDR", "PAT_LO", "PAT_HI"};
+    logic [31:0] shadow_before [0:REGISTERS-1];
+    bit shadow_known [0:REGISTERS-1];
+    logic [31:0] shadow_after [0:REGISTERS-1];
+    int first_cycle_accesses = 0;
+    int fall_refused = 0;
+    int fall_answered = 0;
+    real phase_begin = 0.0;
+
+    function automatic int register_index(input logic [11:0] addr);
+        for (int r = 0; r < REGISTERS; r++)
+            if (register_addresses[r] == addr)
+                return r;
+        return -1;
+    endfunction
+
+    // One access of the ring, checked against the register values before
+    // the fall or after the release
+    task automatic phase_access(input int iteration, input int kind, input bit released);
+        bit write;
+        logic [11:0] addr;
+        logic [31:0] wdata;
+        logic [31:0] data;
+        logic [31:0] expected;
+        int status;
+        int r;
+        bit after;
+        bit known;
+        string what;
+
+        case (kind)
+            0: addr = REG_ID;
+            1: addr = REG_PAT_ADDR;
+            2: addr = REG_CTRL;
+            3: addr = REG_CTRL;
+            4: addr = REG_PAT_LO;
+            5: addr = REG_PAT_CTRL;
+            6: addr = REG_PAT_LO;
+            default: addr = REG_PAT_HI;
+        endcase
+        write = kind == 2 || kind == 4 || kind == 5 || kind == 7;
+        case (kind)
+            2: wdata = ctrl_word(1'b0, 4'(1 + iteration % 15), 1'b0);
+            4: wdata = {8'hA5, 8'(iteration), 16'(kind)};
+            5: wdata = SEGMENT_ANY;
+            default: wdata = {8'h5A, 8'(iteration), 16'(kind)};
+        endcase
+        apb_access(write, addr, wdata, EXPECT_OK, ACCESS_PRIORITY, data, status);
+        if (released && apb_start_time - core_rise_time <= pclk_period + DRIVE_SKEW + 0.001)
+            first_cycle_accesses++;
+        if (core_fall_time > phase_begin && core_fall_time > apb_start_time && core_fall_time < apb_end_time) begin
+            if (status == APB_OK)
+                fall_answered++;
+            else
+                fall_refused++;
+        end
+        if (status != APB_OK) begin
+            // an access refused before the reset may still have acted in the core
+            if (write && apb_start_time < core_fall_time && core_fall_time > phase_begin && register_index(addr) >= 0)
+                shadow_known[register_index(addr)] = 1'b0;
+            return;
+        end
+
+        // an access that ends without pslverr acted before the fall or after the release
+        after = core_fall_time > phase_begin && apb_start_time > core_fall_time;
+        what = $sformatf("APB %s of 0x%03h from %0.3f to %0.3f ns (rst_n low from %0.3f to %0.3f ns)",
+                         write ? "write" : "read", addr, apb_start_time, apb_end_time, core_fall_time,
+                         released ? core_rise_time : $realtime);
+        if (!write) begin
+            r = register_index(addr);
+            known = 1'b1;
+            if (addr == REG_ID)
+                expected = ID_VALUE;
+            else if (after)
+                expected = shadow_after[r];
+            else begin
+                expected = shadow_before[r];
+                known = shadow_known[r];
+            end
+            if (known && (data & (r < 0 ? '1 : register_masks[r])) !== expected)
+                report_error($sformatf("%s: read 0x%08h without pslverr, expected 0x%08h", what, data, expected));
+        end else if (addr == REG_PAT_CTRL) begin
+            if (after)
+                shadow_after[1] = (shadow_after[1] + 1) & 32'hFF;
+            else
+                shadow_before[1] = (shadow_before[1] + 1) & 32'hFF;
+        end else begin
+            r = register_index(addr);
+            if (after)
+                shadow_after[r] = wdata & register_masks[r];
+            else
+                shadow_before[r] = wdata & register_masks[r];
+        end
+    endtask
+
+    task automatic core_reset_phase(input int iteration, input int edges, input real offset);
+        logic [31:0] data;
+        bit fallen;
+        bit released;
+        int after_release;
+        real target;
+        real next_clk;
+
+        apb_write(REG_PAT_ADDR, 32'(8'h80 + 8'(7 * iteration % 96)));
+        ctrl_write_checked(1'b0, 4'(15 - iteration % 15), 1'b0);
+        shadow_before[0] = ctrl_word(1'b0, 4'(15 - iteration % 15), 1'b0);
+        shadow_before[1] = 32'(8'h80 + 8'(7 * iteration % 96));
+        shadow_before[2] = shadow_after[2];
+        shadow_before[3] = shadow_after[3];
+        foreach (shadow_known[r])
+            shadow_known[r] = 1'b1;
+        foreach (shadow_after[r])
+            shadow_after[r] = '0;
+
+        phase_begin = $realtime;
+        fallen = 1'b0;
+        released = 1'b0;
+        after_release = 0;
+        apb_reserved = 1'b1;
+        fork
+            begin
+                // accesses back to back; once rst_n is low the next one
+                // waits for the release, so that it starts in the first
+                // pclk cycle after it
+                for (int j = 0; j < 40 && after_release < 2; j++) begin
+                    if (fallen && !released)
+                        wait (released);
+                    if (released)
+                        after_release++;
+                    phase_access(iteration, (iteration + j) % PHASE_KINDS, released);
+                end
+            end
+            begin
+                wait (apb_active);
+                target = apb_start_time - DRIVE_SKEW + edges * pclk_period + offset;
+                // off the clk edges, where the fall would race the stream checks
+                next_clk = clk_edge_time + clk_period * $ceil((target - clk_edge_time) / clk_period);
+                if (next_clk - target < 0.02)
+                    target = next_clk - 0.025;
+                else if (target - (next_clk - clk_period) < 0.02)
+                    target = next_clk - clk_period + 0.025;
+                #(target - $realtime);
+                core_reset_assert();
+                fallen = 1'b1;
+                #(core_reset_min);
+                move_clear_of_edges();
+                core_reset_release();
+                released = 1'b1;
+            end
+        join
+        apb_reserved = 1'b0;
+
+        // every value is the reset's or one written after the release
+        repeat (CORE_RELEASE_PCLK + 2)
+            @(posedge pclk);
+        for (int r = 0; r < REGISTERS; r++) begin
+            apb_read(register_addresses[r], data);
+            if ((data & register_masks[r]) !== shadow_after[r])
+                report_error($sformatf("%s reads 0x%08h after rst_n fell %0.3f ns into the accesses, expected 0x%08h; an access that met the fall acted after the release",
+                                       register_names[r], data, edges * pclk_period + offset, shadow_after[r]));
+        end
+    endtask
+
+    task automatic core_reset_phases();
+        real offsets [0:3];
+        int iteration;
+        offsets = '{-0.003, 0.001, 0.3 * pclk_period, 0.65 * pclk_period};
+        $display("%0.1f ns: rst_n at %0d phases of pclk in back-to-back accesses", $realtime, 4 * PHASE_EDGES);
+        quiet_resets = 1'b1;
+        foreach (shadow_after[r])
+            shadow_after[r] = '0;
+        first_cycle_accesses = 0;
+        fall_refused = 0;
+        fall_answered = 0;
+        iteration = 0;
+        apb_pins_watch = 1'b1;
+        for (int edges = 1; edges <= PHASE_EDGES; edges++)
+            foreach (offsets[k]) begin
+                core_reset_phase(iteration, edges, offsets[k]);
+                iteration++;
+            end
+        apb_pins_watch = 1'b0;
+        quiet_resets = 1'b0;
+        $display("%0d accesses met the fall of rst_n, %0d ended with pslverr; %0d started in the first pclk cycle after the release",
+                 fall_refused + fall_answered, fall_refused, first_cycle_accesses);
+
+        // the access that meets the fall may still run at the release
+        if (first_cycle_accesses < iteration / 4)
+            report_error($sformatf("only %0d of %0d releases had an access in their first pclk cycle",
+                                   first_cycle_accesses, iteration));
     endtask
 
     // ------------------------------------------------------------------
@@ -2509,12 +2745,12 @@ module pme_tb;
         clk_low = clk_period - clk_high;
         pclk_high = $floor(pclk_period * 500.0) / 1000.0;
         pclk_low = pclk_period - pclk_high;
-        core_reset_min = 30.0;
-        if (27.0 * clk_period > core_reset_min)
-            core_reset_min = 27.0 * clk_period;
-        if (3.0 * pclk_period > core_reset_min)
-            core_reset_min = 3.0 * pclk_period;
-        apb_reset_min = 30.0;
+        core_reset_min = CORE_RESET_NS;
+        if (CORE_RESET_CLK_CYCLES * clk_period > core_reset_min)
+            core_reset_min = CORE_RESET_CLK_CYCLES * clk_period;
+        if (CORE_RESET_PCLK_CYCLES * pclk_period > core_reset_min)
+            core_reset_min = CORE_RESET_PCLK_CYCLES * pclk_period;
+        apb_reset_min = APB_RESET_NS;
         seed_streams();
         clocks_ready = 1'b1;
 
