@@ -1131,24 +1131,38 @@ beat waits inside its chunk.
 Run                What it does
 =================  ==============================================================
 basic, patterns,   one checked pass over the case of that name, with random gaps
-long, sparse,      on both streams and on ``m_res_tready``. Basic ends by
-random             rewriting a slot that every lane holds, three times, and
-                   checks that each lane loads it again
+long, sparse,      on both streams and on ``m_res_tready``. Basic then
+random             rewrites a slot that every lane holds, three times, and
+                   checks that each lane loads it again. Last it holds the
+                   values back while chunks of 1, 2, 4 and 7 rows fill the
+                   offsets FIFO, which must take 768 rows of each size, and
+                   as many of one chunk of 2,000 rows, before the values follow
 backpressure       ``m_res_tready`` low for long stretches, and the two streams
                    at very different rates
 workload           64-byte rows against one floating segment, aligned and then
                    8 bytes into a line, streams and result port always ready;
                    prints ``FIGURE values_bytes_per_cycle`` and fails below
-                   99% of 64 bytes per cycle
+                   99% of 64 bytes per cycle. The same rows follow with every
+                   second, every fourth and one in ten null, six chunks each,
+                   and each part must also reach 99% of 64 bytes per cycle
 workload on rate   the workload run on 64-byte rows against ``'%ab%e%'``, 24
                    bytes into a line, each of which takes a lane all four of
                    its cycles. A row starts on the half-line where the one
-                   before it ended, so the lane keeps up only by sharing it
+                   before it ended, so the lane keeps up only by sharing it.
+                   Then ``'%Complaints%'`` on 64-byte rows with ``Complained``
+                   at bytes 4 and 36, and on the example row of the settle
+                   bound. The result words, timed over whole rounds of the
+                   four lanes, must show 5 and 9 cycles a row in each lane,
+                   within 1%
 reset_core,        each reset alone and both together, at the minimum length,
 reset_apb,         in mid-traffic and from a random start, with an access in the
 reset_both         first cycle after each reset ends and the case run again
 reset_cdc          each reset swept across an APB access one ``clk`` period
-                   plus 13 ps at a time
+                   plus 13 ps at a time, then ``rst_n`` alone at 80 phases of
+                   ``pclk`` in back-to-back accesses, a few picoseconds before
+                   each edge, just after it and in mid-cycle. ``pready``,
+                   ``prdata`` and ``pslverr`` may change only just after a
+                   ``pclk`` edge, and no access may act after the release
 =================  ==============================================================
 
 Where an outcome at the edges of a core reset is free (Resets), the

@@ -83,7 +83,7 @@
  
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -556,6 +556,50 @@
+@@ -631,6 +631,50 @@
      return case
  
  
@@ -134,20 +134,22 @@
  def random_case():
      case = Case("random", 6)
      rng = case.rng
-@@ -625,10 +669,10 @@
+@@ -700,11 +744,12 @@
      return case
  
  
--CASES = [basic, patterns, long_rows, sparse, workload, random_case, rate]
-+CASES = [basic, patterns, long_rows, sparse, workload, random_case, rate, early_exit]
+-CASES = [basic, patterns, long_rows, sparse, workload, random_case, rate, depth, settle, nulls]
++CASES = [basic, patterns, long_rows, sparse, workload, random_case, rate, depth, settle, nulls,
++         early_exit]
  
  # Folders of tests/cases that this generator owns
--CASE_NAMES = ("basic", "patterns", "long", "sparse", "workload", "random", "rate")
-+CASE_NAMES = ("basic", "patterns", "long", "sparse", "workload", "random", "rate", "respin/early_exit")
+ CASE_NAMES = ("basic", "patterns", "long", "sparse", "workload", "random", "rate", "depth", "settle",
+-              "nulls")
++              "nulls", "respin/early_exit")
  
  
  # Writer
-@@ -659,12 +703,18 @@
+@@ -735,12 +780,18 @@
      values_lines = []
      result_lines = []
      chunk_lines = []
@@ -167,7 +169,7 @@
              decision = model.match_row(decoded[chunk.slot], row.data, row.valid)
              if row.expect is not None and row.expect != decision.match:
                  raise ValueError("%s chunk %d row %d: expected %d" % (
-@@ -696,10 +746,11 @@
+@@ -772,10 +823,11 @@
      size = os.path.getsize(os.path.join(folder, "values.hex"))
      segments = sum(len(decoded[slot]) for slot in decoded)
      print("%-9s chunks %4d  rows %6d  matches %5d  offsets %5d  values %6d  words %5d  "

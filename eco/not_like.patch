@@ -109,8 +109,8 @@
  
  Changes this small are possible only if the base lane already holds, as
  working logic, each flop and net that they connect to, since synthesis removes
-@@ -1171,6 +1180,13 @@
-                    plus 13 ps at a time
+@@ -1185,6 +1194,13 @@
+                    ``pclk`` edge, and no access may act after the release
  =================  ==============================================================
  
 +The patterns run ends with segments whose parity fails. The first is ``'%'``
@@ -198,7 +198,7 @@
  
      def chunk(self, slot, rows, base=0):
          if slot not in self.slots:
-@@ -600,6 +600,94 @@
+@@ -675,6 +675,94 @@
      return case
  
  
@@ -293,21 +293,21 @@
  def random_case():
      case = Case("random", 6)
      rng = case.rng
-@@ -669,10 +757,11 @@
-     return case
+@@ -745,11 +833,11 @@
  
  
--CASES = [basic, patterns, long_rows, sparse, workload, random_case, rate, early_exit]
-+CASES = [basic, patterns, long_rows, sparse, workload, random_case, rate, early_exit, not_like]
+ CASES = [basic, patterns, long_rows, sparse, workload, random_case, rate, depth, settle, nulls,
+-         early_exit]
++         early_exit, not_like]
  
  # Folders of tests/cases that this generator owns
--CASE_NAMES = ("basic", "patterns", "long", "sparse", "workload", "random", "rate", "respin/early_exit")
-+CASE_NAMES = ("basic", "patterns", "long", "sparse", "workload", "random", "rate", "respin/early_exit",
-+              "respin/not_like")
+ CASE_NAMES = ("basic", "patterns", "long", "sparse", "workload", "random", "rate", "depth", "settle",
+-              "nulls", "respin/early_exit")
++              "nulls", "respin/early_exit", "respin/not_like")
  
  
  # Writer
-@@ -691,8 +780,8 @@
+@@ -768,8 +856,8 @@
  
      words = [(0, 0)] * (model.SLOTS * model.SEGMENTS)
      decoded = {}
@@ -364,7 +364,7 @@
      assign decide_last = active ? row_last : next_last;
 --- a/tb/pme_tb.sv
 +++ b/tb/pme_tb.sv
-@@ -1488,6 +1488,9 @@
+@@ -1551,6 +1551,9 @@
      // '__' is two wildcard bytes with both anchors and LAST, parity 1
      localparam logic [31:0] SEGMENT_TWO_BYTES = 32'h8130_2203;
  
@@ -374,7 +374,7 @@
      // A slot that the lanes hold is rewritten between chunks, and each lane
      // must load it again before its next batch. The rows "abc", "", a null
      // row and "kl" give 1011 against '%' and 1000 against '__'. Each chunk
-@@ -1517,6 +1520,17 @@
+@@ -1580,6 +1583,17 @@
          check_status(32'h0000_0101, "STATUS after a segment with bad parity");
          apb_write(REG_STATUS, 32'h0000_0101);
          check_status(32'h0000_0001, "STATUS after PARITY_ERR is cleared");

@@ -556,6 +556,81 @@ def rate():
     return case
 
 
+def depth():
+    """Short chunks that fill the offsets FIFO while the values wait.
+
+    Chunks of 1, 2, 4 and 7 rows come to 768 rows for each size, the
+    FIFO's depth, and then one chunk of 2,000 rows follows. Each size has a
+    slot of its own, so the bench finds where one size ends and the next
+    begins.
+    """
+    case = Case("depth", 10)
+    rng = case.rng
+
+    def row():
+        return Row(bytes(case.text(rng.randint(0, 12), b"abxy ")), valid=rng.random() < 0.9)
+
+    for slot, size in enumerate((1, 2, 4, 7)):
+        case.pattern(slot, b"%ab%")
+        left = 768
+        while left:
+            count = min(size, left)
+            case.chunk(slot, [row() for _ in range(count)], base=rng.randrange(1 << 20))
+            left -= count
+    case.pattern(4, b"%ab%")
+    case.chunk(4, [row() for _ in range(2000)])
+    return case
+
+
+def settle():
+    """False head hits of a chained piece in every window.
+
+    Against '%Complaints%' a 64-byte row with 'Complained' at bytes 4 and
+    36 settles in 5 cycles, and the plan's 128-byte example row, which
+    adds one at 68 and 'Complaints' at 100, in 9.
+    """
+    case = Case("settle", 11)
+    case.pattern(0, b"%Complaints%")
+    short = bytearray(b"x" * 64)
+    for position in (4, 36):
+        place(short, position, b"Complained")
+    example = bytearray(b"x" * 128)
+    for position in (4, 36, 68):
+        place(example, position, b"Complained")
+    place(example, 100, b"Complaints")
+    case.chunk(0, [Row(bytes(short), expect=False) for _ in range(1500)])
+    case.chunk(0, [Row(bytes(example), expect=True) for _ in range(1200)])
+    return case
+
+
+def nulls():
+    """The workload's 64-byte rows with null rows among them.
+
+    Every second row is null in the first six chunks, every fourth in the
+    next six and one in ten at random in the last six. Every other chunk
+    starts with an 8-byte row, which puts its rows 8 bytes into a line.
+    """
+    case = Case("nulls", 12)
+    rng = case.rng
+    case.pattern(0, b"%needle%")
+    filler = b"abcfghijkmopqrstuvwxyz _-0123456789"
+
+    def row(valid):
+        data = case.text(64, filler)
+        if rng.random() < 0.25:
+            place(data, rng.randint(0, 58), b"needle")
+        return Row(bytes(data), valid=valid)
+
+    for every in (2, 4, 10):
+        for lead in (0, 8, 0, 8, 0, 8):
+            rows = [Row(bytes(case.text(lead, filler)))] if lead else []
+            for index in range(512):
+                null = rng.random() < 0.1 if every == 10 else index % every == every - 1
+                rows.append(row(not null))
+            case.chunk(0, rows)
+    return case
+
+
 def random_case():
     case = Case("random", 6)
     rng = case.rng
@@ -625,10 +700,11 @@ def random_case():
     return case
 
 
-CASES = [basic, patterns, long_rows, sparse, workload, random_case, rate]
+CASES = [basic, patterns, long_rows, sparse, workload, random_case, rate, depth, settle, nulls]
 
 # Folders of tests/cases that this generator owns
-CASE_NAMES = ("basic", "patterns", "long", "sparse", "workload", "random", "rate")
+CASE_NAMES = ("basic", "patterns", "long", "sparse", "workload", "random", "rate", "depth", "settle",
+              "nulls")
 
 
 # Writer

@@ -172,6 +172,7 @@ module pme_tb;
     int chunk_rows [0:CHUNK_DEPTH-1];
     int chunk_row_base [0:CHUNK_DEPTH-1];
     int chunk_first_beat [0:CHUNK_DEPTH-1];
+    int chunk_first_value [0:CHUNK_DEPTH];
     bit chunk_disable [0:CHUNK_DEPTH-1];
     bit row_valid [0:ROW_DEPTH-1];
     bit slot_used [0:15];
@@ -194,6 +195,8 @@ module pme_tb;
     bit slot_rewrite = 1'b0;
     bit hold_offsets = 1'b0;
     bit hold_values = 1'b0;
+    int offs_limit = OFFS_DEPTH;
+    int vals_limit = VALS_DEPTH;
     int disable_hold = 200;
     int res_index = 0;
     int res_chunk = 0;
@@ -224,6 +227,8 @@ module pme_tb;
     longint vals_last_cycle = -1;
     longint vals_beats_run = 0;
     bit res_stalled = 1'b0;
+    longint vals_cycle [0:VALS_DEPTH-1];
+    longint res_cycle [0:RES_DEPTH-1];
     logic [72:0] res_held = '0;
     int progress_limit = 200000;
 
@@ -232,13 +237,24 @@ module pme_tb;
     bit ctrl_enable = 1'b0;
     logic [3:0] ctrl_slot_pending = '0;
 
+    // Reset figures: the shortest pulse of each reset, the pclk periods
+    // after rst_n falls in which an access that the core has answered may
+    // still complete normally, and the pclk cycles after its release in
+    // which an access that starts may still be refused
+    localparam real CORE_RESET_NS = 30.0;
+    localparam int CORE_RESET_CLK_CYCLES = 27;
+    localparam int CORE_RESET_PCLK_CYCLES = 3;
+    localparam real APB_RESET_NS = 30.0;
+    localparam int CORE_FALL_ANSWER_PCLK = 2;
+    localparam int CORE_RELEASE_PCLK = 3;
+
     // Reset bookkeeping
     real core_fall_time = -1.0e9;
     real core_rise_time = -1.0e9;
     real apb_fall_time = -1.0e9;
     real apb_rise_time = -1.0e9;
-    real core_reset_min = 30.009;
-    real apb_reset_min = 30.0;
+    real core_reset_min = CORE_RESET_NS;
+    real apb_reset_min = APB_RESET_NS;
     bit quiet_resets = 1'b0;
     bit trace = 1'b0;
 
@@ -490,6 +506,8 @@ module pme_tb;
         end
 
         if (rst_n && s_vals_tvalid && s_vals_tready) begin
+            if (vals_accepted < VALS_DEPTH)
+                vals_cycle[vals_accepted] = cycle;
             vals_accepted++;
             vals_beats_run++;
             if (vals_first_cycle < 0)
@@ -502,9 +520,10 @@ module pme_tb;
             last_progress = cycle;
             if (custom_expect && !custom_done)
                 check_custom_word();
-            else if (res_expect && res_index < n_res)
+            else if (res_expect && res_index < n_res) begin
+                res_cycle[res_index] = cycle;
                 check_result_word();
-            else
+            end else
                 report_error($sformatf("unexpected result word %h (tkeep %h, tlast %b)",
                                        m_res_tdata, m_res_tkeep, m_res_tlast));
         end
@@ -524,6 +543,28 @@ module pme_tb;
             if (!presetn && apb_psel && apb_penable && apb_pready)
                 report_error("an APB transfer completed while presetn is low");
         end
+    end
+
+    // APB3 samples pready, prdata and pslverr at the pclk edge, so while
+    // presetn is high they may change only just after an edge. Each is
+    // taken once the master has driven after one edge and compared at the
+    // next, whatever rst_n does in between.
+    bit apb_pins_watch = 1'b0;
+    bit apb_pins_taken = 1'b0;
+    logic [33:0] apb_pins_after = '0;
+    real apb_pins_time = 0.0;
+
+    always @(posedge pclk) begin
+        if (apb_pins_watch && apb_pins_taken && presetn && apb_fall_time < apb_pins_time
+                && {apb_pready, apb_pslverr, apb_prdata} !== apb_pins_after)
+            report_error($sformatf("APB outputs changed between pclk edges: pready %b pslverr %b prdata %h at %0.3f ns, pready %b pslverr %b prdata %h at the edge %0.3f ns (rst_n fell at %0.3f ns)",
+                                   apb_pins_after[33], apb_pins_after[32], apb_pins_after[31:0], apb_pins_time,
+                                   apb_pready, apb_pslverr, apb_prdata, $realtime, core_fall_time));
+        apb_pins_taken = 1'b0;
+        #(2.0 * DRIVE_SKEW);
+        apb_pins_after = {apb_pready, apb_pslverr, apb_prdata};
+        apb_pins_time = $realtime;
+        apb_pins_taken = presetn;
     end
 
     // Known values, checked in mid-cycle once each reset has been released
@@ -688,12 +729,12 @@ module pme_tb;
         else if (core_low_at_start)
             either = 1'b1;
         if (core_fall_time >= start_time && core_fall_time < end_time) begin
-            if (end_time - core_fall_time >= 2.0 * pclk_period)
+            if (end_time - core_fall_time > CORE_FALL_ANSWER_PCLK * pclk_period)
                 must_err = 1'b1;
             else
                 either = 1'b1;
         end
-        if (core_rise_time <= start_time && start_time - core_rise_time < 4.0 * pclk_period)
+        if (core_rise_time <= start_time && start_time - DRIVE_SKEW - core_rise_time < CORE_RELEASE_PCLK * pclk_period)
             either = 1'b1;
 
         if (must_err) begin
@@ -962,6 +1003,7 @@ module pme_tb;
         int row_base;
         int words;
         int offsets;
+        int value_beat;
         logic [151:0] line;
         bit seen_gap;
 
@@ -1027,11 +1069,32 @@ module pme_tb;
             row_base += offsets - 1;
             words += offsets - 1 == 0 ? 1 : (offsets - 1 + 63) / 64;
         end
-        if (beat != n_offs || row_base != n_rows || words != n_res)
-            report_error($sformatf("case %s is inconsistent: %0d beats, %0d rows and %0d words from the offsets, counts.hex gives %0d, %0d, %0d",
-                                   case_dir, beat, row_base, words, n_offs, n_rows, n_res));
+        value_beat = 0;
+        for (int c = 0; c < n_chunks; c++) begin
+            chunk_first_value[c] = value_beat;
+            while (value_beat < n_vals - 1 && !vals_mem[value_beat][576])
+                value_beat++;
+            value_beat++;
+        end
+        chunk_first_value[n_chunks] = value_beat;
+
+        if (beat != n_offs || row_base != n_rows || words != n_res || value_beat != n_vals)
+            report_error($sformatf("case %s is inconsistent: %0d beats, %0d rows and %0d words from the offsets and %0d values beats, counts.hex gives %0d, %0d, %0d and %0d",
+                                   case_dir, beat, row_base, words, value_beat, n_offs, n_rows, n_res, n_vals));
         $display("case %s: %0d chunks, %0d rows, %0d offsets beats, %0d values beats, %0d words, %0d matches",
                  case_dir, n_chunks, n_rows, n_offs, n_vals, n_res, n_matches);
+    endtask
+
+    // A case beside the run's own, and its patterns
+    task automatic load_next_case(input string name);
+        int cut;
+        cut = case_dir.len() - 1;
+        while (cut >= 0 && case_dir[cut] != "/")
+            cut--;
+        case_dir = {case_dir.substr(0, cut), name};
+        case_name = name;
+        load_case();
+        load_patterns();
     endtask
 
     // The highest slot that no chunk of the case uses, or -1
@@ -1205,7 +1268,7 @@ module pme_tb;
                 end
                 slot_done = 1'b1;
             end
-            if (!presenting && !hold_offsets && random_percent(RNG_OFFS, offs_rate)) begin
+            if (!presenting && !hold_offsets && beat < offs_limit && random_percent(RNG_OFFS, offs_rate)) begin
                 present_offsets(beat);
                 presenting = 1'b1;
             end
@@ -1236,7 +1299,7 @@ module pme_tb;
         @(posedge clk);
         #(DRIVE_SKEW);
         while (beat < n_vals && !traffic_abort) begin
-            if (!presenting && !hold_values && random_percent(RNG_VALS, vals_rate)) begin
+            if (!presenting && !hold_values && beat < vals_limit && random_percent(RNG_VALS, vals_rate)) begin
                 line = vals_mem[beat];
                 s_vals_tvalid = 1'b1;
                 s_vals_tdata = line[511:0];
@@ -1690,6 +1753,82 @@ module pme_tb;
         join
     endtask
 
+    // Chunks of one size fill the offsets FIFO while the values wait, a
+    // size at a time, each size in a slot of its own. Every row up to the
+    // FIFO's depth must go in, however short the chunks. The values then
+    // follow and every word is checked.
+    localparam int OFFSETS_FIFO_ROWS = 768;
+
+    task automatic offsets_depth_steps();
+        int first;
+        int last;
+        int rows;
+        int beats_end;
+        int taken;
+        int needed;
+        int quiet;
+        int seen;
+
+        first = 0;
+        while (!case_active)
+            @(posedge clk);
+        while (first < n_chunks && !traffic_abort) begin
+            last = first;
+            rows = chunk_rows[first];
+            while (last + 1 < n_chunks && chunk_mem[last + 1][3:0] == chunk_mem[first][3:0]) begin
+                last++;
+                rows += chunk_rows[last];
+            end
+            beats_end = chunk_first_beat[last] + int'(chunk_mem[last][31:16]);
+
+            // offsets alone, until they are all in or none has gone in for a while
+            offs_limit = beats_end;
+            quiet = 0;
+            seen = -1;
+            while (offs_accepted < beats_end && quiet < 1000) begin
+                @(posedge clk);
+                quiet = offs_accepted == seen ? quiet + 1 : 0;
+                seen = offs_accepted;
+            end
+            taken = 0;
+            for (int c = first; c <= last; c++) begin
+                if (offs_accepted >= chunk_first_beat[c] + int'(chunk_mem[c][31:16]))
+                    taken += chunk_rows[c];
+                else if (offs_accepted > chunk_first_beat[c])
+                    taken += 4 * (offs_accepted - chunk_first_beat[c]) - 1;
+            end
+            needed = rows < OFFSETS_FIFO_ROWS ? rows : OFFSETS_FIFO_ROWS;
+            $display("%0.1f ns: %0d of %0d rows in chunks of %0d taken while the values wait (%0d offsets beats)",
+                     $realtime, taken, rows, chunk_rows[first], offs_accepted - chunk_first_beat[first]);
+            if (taken < needed)
+                report_error($sformatf("only %0d rows in chunks of %0d went into the offsets FIFO while the values waited (%0d offsets beats), %0d must",
+                                       taken, chunk_rows[first], offs_accepted - chunk_first_beat[first], needed));
+
+            vals_limit = chunk_first_value[last + 1];
+            while (res_chunk <= last && case_active)
+                @(posedge clk);
+            first = last + 1;
+        end
+    endtask
+
+    task automatic offsets_depth_test();
+        $display("%0.1f ns: offsets FIFO depth with the values held back", $realtime);
+        load_next_case("depth");
+        rates_random = 1'b0;
+        slot_rewrite = 1'b0;
+        offs_rate = 100;
+        vals_rate = 100;
+        ready_mode = READY_ALWAYS;
+        offs_limit = 0;
+        vals_limit = 0;
+        fork
+            run_case_checked(1'b1);
+            offsets_depth_steps();
+        join
+        offs_limit = OFFS_DEPTH;
+        vals_limit = VALS_DEPTH;
+    endtask
+
     // A values beat offered while the block is disabled stalls for more
     // than 2^16 cycles, then its chunk (one offset, no rows) goes through
     task automatic stall_count_check(input int cycles);
@@ -1871,6 +2010,92 @@ module pme_tb;
             report_error($sformatf("the values stream ran at %0.3f bytes per cycle, below 64", figure));
         if (chunk_waits != 0)
             report_error($sformatf("values beats waited %0d cycles inside their chunks", chunk_waits));
+    endtask
+
+    // The workload's 64-byte rows with every second row null, every fourth
+    // and one in ten at random, six chunks each, every other one with its
+    // rows 8 bytes into a line. Null rows still have bytes, and the values
+    // must still go in at 64 bytes per cycle, with the workload's 1% for
+    // the turns between chunks.
+    task automatic null_rate_test();
+        string parts [0:2];
+        int first;
+        int last;
+        longint cycles;
+        real figure;
+
+        parts = '{"every second row", "every fourth row", "one row in ten"};
+        $display("%0.1f ns: values rate with null rows", $realtime);
+        load_next_case("nulls");
+        rates_random = 1'b0;
+        slot_rewrite = 1'b0;
+        offs_rate = 100;
+        vals_rate = 100;
+        ready_mode = READY_ALWAYS;
+        run_case_checked(1'b1);
+
+        for (int part = 0; part < 3; part++) begin
+            first = chunk_first_value[6 * part];
+            last = chunk_first_value[6 * part + 6] - 1;
+            cycles = vals_cycle[last] - vals_cycle[first] + 1;
+            figure = 64.0 * (last - first + 1) / cycles;
+            $display("null %s: values beats %0d in %0d cycles, %0.3f bytes per cycle",
+                     parts[part], last - first + 1, cycles, figure);
+            if (figure < 0.99 * 64.0)
+                report_error($sformatf("with %s null the values stream ran at %0.3f bytes per cycle, below 64",
+                                       parts[part], figure));
+        end
+    endtask
+
+    // Against '%Complaints%' the lanes are the limit, so the result words
+    // give their rate. The settle bound ceil(n / 32) + s + 1 is 5 cycles for
+    // the 64-byte rows, and the plan's 128-byte example row takes 9, the
+    // listed miss. A chunk's words are timed over whole rounds of the four
+    // lanes, from its second word on, so no chunk turn falls inside. The 1%
+    // is the workload run's allowance, here for the lanes' turns between
+    // banks.
+    task automatic settle_rate_test();
+        int settle_cycles [0:1];
+        int first_word;
+        int words;
+        int lines;
+        int round_words;
+        int from;
+        int to;
+        real rate;
+        real lane_cycles;
+
+        settle_cycles = '{5, 9};
+        $display("%0.1f ns: lane rate against a chained floating piece", $realtime);
+        load_next_case("settle");
+        rates_random = 1'b0;
+        slot_rewrite = 1'b0;
+        offs_rate = 100;
+        vals_rate = 100;
+        ready_mode = READY_ALWAYS;
+        run_case_checked(1'b1);
+
+        first_word = 0;
+        for (int c = 0; c < n_chunks; c++) begin
+            words = (chunk_rows[c] + 63) / 64;
+            lines = chunk_first_value[c + 1] - chunk_first_value[c];
+            // a round of the lanes is four batches of 64 lines; the first
+            // round and the last two words are left out
+            round_words = 4 * chunk_rows[c] / lines;
+            from = first_word + round_words;
+            to = from;
+            while (to + round_words <= first_word + words - 2)
+                to += round_words;
+            rate = 64.0 * (to - from) / (res_cycle[to] - res_cycle[from]);
+            lane_cycles = 4.0 / rate;
+            $display("chunk %0d: %0d rows over %0d cycles, %0.3f rows per cycle, %0.2f cycles a row in each lane (bound %0d)",
+                     c, 64 * (to - from), res_cycle[to] - res_cycle[from], rate, lane_cycles, settle_cycles[c]);
+            if (lane_cycles > 1.01 * settle_cycles[c])
+                report_error($sformatf("rows of %0d bytes against '%%Complaints%%' took %0.2f cycles each in a lane (%0.3f rows per cycle for four), the settle bound gives %0d (%0.3f)",
+                                       64 * lines / chunk_rows[c], lane_cycles, rate,
+                                       settle_cycles[c], 4.0 / settle_cycles[c]));
+            first_word += words;
+        end
     endtask
 
     // Cycles in which a values beat waits although the beat before it,
@@ -2293,6 +2518,209 @@ module pme_tb;
         rates_random = 1'b1;
         slot_rewrite = 1'b1;
         run_case_checked(1'b1);
+        core_reset_phases();
+    endtask
+
+    // rst_n alone falls while accesses run back to back: at each of the
+    // pclk edges of the first two accesses, a few picoseconds before the
+    // edge, just after it and twice in mid-cycle. The accesses go round
+    // the registers that the core reset clears, so a value that the bench
+    // did not write after the release shows an access that acted late.
+    localparam int PHASE_EDGES = 20;
+    localparam int PHASE_KINDS = 8;
+    localparam int REGISTERS = 4;
+    logic [11:0] register_addresses [0:REGISTERS-1] = '{REG_CTRL, REG_PAT_ADDR, REG_PAT_LO, REG_PAT_HI};
+    logic [31:0] register_masks [0:REGISTERS-1] = '{32'hFFFF_FFFF, 32'h0000_00FF, 32'hFFFF_FFFF, 32'hFFFF_FFFF};
+    string register_names [0:REGISTERS-1] = '{"CTRL", "PAT_ADDR", "PAT_LO", "PAT_HI"};
+    logic [31:0] shadow_before [0:REGISTERS-1];
+    bit shadow_known [0:REGISTERS-1];
+    logic [31:0] shadow_after [0:REGISTERS-1];
+    int first_cycle_accesses = 0;
+    int fall_refused = 0;
+    int fall_answered = 0;
+    real phase_begin = 0.0;
+
+    function automatic int register_index(input logic [11:0] addr);
+        for (int r = 0; r < REGISTERS; r++)
+            if (register_addresses[r] == addr)
+                return r;
+        return -1;
+    endfunction
+
+    // One access of the ring, checked against the register values before
+    // the fall or after the release
+    task automatic phase_access(input int iteration, input int kind, input bit released);
+        bit write;
+        logic [11:0] addr;
+        logic [31:0] wdata;
+        logic [31:0] data;
+        logic [31:0] expected;
+        int status;
+        int r;
+        bit after;
+        bit known;
+        string what;
+
+        case (kind)
+            0: addr = REG_ID;
+            1: addr = REG_PAT_ADDR;
+            2: addr = REG_CTRL;
+            3: addr = REG_CTRL;
+            4: addr = REG_PAT_LO;
+            5: addr = REG_PAT_CTRL;
+            6: addr = REG_PAT_LO;
+            default: addr = REG_PAT_HI;
+        endcase
+        write = kind == 2 || kind == 4 || kind == 5 || kind == 7;
+        case (kind)
+            2: wdata = ctrl_word(1'b0, 4'(1 + iteration % 15), 1'b0);
+            4: wdata = {8'hA5, 8'(iteration), 16'(kind)};
+            5: wdata = SEGMENT_ANY;
+            default: wdata = {8'h5A, 8'(iteration), 16'(kind)};
+        endcase
+        apb_access(write, addr, wdata, EXPECT_OK, ACCESS_PRIORITY, data, status);
+        if (released && apb_start_time - core_rise_time <= pclk_period + DRIVE_SKEW + 0.001)
+            first_cycle_accesses++;
+        if (core_fall_time > phase_begin && core_fall_time > apb_start_time && core_fall_time < apb_end_time) begin
+            if (status == APB_OK)
+                fall_answered++;
+            else
+                fall_refused++;
+        end
+        if (status != APB_OK) begin
+            // an access refused before the reset may still have acted in the core
+            if (write && apb_start_time < core_fall_time && core_fall_time > phase_begin && register_index(addr) >= 0)
+                shadow_known[register_index(addr)] = 1'b0;
+            return;
+        end
+
+        // an access that ends without pslverr acted before the fall or after the release
+        after = core_fall_time > phase_begin && apb_start_time > core_fall_time;
+        what = $sformatf("APB %s of 0x%03h from %0.3f to %0.3f ns (rst_n low from %0.3f to %0.3f ns)",
+                         write ? "write" : "read", addr, apb_start_time, apb_end_time, core_fall_time,
+                         released ? core_rise_time : $realtime);
+        if (!write) begin
+            r = register_index(addr);
+            known = 1'b1;
+            if (addr == REG_ID)
+                expected = ID_VALUE;
+            else if (after)
+                expected = shadow_after[r];
+            else begin
+                expected = shadow_before[r];
+                known = shadow_known[r];
+            end
+            if (known && (data & (r < 0 ? '1 : register_masks[r])) !== expected)
+                report_error($sformatf("%s: read 0x%08h without pslverr, expected 0x%08h", what, data, expected));
+        end else if (addr == REG_PAT_CTRL) begin
+            if (after)
+                shadow_after[1] = (shadow_after[1] + 1) & 32'hFF;
+            else
+                shadow_before[1] = (shadow_before[1] + 1) & 32'hFF;
+        end else begin
+            r = register_index(addr);
+            if (after)
+                shadow_after[r] = wdata & register_masks[r];
+            else
+                shadow_before[r] = wdata & register_masks[r];
+        end
+    endtask
+
+    task automatic core_reset_phase(input int iteration, input int edges, input real offset);
+        logic [31:0] data;
+        bit fallen;
+        bit released;
+        int after_release;
+        real target;
+        real next_clk;
+
+        apb_write(REG_PAT_ADDR, 32'(8'h80 + 8'(7 * iteration % 96)));
+        ctrl_write_checked(1'b0, 4'(15 - iteration % 15), 1'b0);
+        shadow_before[0] = ctrl_word(1'b0, 4'(15 - iteration % 15), 1'b0);
+        shadow_before[1] = 32'(8'h80 + 8'(7 * iteration % 96));
+        shadow_before[2] = shadow_after[2];
+        shadow_before[3] = shadow_after[3];
+        foreach (shadow_known[r])
+            shadow_known[r] = 1'b1;
+        foreach (shadow_after[r])
+            shadow_after[r] = '0;
+
+        phase_begin = $realtime;
+        fallen = 1'b0;
+        released = 1'b0;
+        after_release = 0;
+        apb_reserved = 1'b1;
+        fork
+            begin
+                // accesses back to back; once rst_n is low the next one
+                // waits for the release, so that it starts in the first
+                // pclk cycle after it
+                for (int j = 0; j < 40 && after_release < 2; j++) begin
+                    if (fallen && !released)
+                        wait (released);
+                    if (released)
+                        after_release++;
+                    phase_access(iteration, (iteration + j) % PHASE_KINDS, released);
+                end
+            end
+            begin
+                wait (apb_active);
+                target = apb_start_time - DRIVE_SKEW + edges * pclk_period + offset;
+                // off the clk edges, where the fall would race the stream checks
+                next_clk = clk_edge_time + clk_period * $ceil((target - clk_edge_time) / clk_period);
+                if (next_clk - target < 0.02)
+                    target = next_clk - 0.025;
+                else if (target - (next_clk - clk_period) < 0.02)
+                    target = next_clk - clk_period + 0.025;
+                #(target - $realtime);
+                core_reset_assert();
+                fallen = 1'b1;
+                #(core_reset_min);
+                move_clear_of_edges();
+                core_reset_release();
+                released = 1'b1;
+            end
+        join
+        apb_reserved = 1'b0;
+
+        // every value is the reset's or one written after the release
+        repeat (CORE_RELEASE_PCLK + 2)
+            @(posedge pclk);
+        for (int r = 0; r < REGISTERS; r++) begin
+            apb_read(register_addresses[r], data);
+            if ((data & register_masks[r]) !== shadow_after[r])
+                report_error($sformatf("%s reads 0x%08h after rst_n fell %0.3f ns into the accesses, expected 0x%08h; an access that met the fall acted after the release",
+                                       register_names[r], data, edges * pclk_period + offset, shadow_after[r]));
+        end
+    endtask
+
+    task automatic core_reset_phases();
+        real offsets [0:3];
+        int iteration;
+        offsets = '{-0.003, 0.001, 0.3 * pclk_period, 0.65 * pclk_period};
+        $display("%0.1f ns: rst_n at %0d phases of pclk in back-to-back accesses", $realtime, 4 * PHASE_EDGES);
+        quiet_resets = 1'b1;
+        foreach (shadow_after[r])
+            shadow_after[r] = '0;
+        first_cycle_accesses = 0;
+        fall_refused = 0;
+        fall_answered = 0;
+        iteration = 0;
+        apb_pins_watch = 1'b1;
+        for (int edges = 1; edges <= PHASE_EDGES; edges++)
+            foreach (offsets[k]) begin
+                core_reset_phase(iteration, edges, offsets[k]);
+                iteration++;
+            end
+        apb_pins_watch = 1'b0;
+        quiet_resets = 1'b0;
+        $display("%0d accesses met the fall of rst_n, %0d ended with pslverr; %0d started in the first pclk cycle after the release",
+                 fall_refused + fall_answered, fall_refused, first_cycle_accesses);
+
+        // the access that meets the fall may still run at the release
+        if (first_cycle_accesses < iteration / 4)
+            report_error($sformatf("only %0d of %0d releases had an access in their first pclk cycle",
+                                   first_cycle_accesses, iteration));
     endtask
 
     // ------------------------------------------------------------------
@@ -2317,12 +2745,12 @@ module pme_tb;
         clk_low = clk_period - clk_high;
         pclk_high = $floor(pclk_period * 500.0) / 1000.0;
         pclk_low = pclk_period - pclk_high;
-        core_reset_min = 30.0;
-        if (27.0 * clk_period > core_reset_min)
-            core_reset_min = 27.0 * clk_period;
-        if (3.0 * pclk_period > core_reset_min)
-            core_reset_min = 3.0 * pclk_period;
-        apb_reset_min = 30.0;
+        core_reset_min = CORE_RESET_NS;
+        if (CORE_RESET_CLK_CYCLES * clk_period > core_reset_min)
+            core_reset_min = CORE_RESET_CLK_CYCLES * clk_period;
+        if (CORE_RESET_PCLK_CYCLES * pclk_period > core_reset_min)
+            core_reset_min = CORE_RESET_PCLK_CYCLES * pclk_period;
+        apb_reset_min = APB_RESET_NS;
         seed_streams();
         clocks_ready = 1'b1;
 
@@ -2345,6 +2773,7 @@ module pme_tb;
             idle_probe_pass(1'b0);
             offset_error_check();
             reload_check(4'(free_slot()));
+            offsets_depth_test();
         end else if (test_name == "patterns") begin
             stream_test(1'b0, 2, -1);
             parity_error_check();
@@ -2359,6 +2788,10 @@ module pme_tb;
             backpressure_test();
         end else if (test_name == "workload") begin
             workload_test();
+            if (case_name == "workload")
+                null_rate_test();
+            else if (case_name == "rate")
+                settle_rate_test();
         end else if (test_name == "reset_core") begin
             reset_core_test();
         end else if (test_name == "reset_apb") begin
