@@ -161,6 +161,10 @@ module pme_cutter_rows (
     // Stage 2: line span and the gap to the previous row with bytes.
     // That row's last line is the line of the byte after it, less one when
     // it ended on a line boundary (aligned), and then nothing can share it.
+    // The lines of a null row are dropped, not sent. It is given the lines
+    // before the next row's start to drop (gap_line), and afterwards counts
+    // as a row that ended aligned there. If it ends in the line that the
+    // previous row was read from, it drops nothing and changes nothing.
     reg [25:0] prev_line;
     reg prev_aligned;
     reg prev_valid;
@@ -183,14 +187,16 @@ module pme_cutter_rows (
     reg [3:0] s2_slot;
 
     wire prev_known = prev_valid && !t1_chunk_first;
-    wire shared = t1_bytes && prev_known && !prev_aligned && (t1_first_line == prev_line);
+    wire null_row = t1_null && !t1_no_row;
+    wire [25:0] gap_line = t1_null ? t1_next_line : t1_first_line;
+    wire shared = (t1_bytes || null_row) && prev_known && !prev_aligned && (gap_line == prev_line);
     wire [12:0] gap_low;
     wire gap_carry;
     wire [6:0] span_byte = {1'b0, t1_length_less[5:0]} + {1'b0, t1_first_byte};
     wire [13:0] span_lines = {1'b0, t1_length_less[18:6]} + {13'd0, span_byte[6]};
 
     pme_manager_adder #(.WIDTH(13)) u_gap_low (
-        .a(t1_first_line[12:0]),
+        .a(gap_line[12:0]),
         .b(~prev_line[12:0]),
         .carry_in(prev_aligned),
         .sum(gap_low),
@@ -204,7 +210,7 @@ module pme_cutter_rows (
         end else begin
             s2_valid <= t1_valid;
             if (t1_valid) begin
-                prev_valid <= t1_bytes || prev_known;
+                prev_valid <= t1_bytes || null_row || prev_known;
             end
         end
     end
@@ -214,10 +220,13 @@ module pme_cutter_rows (
             if (t1_bytes) begin
                 prev_line <= t1_next_line;
                 prev_aligned <= t1_next_aligned;
+            end else if (null_row) begin
+                prev_line <= t1_next_line;
+                prev_aligned <= !shared;
             end
             s2_shared <= shared;
             s2_known <= prev_known;
-            s2_first_line <= t1_first_line;
+            s2_first_line <= gap_line;
             s2_gap_low <= gap_low;
             s2_gap_carry <= gap_carry;
             s2_prev_high <= prev_line[25:13];
@@ -246,7 +255,7 @@ module pme_cutter_rows (
         .carry_out()
     );
 
-    assign s2_skip = !s2_bytes ? 26'd0 :
+    assign s2_skip = !(s2_bytes || (s2_null && !s2_no_row)) ? 26'd0 :
                      !s2_known ? s2_first_line :
                      s2_shared ? 26'd0 : {gap_high, s2_gap_low};
 
