@@ -80,6 +80,8 @@ module pme_batch_cutter (
     reg next_reread;
 
     wire next_new_batch = next_op[72];
+    wire next_skip_zero = next_op[74];
+    wire next_lines_zero = next_op[76];
     wire next_chunk_first = next_op[78];
     wire next_no_row = next_op[80];
     wire [3:0] next_slot = next_op[84:81];
@@ -168,12 +170,29 @@ module pme_batch_cutter (
     wire reread_now = row_work && row_skip_zero && row_reread && target_valid && !load_busy;
     wire read_now = row_work && row_skip_zero && !row_reread && !row_lines_zero &&
                     target_valid && !target_full && !load_busy && stage_ok;
-    wire line_now = reread_now || read_now;
     wire final_line = (reread_now && row_lines_zero) || (read_now && row_lines_one);
 
+    // Lead. A row that has only its descriptor left takes the next row's
+    // first drop or line along, so a null or empty row between two rows
+    // with bytes costs no cycle of the values path. The line goes to the
+    // open batch, or to the lane of the next batch as an early open.
+    wire lead_ok = desc_now && row_skip_zero && row_lines_zero && !row_reread && next_valid &&
+                   !next_chunk_first && !next_no_row && !next_reread && stage_ok;
+    wire lead_drop = lead_ok && !next_skip_zero;
+    wire lead_line = lead_ok && next_skip_zero && !next_lines_zero && !load_busy;
+    wire lead_read = lead_line && !next_new_batch && !target_full;
+    wire lead_open = lead_line && next_new_batch && !early_valid && !open_now &&
+                     credit_any[turn] && !next_needs[turn];
+    wire lead_taken = lead_read || lead_open;
+
+    wire line_now = reread_now || read_now || lead_read;
+    wire any_read = read_now || lead_taken;
+    wire any_drop = drop_now || lead_drop;
+
     // Early open of the next batch on a shared line
-    wire early_now = final_line && next_valid && next_new_batch && next_reread && !next_chunk_first &&
-                     !next_no_row && !early_valid && !open_now && credit_any[turn] && !next_needs[turn];
+    wire early_now = (final_line && next_valid && next_new_batch && next_reread && !next_chunk_first &&
+                      !next_no_row && !early_valid && !open_now && credit_any[turn] && !next_needs[turn]) ||
+                     lead_open;
 
     // Row completion
     wire desc_ok = row_desc_done || desc_now;
@@ -185,10 +204,10 @@ module pme_batch_cutter (
 
     // Staging commands
     wire drain_drop = draining && stage_avail;
-    assign stage_read = read_now && !consumed;
-    assign stage_reread = reread_now || (read_now && consumed);
-    assign stage_drop = (drop_now && !consumed) || drain_drop;
-    wire line_taken = (stage_read || (drop_now && !consumed)) && stage_head_last;
+    assign stage_read = any_read && !consumed;
+    assign stage_reread = reread_now || (any_read && consumed);
+    assign stage_drop = (any_drop && !consumed) || drain_drop;
+    wire line_taken = (stage_read || (any_drop && !consumed)) && stage_head_last;
     wire consumed_after = consumed || line_taken;
     assign stage_release = chunk_over && consumed_after;
 
@@ -292,20 +311,43 @@ module pme_batch_cutter (
         row_slot <= next_op[84:81];
     end
 
+    // The next row's counts less one, for a lead. They are found as the row
+    // is loaded, which keeps the decrements off the late lead terms.
+    reg [25:0] next_skip_less;
+    reg [13:0] next_lines_less;
+    reg next_skip_two;
+    reg next_lines_two;
+    wire [25:0] op_skip_less;
+    wire [13:0] op_lines_less;
+
+    pme_manager_decrement #(.WIDTH(26)) u_op_skip (
+        .value(op_data[57:32]),
+        .result(op_skip_less)
+    );
+
+    pme_manager_decrement #(.WIDTH(14)) u_op_lines (
+        .value(op_data[71:58]),
+        .result(op_lines_less)
+    );
+
     always @(posedge gclk_next) begin
         next_op <= op_data;
+        next_skip_less <= op_skip_less;
+        next_lines_less <= op_lines_less;
+        next_skip_two <= (op_data[57:32] == 26'd2);
+        next_lines_two <= (op_data[71:58] == 14'd2);
     end
 
     always @(posedge clk) begin
         if (next_to_row) begin
-            row_skip <= next_op[57:32];
-            row_lines <= next_op[71:58];
+            row_skip <= lead_drop ? next_skip_less : next_op[57:32];
+            row_lines <= lead_taken ? next_lines_less : next_op[71:58];
             row_new_batch <= next_op[72];
             row_reread <= next_reread && !early_now;
-            row_skip_zero <= next_op[74];
-            row_skip_one <= next_op[75];
-            row_lines_zero <= next_op[76];
-            row_lines_one <= next_op[77];
+            row_skip_zero <= lead_drop ? next_op[75] : next_op[74];
+            row_skip_one <= lead_drop ? next_skip_two : next_op[75];
+            row_lines_zero <= lead_taken ? next_op[77] : next_op[76];
+            row_lines_one <= lead_taken ? next_lines_two : next_op[77];
             row_desc_done <= 1'b0;
         end else begin
             if (drop_now) begin
@@ -528,7 +570,8 @@ module pme_batch_cutter (
 
     wire [3:0] target_mask = 4'd1 << target_lane;
     wire [3:0] early_mask = {3'd0, early_now} << turn;
-    wire [3:0] line_lanes = pattern_read ? (load_start ? load_mask : load_lanes) : (target_mask | early_mask);
+    wire [3:0] line_lanes = pattern_read ? (load_start ? load_mask : load_lanes) :
+                            lead_open ? early_mask : (target_mask | early_mask);
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -542,7 +585,7 @@ module pme_batch_cutter (
             dist_desc_close <= 1'b0;
             dist_desc_end <= 1'b0;
         end else begin
-            line1_valid <= line_now || pattern_read;
+            line1_valid <= line_now || lead_open || pattern_read;
             line2_valid <= line1_valid;
             desc1_valid <= desc_send;
             desc2_valid <= desc1_valid;
