@@ -193,7 +193,10 @@ The settle bound by example
 The bound ``ceil(n / 32) + s + 1`` counts one cycle for each 32-byte window,
 one for each segment and one more. On the sustained workload (64-byte rows
 against ``'%needle%'``) that is ``2 + 1 + 1 = 4`` cycles a row. Each lane then
-takes 16 bytes per cycle and the four lanes take the input's 64.
+takes 16 bytes per cycle and the four lanes take the input's 64. The rate holds
+on chunks of at least four rows. A chunk costs about three cycles whatever its
+size, so chunks of one, two and three rows of 64 bytes run at about 24, 41 and
+55 bytes a cycle (record function-2).
 
 The one case that exceeds the bound is a floating piece with CHAIN segments
 and false head hits in several windows. Take ``'%Complaints%'``, which is
