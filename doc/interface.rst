@@ -44,7 +44,7 @@ A reset of one domain alone does the following.
 * ``presetn`` alone clears the APB side. ``pready`` falls with it. A core
   access that was already handed over completes in the core, and its
   acknowledgment is dropped. The next access waits until the handshake has
-  returned to idle, which takes at most four ``pclk`` cycles after release.
+  returned to idle, which takes at most five ``pclk`` cycles after release.
 
 The APB master is in the ``presetn`` domain, so a transfer in progress when
 ``presetn`` falls is abandoned and ``psel`` falls with the reset. A master
@@ -142,8 +142,8 @@ APB (south edge)
 ``apb_pwdata[31:0]``, ``apb_prdata[31:0]``, ``apb_pready`` and
 ``apb_pslverr`` follow APB3 in the ``pclk`` domain. Every register lives in
 the ``clk`` domain, and each access is carried across by a four-phase
-request and acknowledge handshake, so an access takes about eight ``pclk``
-cycles. An access to an unmapped address ends with ``pslverr``. A write to a
+request and acknowledge handshake. An access ends at most 12 ``pclk`` cycles
+after its setup phase. An access to an unmapped address ends with ``pslverr``. A write to a
 read-only register is ignored. Addresses are byte addresses of 32-bit words,
 and the two low address bits are ignored.
 
@@ -186,6 +186,7 @@ Bits not listed read as 0, and writes to them are ignored. Each counter is 64
 bits wide, at offset ``X`` for the low half and ``X + 4``
 for the high half. Reading the low half captures the high half, so read the
 low half first. Each counter keeps its own captured high half. Counters wrap.
+A counter or status bit shows an event at most 4 ``clk`` cycles after it.
 
 The pattern slot of a chunk is the value of ``CTRL.SLOT`` when the chunk's
 first offsets beat is accepted. It travels with the chunk through the offsets

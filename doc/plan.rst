@@ -308,8 +308,13 @@ and 30 ns (27 ``clk`` and 3 ``pclk`` periods) leaves two ``clk`` periods in
 hand. ``presetn`` needs two ``pclk`` edges for the APB registers to take the
 reset. The core does not have to see it, because the dropped request reaches
 the core through the request synchronizer. The handshake returns to idle
-within four ``pclk`` cycles after release, and ``pready`` stays low until
-then. With both resets each side clears as above, the handshake is idle on
+within five ``pclk`` cycles after release: the ``presetn`` synchronizer
+releases at the second or third edge, and the settle register and the two
+synchronizers of the APB side fill in the next two. ``pready`` stays low until
+then. The longest access is a PAT_CTRL write that starts in that window and
+waits 16 ``clk`` cycles for a lane's pattern load: its request rises five
+edges after its setup phase, its acknowledgment within 25 ns, and with each
+synchronizer's extra cycle it ends 12 edges after the setup phase. With both resets each side clears as above, the handshake is idle on
 both sides, and either may be released first.
 
 Three outcomes at the edges of a core reset are free, because the clocks are
