@@ -270,7 +270,7 @@ While held      stream ``tready`` and            ``pready`` low                b
                 ``m_res_tvalid`` low, APB
                 accesses end with ``pslverr``
 After release   streams wait for CTRL.ENABLE,    next access waits for the     order of release free
-                lanes reload their pattern       handshake, at most four
+                lanes reload their pattern       handshake, at most five
                                                  ``pclk`` cycles
 Minimum length  30 ns                            30 ns                         30 ns each
 ==============  ===============================  ============================  ======================
