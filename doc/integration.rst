@@ -24,8 +24,11 @@ Both clocks must run while a reset is held. Each reset is released inside the
 block through a two-stage synchronizer in its own domain, so its release needs
 no timing relation to either clock. The resets may be asserted alone or
 together and released in any order. ``rst_n`` is also the reset of the stream
-neighbours, so after it each stream starts with a new chunk. In shift mode
-both clocks run at 100 MHz.
+neighbours, so after it each stream starts with a new chunk. A PAT_CTRL write
+whose access meets a fall of ``rst_n`` can leave its segment undefined, whether
+it ends with ``pslverr`` or not, because the fall may reach the pattern
+store's write registers at different ``clk`` edges. Software rewrites a slot
+that it wrote around a core reset. In shift mode both clocks run at 100 MHz.
 
 Every register and SRAM clock pin receives ``clk`` 510 to 550 ps after the
 ``clk`` pin at SS. With the 5% late derate that is at most 578 ps, against the
