@@ -1,10 +1,10 @@
 # Match lane partition, settings of the routed ECO
 
-# The segment step misses at SS on the routed lane by about 77 ps, where the
+# The segment step misses at SS on the routed lane by 77 to 93 ps, where the
 # tree stage had passed. Cells on its paths, flops included, move to a
-# faster threshold flavour until every path end has 5 ps to spare. The
-# rounds after the seventh each take fewer than ten cells.
-set eco_setup_swap_rounds 12
+# faster threshold flavour until every path end has 5 ps to spare. The late
+# rounds take a few cells each and still gain 1 to 3 ps a round.
+set eco_setup_swap_rounds 24
 set eco_setup_target 5.0
 
 # NOT LIKE in the second stepping puts a spare XOR ahead of the three
