@@ -70,9 +70,12 @@ proc wire_estimates {} {
 # The flow's constraints are the functional ones with scan_en and test_mode
 # left free, so that repair buffers the scan enable and sees shift paths too
 proc read_flow_constraints {reader} {
-    global sdc_func
+    global sdc_func repair_max_fanout
     $reader $sdc_func
     unset_case_analysis [get_ports {scan_en test_mode}]
+    if {[info exists repair_max_fanout]} {
+        set_max_fanout $repair_max_fanout [current_design]
+    }
 }
 
 proc save_checkpoint {odb} {

@@ -260,6 +260,58 @@ if {$rail_via_gap > 0} {
         }
     }
     puts "Power grid: $blocked row stretches blocked, their rails more than $rail_via_gap um from a via"
+
+    # A stretch left open between blocked ones and holding no tap would
+    # carry cells whose n-well reaches no tap, since fill stops at the
+    # blockages (route-13 top: one such well at 58.8, 182.7 um), so it is
+    # blocked as well
+    set islands 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set covered {}
+        foreach blockage [$block getBlockages] {
+            set area [$blockage getBBox]
+            if {[$area yMin] == [$box yMin] && [$area yMax] == [$box yMax]} {
+                lappend covered [list [$area xMin] [$area xMax]]
+            }
+        }
+        if {$covered eq ""} continue
+        set cells {}
+        foreach inst [$block getInsts] {
+            set cell [$inst getBBox]
+            if {[$cell yMin] >= [$box yMax] || [$cell yMax] <= [$box yMin]} continue
+            if {[$cell xMax] <= [$box xMin] || [$cell xMin] >= [$box xMax]} continue
+            lappend cells [list [$cell xMin] [$cell xMax] [[$inst getMaster] getType]]
+            lappend covered [list [$cell xMin] [$cell xMax]]
+        }
+        set start [$box xMin]
+        set open {}
+        foreach stretch [lsort -integer -index 0 $covered] {
+            lassign $stretch left right
+            if {$left > $start} {
+                lappend open [list $start $left]
+            }
+            set start [expr {max($start, $right)}]
+        }
+        if {[$box xMax] > $start} {
+            lappend open [list $start [$box xMax]]
+        }
+        foreach stretch $open {
+            lassign $stretch left right
+            set tapped 0
+            foreach cell $cells {
+                lassign $cell cell_left cell_right type
+                if {$type eq "CORE_WELLTAP" && ($cell_right == $left || $cell_left == $right)} {
+                    set tapped 1
+                }
+            }
+            if {!$tapped} {
+                odb::dbBlockage_create $block $left [$box yMin] $right [$box yMax]
+                incr islands
+            }
+        }
+    }
+    puts "Power grid: $islands open row stretches without a tap blocked"
 }
 
 save_checkpoint $build_dir/pdn.odb

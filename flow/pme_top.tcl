@@ -66,6 +66,11 @@ set place_density 0.55
 set global_place_modes {-timing_driven}
 # Repair buffers on wires over a partition must reach the nearest channel
 set place_displacement {200 60}
+# The scan enable of a pipe register row runs along its channel row, and one
+# buffer with 80 such loads over 37 um read 361 ps of slew at SS once routed
+# (route-13), where the placement estimate saw none. A fanout bound for
+# repair alone keeps each such wire short.
+set repair_max_fanout 20
 set min_clock_layer M4
 
 # Clock tree and repair after it. Hold keeps a margin for the flat timing,
