@@ -603,6 +603,34 @@ def settle():
     return case
 
 
+def settle_chain():
+    """64-byte rows held to the settle bound off the grid and with several
+    CHAIN segments.
+
+    Against '%Complaints%' (bound 5) the rows of the first chunk start 24
+    bytes into a line and touch three windows, each with a false head hit.
+    The second chunk has the settle case's row 8 bytes into a line. On the
+    grid, the third chunk's rows fail the last of three CHAIN segments twice
+    (bound 7) and the fourth chunk's the last of two (bound 6).
+    """
+    case = Case("settle_chain", 13)
+    case.pattern(0, b"%Complaints%")
+    case.pattern(1, b"%Complaints about the food%")
+    case.pattern(2, b"%Complaints about!%")
+
+    def row(literal, positions):
+        data = bytearray(b"x" * 64)
+        for position in positions:
+            place(data, position, literal)
+        return Row(bytes(data), expect=False)
+
+    case.chunk(0, [Row(b"x" * 24)] + [row(b"Complained", (0, 20, 50)) for _ in range(1500)])
+    case.chunk(0, [Row(b"x" * 8)] + [row(b"Complained", (4, 36)) for _ in range(1500)])
+    case.chunk(1, [row(b"Complaints about the foox", (0, 32)) for _ in range(1500)])
+    case.chunk(2, [row(b"Complaints about?", (0, 32)) for _ in range(1500)])
+    return case
+
+
 def nulls():
     """The workload's 64-byte rows with null rows among them.
 
@@ -700,11 +728,12 @@ def random_case():
     return case
 
 
-CASES = [basic, patterns, long_rows, sparse, workload, random_case, rate, depth, settle, nulls]
+CASES = [basic, patterns, long_rows, sparse, workload, random_case, rate, depth, settle, nulls,
+         settle_chain]
 
 # Folders of tests/cases that this generator owns
 CASE_NAMES = ("basic", "patterns", "long", "sparse", "workload", "random", "rate", "depth", "settle",
-              "nulls")
+              "nulls", "settle_chain")
 
 
 # Writer
@@ -771,7 +800,7 @@ def write_case(case, root):
 
     size = os.path.getsize(os.path.join(folder, "values.hex"))
     segments = sum(len(decoded[slot]) for slot in decoded)
-    print("%-9s chunks %4d  rows %6d  matches %5d  offsets %5d  values %6d  words %5d  "
+    print("%-12s chunks %4d  rows %6d  matches %5d  offsets %5d  values %6d  words %5d  "
           "segments %3d  batches %4d  values.hex %8d bytes  lane cycles %7d  cycles/bound %.2f  over %d" % (
               case.name, len(case.chunks), stats["rows"], stats["matches"], counts[0], counts[1],
               counts[2], segments, stats["batches"], size, stats["cycles"] // 4, stats["ratio"],
