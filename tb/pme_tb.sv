@@ -2047,21 +2047,41 @@ module pme_tb;
         end
     endtask
 
-    // Against '%Complaints%' the lanes are the limit, so the result words
-    // give their rate. The settle bound ceil(n / 32) + s + 1 is 5 cycles for
-    // the 64-byte rows, and the plan's 128-byte example row takes 9, the
-    // listed miss. A chunk's words are timed over whole rounds of the four
-    // lanes, from its second word on, so no chunk turn falls inside. The 1%
-    // is the workload run's allowance, here for the lanes' turns between
-    // banks.
-    task automatic settle_rate_test();
-        int settle_cycles [0:1];
-        int first_word;
+    // A chunk's rows and cycles between two of its result words, over whole
+    // rounds of the four lanes from its second round on, so that no chunk
+    // turn falls inside. A round is four batches of 64 lines, and the last
+    // two words are left out.
+    task automatic chunk_lane_rate(input int c, input int first_word, output int rows, output longint cycles);
         int words;
         int lines;
         int round_words;
         int from;
         int to;
+
+        words = (chunk_rows[c] + 63) / 64;
+        lines = chunk_first_value[c + 1] - chunk_first_value[c];
+        round_words = 4 * chunk_rows[c] / lines;
+        from = first_word + round_words;
+        to = from;
+        while (to + round_words <= first_word + words - 2)
+            to += round_words;
+        rows = 64 * (to - from);
+        cycles = res_cycle[to] - res_cycle[from];
+        if (rows == 0)
+            report_error($sformatf("chunk %0d is too short to time over whole rounds of the lanes", c));
+    endtask
+
+    // Against '%Complaints%' the lanes are the limit, so the result words
+    // give their rate. The settle bound ceil(n / 32) + s + 1 is 5 cycles for
+    // the 64-byte rows, and the plan's 128-byte example row takes 9, the
+    // listed miss. The 1% is the workload run's allowance, here for the
+    // lanes' turns between banks.
+    task automatic settle_rate_test();
+        int settle_cycles [0:1];
+        int first_word;
+        int lines;
+        int rows;
+        longint cycles;
         real rate;
         real lane_cycles;
 
@@ -2077,25 +2097,85 @@ module pme_tb;
 
         first_word = 0;
         for (int c = 0; c < n_chunks; c++) begin
-            words = (chunk_rows[c] + 63) / 64;
             lines = chunk_first_value[c + 1] - chunk_first_value[c];
-            // a round of the lanes is four batches of 64 lines; the first
-            // round and the last two words are left out
-            round_words = 4 * chunk_rows[c] / lines;
-            from = first_word + round_words;
-            to = from;
-            while (to + round_words <= first_word + words - 2)
-                to += round_words;
-            rate = 64.0 * (to - from) / (res_cycle[to] - res_cycle[from]);
+            chunk_lane_rate(c, first_word, rows, cycles);
+            rate = 1.0 * rows / cycles;
             lane_cycles = 4.0 / rate;
             $display("chunk %0d: %0d rows over %0d cycles, %0.3f rows per cycle, %0.2f cycles a row in each lane (bound %0d)",
-                     c, 64 * (to - from), res_cycle[to] - res_cycle[from], rate, lane_cycles, settle_cycles[c]);
+                     c, rows, cycles, rate, lane_cycles, settle_cycles[c]);
             if (lane_cycles > 1.01 * settle_cycles[c])
                 report_error($sformatf("rows of %0d bytes against '%%Complaints%%' took %0.2f cycles each in a lane (%0.3f rows per cycle for four), the settle bound gives %0d (%0.3f)",
                                        64 * lines / chunk_rows[c], lane_cycles, rate,
                                        settle_cycles[c], 4.0 / settle_cycles[c]));
-            first_word += words;
+            first_word += (chunk_rows[c] + 63) / 64;
         end
+    endtask
+
+    // Offset o[index] of chunk c
+    function automatic int chunk_offset(input int c, input int index);
+        logic [151:0] line;
+        line = offs_mem[chunk_first_beat[c] + index / 4];
+        return int'(line[32 * (index % 4) +: 32]);
+    endfunction
+
+    // Segments of a slot, up to and including the one with LAST
+    function automatic int slot_segments(input logic [3:0] slot);
+        for (int i = 0; i < 16; i++)
+            if (pat_mem[16 * slot + i][64 + 24])
+                return i + 1;
+        return 16;
+    endfunction
+
+    // Rows of up to 64 bytes must settle within ceil(n / 32) + s + 1 cycles
+    // wherever they start in their line and whatever the number of CHAIN
+    // segments. Each chunk is timed as in the settle run and judged against
+    // the bound of its last row and its own slot. Every chunk is timed and
+    // printed before the first miss is raised, since that one may end the
+    // run.
+    task automatic settle_chain_test();
+        string misses [$];
+        int first_word;
+        int last;
+        int length;
+        int start;
+        int segments;
+        int bound;
+        int rows;
+        longint cycles;
+        real rate;
+        real lane_cycles;
+
+        start_resets();
+        measure_apb();
+        load_patterns();
+        rates_random = 1'b0;
+        slot_rewrite = 1'b0;
+        offs_rate = 100;
+        vals_rate = 100;
+        ready_mode = READY_ALWAYS;
+        $display("%0.1f ns: settle bound of 64-byte rows, off the grid and with CHAIN segments", $realtime);
+        run_case_checked(1'b1);
+
+        first_word = 0;
+        for (int c = 0; c < n_chunks; c++) begin
+            last = chunk_rows[c] - 1;
+            length = chunk_offset(c, last + 1) - chunk_offset(c, last);
+            start = (chunk_offset(c, last) - chunk_offset(c, 0)) % 64;
+            segments = slot_segments(chunk_mem[c][3:0]);
+            bound = (length + 31) / 32 + segments + 1;
+            chunk_lane_rate(c, first_word, rows, cycles);
+            rate = 1.0 * rows / cycles;
+            lane_cycles = 4.0 / rate;
+            $display("chunk %0d: slot %0d, %0d-byte rows %0d bytes into a line, %0d segments: %0d rows over %0d cycles, %0.3f rows per cycle, %0.2f cycles a row in each lane (bound %0d)",
+                     c, chunk_mem[c][3:0], length, start, segments, rows, cycles, rate, lane_cycles, bound);
+            if (lane_cycles > 1.01 * bound)
+                misses.push_back($sformatf("chunk %0d: %0d-byte rows %0d bytes into a line against slot %0d (%0d segments) took %0.2f cycles each in a lane (%0.3f rows per cycle for four), the settle bound gives %0d (%0.3f)",
+                                           c, length, start, chunk_mem[c][3:0], segments, lane_cycles, rate,
+                                           bound, 4.0 / bound));
+            first_word += (chunk_rows[c] + 63) / 64;
+        end
+        foreach (misses[i])
+            report_error(misses[i]);
     endtask
 
     // Cycles in which a values beat waits although the beat before it,
@@ -2787,7 +2867,11 @@ module pme_tb;
         end else if (test_name == "backpressure") begin
             backpressure_test();
         end else if (test_name == "workload") begin
-            workload_test();
+            // the lanes, not the values stream, set this case's rate
+            if (case_name == "settle_chain")
+                settle_chain_test();
+            else
+                workload_test();
             if (case_name == "workload")
                 null_rate_test();
             else if (case_name == "rate")
