@@ -12,7 +12,7 @@
  * Prefix and suffix checks test their piece at one offset, one segment a
    cycle.
  * A floating piece with CHAIN segments tests each CHAIN segment, one a cycle,
-@@ -1072,7 +1077,10 @@
+@@ -1080,7 +1085,10 @@
  
  * Early exit. The sequencer gives up on a row once the position passes ``n``
    minus REMAIN of the current segment, in place of ``n`` minus its LEN. Only
@@ -24,7 +24,7 @@
  * NOT LIKE. NOT, bit 25 of segment 0's control word, inverts the match bit of
    a valid row. Null rows, long rows and rows with a parity error stay 0.
  
-@@ -1096,14 +1104,26 @@
+@@ -1104,14 +1112,26 @@
  to the patched RTL and signed off again with the same limits. The manager does
  not change, and its base sign-off stands for both revisions.
  
@@ -83,7 +83,7 @@
  
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -631,6 +631,50 @@
+@@ -659,6 +659,50 @@
      return case
  
  
@@ -134,22 +134,21 @@
  def random_case():
      case = Case("random", 6)
      rng = case.rng
-@@ -700,11 +744,12 @@
-     return case
+@@ -729,11 +773,11 @@
  
  
--CASES = [basic, patterns, long_rows, sparse, workload, random_case, rate, depth, settle, nulls]
-+CASES = [basic, patterns, long_rows, sparse, workload, random_case, rate, depth, settle, nulls,
-+         early_exit]
+ CASES = [basic, patterns, long_rows, sparse, workload, random_case, rate, depth, settle, nulls,
+-         settle_chain]
++         settle_chain, early_exit]
  
  # Folders of tests/cases that this generator owns
  CASE_NAMES = ("basic", "patterns", "long", "sparse", "workload", "random", "rate", "depth", "settle",
--              "nulls")
-+              "nulls", "respin/early_exit")
+-              "nulls", "settle_chain")
++              "nulls", "settle_chain", "respin/early_exit")
  
  
  # Writer
-@@ -735,12 +780,18 @@
+@@ -764,12 +808,18 @@
      values_lines = []
      result_lines = []
      chunk_lines = []
@@ -169,10 +168,10 @@
              decision = model.match_row(decoded[chunk.slot], row.data, row.valid)
              if row.expect is not None and row.expect != decision.match:
                  raise ValueError("%s chunk %d row %d: expected %d" % (
-@@ -772,10 +823,11 @@
+@@ -801,10 +851,11 @@
      size = os.path.getsize(os.path.join(folder, "values.hex"))
      segments = sum(len(decoded[slot]) for slot in decoded)
-     print("%-9s chunks %4d  rows %6d  matches %5d  offsets %5d  values %6d  words %5d  "
+     print("%-12s chunks %4d  rows %6d  matches %5d  offsets %5d  values %6d  words %5d  "
 -          "segments %3d  batches %4d  values.hex %8d bytes  lane cycles %7d  cycles/bound %.2f  over %d" % (
 +          "segments %3d  batches %4d  values.hex %8d bytes  lane cycles %7d  cycles/bound %.2f  over %d  "
 +          "steps %d (first stepping %d)" % (

@@ -26,7 +26,7 @@
  0x050    CNT_VALUES   RO      values beats accepted
  0x058    CNT_OFFSETS  RO      offsets beats accepted
  0x060    CNT_WORDS    RO      result words handed to the output stage, up to
-@@ -235,7 +237,8 @@
+@@ -236,7 +238,8 @@
  22       CHAIN      continues the previous segment's literal 8 bytes on
  23       FOLD       ASCII letters match either case
  24       LAST       final segment of the pattern
@@ -36,7 +36,7 @@
  30:26    --         reserved, must be 0
  31       PARITY     even parity: the XOR of all 96 bits is 0
  =======  =========  ==========================================================
-@@ -314,14 +317,14 @@
+@@ -315,14 +318,14 @@
  res_last            the bit of the batch's last descriptor
  res_bank_free       one-cycle pulse, the lane has released a bank
  stat_row            one-cycle pulse for each decided row
@@ -98,7 +98,7 @@
  
  PARITY is chosen so that the 96 bits of the segment hold an even number of
  ones. For ``'abc%'`` the bytes hold 10 ones (0x61, 0x62 and 0x63 have 3, 3 and
-@@ -1082,7 +1089,9 @@
+@@ -1090,7 +1097,9 @@
    window width for every head, so the registered bound of the first stepping
    has no reader left.
  * NOT LIKE. NOT, bit 25 of segment 0's control word, inverts the match bit of
@@ -109,7 +109,7 @@
  
  Changes this small are possible only if the base lane already holds, as
  working logic, each flop and net that they connect to, since synthesis removes
-@@ -1185,6 +1194,13 @@
+@@ -1193,6 +1202,13 @@
                     ``pclk`` edge, and no access may act after the release
  =================  ==============================================================
  
@@ -198,7 +198,7 @@
  
      def chunk(self, slot, rows, base=0):
          if slot not in self.slots:
-@@ -675,6 +675,94 @@
+@@ -703,6 +703,94 @@
      return case
  
  
@@ -293,21 +293,21 @@
  def random_case():
      case = Case("random", 6)
      rng = case.rng
-@@ -745,11 +833,11 @@
+@@ -773,11 +861,11 @@
  
  
  CASES = [basic, patterns, long_rows, sparse, workload, random_case, rate, depth, settle, nulls,
--         early_exit]
-+         early_exit, not_like]
+-         settle_chain, early_exit]
++         settle_chain, early_exit, not_like]
  
  # Folders of tests/cases that this generator owns
  CASE_NAMES = ("basic", "patterns", "long", "sparse", "workload", "random", "rate", "depth", "settle",
--              "nulls", "respin/early_exit")
-+              "nulls", "respin/early_exit", "respin/not_like")
+-              "nulls", "settle_chain", "respin/early_exit")
++              "nulls", "settle_chain", "respin/early_exit", "respin/not_like")
  
  
  # Writer
-@@ -768,8 +856,8 @@
+@@ -796,8 +884,8 @@
  
      words = [(0, 0)] * (model.SLOTS * model.SEGMENTS)
      decoded = {}
