@@ -92,15 +92,15 @@ set setup_repair_share 100
 # stays below the lanes' latest.
 set clock_partition_window {230 240}
 set clock_register_window {524 553}
-# A lane's tree reaches its registers 285 to 321 ps after its pin, the
-# manager's 273 to 310 ps (route-8's flat timing at SS). With the derates,
-# the skew across the lanes alone is then 70 ps plus a tenth of their pins'
-# latency, and each ps between the lanes' pins adds another: the lanes'
-# pins go to 231 ps, trimmed to within 1.5 ps, and the manager's to 240 ps,
-# which brings its earliest registers up to the lanes'. Trimmed to within
-# 3 ps, the lanes' pins landed 6 ps apart and the flat skew read 99.9 ps
-# (trial E2 of top-3).
-set clock_pin_targets {u_lane0/clk 231 u_lane1/clk 231 u_lane2/clk 231 u_lane3/clk 231 u_manager/clk 240}
+# A lane's tree reaches its registers 282 to 319 ps after its pin, and the
+# manager's now 283 to 320 ps (route-13's trial at SS; 273 to 310 ps in
+# route-8). With the derates, the skew across the partitions is then 70 ps
+# plus a tenth of their pins' latency, and each ps between their pins adds
+# another, so every partition pin goes to 231 ps, trimmed to within 1.5 ps.
+# With the manager's pin at 240 ps its latest registers read 560.3 ps and
+# the flat skew 102.6 ps. Trimmed to within 3 ps, the lanes' pins landed
+# 6 ps apart and the flat skew read 99.9 ps (trial E2 of top-3).
+set clock_pin_targets {u_lane0/clk 231 u_lane1/clk 231 u_lane2/clk 231 u_lane3/clk 231 u_manager/clk 231}
 set clock_pin_tolerance 1.5
 # The top's long wires, clock and signal, cross the partitions, where only
 # M7 is free
