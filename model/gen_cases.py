@@ -93,6 +93,55 @@ def straddle_rows(rng, text, escape, fold):
     return rows
 
 
+def restore_rows(rng, text, escape, fold, count):
+    """Rows in which a chained floating piece begins with the window an odd
+    number of words off the grid, and its head first hits where its chain
+    fails.
+
+    Every CHAIN segment of a piece that is found moves the window on by one
+    word, so the pieces before it must have an odd number of them. After
+    the false hit the lane goes back to the position it saved a window
+    further on, and the row goes on for at least two more windows before
+    the piece itself, or without it.
+    """
+    pieces = model.split_pieces(model.parse_like(text, escape))
+    words = 0
+    target = None
+    for index, (tokens, prefix, suffix) in enumerate(pieces):
+        chains = -(-len(tokens) // model.SEGMENT_BYTES) - 1
+        if words % 2 and chains and not prefix and not suffix:
+            target = index
+            break
+        words += chains
+    if target is None:
+        raise ValueError("no chained piece follows an odd number of CHAIN segments")
+
+    def fill(low, high):
+        return bytes(rng.choice(FILLER) for _ in range(rng.randint(low, high)))
+
+    def instance(tokens):
+        return bytearray(stimulus.instantiate(rng, tokens, FILLER, fold, (0,)))
+
+    literal = [position for position, token in enumerate(pieces[target][0])
+               if token >= 0 and position >= model.SEGMENT_BYTES]
+    rows = []
+    for index in range(count):
+        row = bytearray()
+        for tokens, prefix, suffix in pieces[:target]:
+            row += (b"" if prefix else fill(0, 40)) + instance(tokens)
+        false_hit = instance(pieces[target][0])
+        false_hit[rng.choice(literal)] = rng.choice(FILLER)
+        row += fill(0, 40) + false_hit + fill(2 * GRID, 4 * GRID)
+        if index % 4:
+            row += instance(pieces[target][0])
+        for tokens, prefix, suffix in pieces[target + 1:]:
+            row += fill(0, 40) + instance(tokens)
+        if not pieces[-1][2]:
+            row += fill(0, 40)
+        rows.append(Row(bytes(row), expect=bool(index % 4)))
+    return rows
+
+
 # Case contents
 
 def basic():
@@ -296,6 +345,11 @@ def patterns():
         pieces = model.split_pieces(model.parse_like(text, escape))
         if pieces and not pieces[-1][1] and not pieces[-1][2] and len(pieces[-1][0]) >= 2:
             case.chunk(slot, straddle_rows(rng, text, escape, fold))
+
+    # A false head hit while the window is off the grid by an odd word count
+    rng = random.Random(23)
+    slot = 13
+    case.chunk(slot, restore_rows(rng, *texts[slot], 64))
     return case
 
 
