@@ -662,7 +662,9 @@ def nulls():
 
     Every second row is null in the first six chunks, every fourth in the
     next six and one in ten at random in the last six. Every other chunk
-    starts with an 8-byte row, which puts its rows 8 bytes into a line.
+    starts with an 8-byte row, which puts its rows 8 bytes into a line. A
+    lead-in chunk of 256 rows without nulls comes first, in which the bench
+    fills the values staging.
     """
     case = Case("nulls", 12)
     rng = case.rng
@@ -675,6 +677,8 @@ def nulls():
             place(data, rng.randint(0, 58), b"needle")
         return Row(bytes(data), valid=valid)
 
+    lead_in = random.Random(13)
+    case.chunk(0, [Row(bytes(lead_in.choice(filler) for _ in range(64))) for _ in range(256)])
     for every in (2, 4, 10):
         for lead in (0, 8, 0, 8, 0, 8):
             rows = [Row(bytes(case.text(lead, filler)))] if lead else []

@@ -2014,17 +2014,29 @@ module pme_tb;
 
     // The workload's 64-byte rows with every second row null, every fourth
     // and one in ten at random, six chunks each, every other one with its
-    // rows 8 bytes into a line. Null rows still have bytes, and the values
-    // must still go in at 64 bytes per cycle, with the workload's 1% for
-    // the turns between chunks.
+    // rows 8 bytes into a line, after a lead-in chunk. Null rows still have
+    // bytes, and the values must still go in at 64 bytes per cycle.
+    //
+    // The staging's 128 lines would hide a few lost cutter cycles for the
+    // whole case, so the offsets are held back until the values stall in the
+    // lead-in chunk. The staging then stays full, and every cycle that the
+    // cutter loses holds a values beat at once. A lead never crosses into a
+    // new chunk, so a chunk that ends on a null row costs the cutter one
+    // cycle for that row's descriptor. Each part's three chunks of either
+    // alignment may therefore wait one cycle each, and no more.
     task automatic null_rate_test();
         string parts [0:2];
+        string alignments [0:1];
+        int waits;
+        int beats;
+        longint cycles;
         int first;
         int last;
-        longint cycles;
+        int chunk;
         real figure;
 
         parts = '{"every second row", "every fourth row", "one row in ten"};
+        alignments = '{"aligned", "8 bytes into a line"};
         $display("%0.1f ns: values rate with null rows", $realtime);
         load_next_case("nulls");
         rates_random = 1'b0;
@@ -2032,18 +2044,44 @@ module pme_tb;
         offs_rate = 100;
         vals_rate = 100;
         ready_mode = READY_ALWAYS;
-        run_case_checked(1'b1);
+        hold_offsets = 1'b1;
+        fork
+            run_case_checked(1'b1);
+            begin
+                int blocked;
+                blocked = 0;
+                while (!case_active)
+                    @(posedge clk);
+                while (case_active && blocked < 16) begin
+                    @(negedge clk);
+                    blocked = (vals_accepted > 0 && s_vals_tvalid && !s_vals_tready) ? blocked + 1 : 0;
+                end
+                if (vals_accepted >= chunk_first_value[1])
+                    report_error($sformatf("the values stalled only at beat %0d, after the lead-in chunk",
+                                           vals_accepted));
+                hold_offsets = 1'b0;
+            end
+        join
 
         for (int part = 0; part < 3; part++) begin
-            first = chunk_first_value[6 * part];
-            last = chunk_first_value[6 * part + 6] - 1;
-            cycles = vals_cycle[last] - vals_cycle[first] + 1;
-            figure = 64.0 * (last - first + 1) / cycles;
-            $display("null %s: values beats %0d in %0d cycles, %0.3f bytes per cycle",
-                     parts[part], last - first + 1, cycles, figure);
-            if (figure < 0.99 * 64.0)
-                report_error($sformatf("with %s null the values stream ran at %0.3f bytes per cycle, below 64",
-                                       parts[part], figure));
+            for (int offset = 0; offset < 2; offset++) begin
+                waits = 0;
+                beats = 0;
+                for (int index = offset; index < 6; index += 2) begin
+                    chunk = 1 + 6 * part + index;
+                    first = chunk_first_value[chunk];
+                    last = chunk_first_value[chunk + 1] - 1;
+                    beats += last - first + 1;
+                    waits += int'(vals_cycle[last] - vals_cycle[first]) - (last - first);
+                end
+                cycles = beats + waits;
+                figure = 64.0 * beats / cycles;
+                $display("null %s, %s: values beats %0d in %0d cycles inside their chunks, %0.3f bytes per cycle",
+                         parts[part], alignments[offset], beats, cycles, figure);
+                if (waits > 3)
+                    report_error($sformatf("with %s null and rows %s the values waited %0d cycles inside three chunks (%0.3f bytes per cycle), where only the turns allow 3",
+                                           parts[part], alignments[offset], waits, figure));
+            end
         end
     endtask
 
