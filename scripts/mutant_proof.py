@@ -173,14 +173,43 @@ def prove(folder, script, seconds, copies, zero_start=True, induction=False):
     return "ERROR", f"SBY ended with {' '.join(status) or 'no status'}; see {folder / 'sby.log'}"
 
 
+def changed_statement(body, mark):
+    """One side of a hunk's changed statement on one line: from the line after the last ';' before
+    the first change to the first ';' from the last change on, or None if that spans statements."""
+    changed = [index for index, line in enumerate(body) if line[:1] in ("-", "+")]
+    side = [(index, line[1:]) for index, line in enumerate(body) if line[:1] in (" ", mark)]
+    first = sum(index < changed[0] for index, _ in side)
+    last = max(first, sum(index <= changed[-1] for index, _ in side) - 1)
+    lines = [line for _, line in side]
+    if last >= len(lines):
+        return None
+    while first > 0 and ";" not in lines[first - 1]:
+        first -= 1
+    while last < len(lines) - 1 and ";" not in lines[last]:
+        last += 1
+    if any(";" in line for line in lines[first:last]):
+        return None
+    return " ".join(line.strip() for line in lines[first:last + 1])
+
+
 def site_lemma(patch):
-    """For a patch that changes the driver of one wire: the new driver equals the old one."""
+    """For a patch that changes the driver of one wire, on one line or several: the new driver equals
+    the old one."""
     lines = patch.read_text().splitlines()
-    removed = [line[1:] for line in lines if line.startswith("-") and not line.startswith("---")]
-    added = [line[1:] for line in lines if line.startswith("+") and not line.startswith("+++")]
+    hunks = []
+    for line in lines:
+        if line.startswith("@@"):
+            hunks.append([])
+        elif hunks and line[:1] in (" ", "-", "+") and not line.startswith(("---", "+++")):
+            hunks[-1].append(line)
+    hunks = [body for body in hunks if any(line[:1] in ("-", "+") for line in body)]
     driver = re.compile(r"\s*(?:wire|assign)\s+(?:\[[^\]]*\]\s*)?(\w+)\s*=\s*(.+);\s*")
-    old = driver.fullmatch(removed[0]) if len(removed) == 1 else None
-    new = driver.fullmatch(added[0]) if len(added) == 1 else None
+    old = new = None
+    if len(hunks) == 1:
+        old_text = changed_statement(hunks[0], "-")
+        new_text = changed_statement(hunks[0], "+")
+        old = driver.fullmatch(old_text) if old_text else None
+        new = driver.fullmatch(new_text) if new_text else None
     if not old or not new or old[1] != new[1]:
         raise RuntimeError(f"{patch.name} does not change the driver of exactly one wire")
     return ("\n    reg site_reset_seen = 1'b0;\n    always @(posedge clk) if (!rst_n) site_reset_seen <= 1'b1;\n"
@@ -209,10 +238,14 @@ def equivalence(name, module, folder, seconds, form):
     # A site proof shows that the patched driver equals the original one in
     # every state of the original module that follows a reset, from any
     # start. The patch changes nothing else, so the mutant then steps
-    # through the same states.
+    # through the same states. Invariants of the module that make the site
+    # inductive come from <case>.site.lemma and are proved with it.
     if form == "site":
         lemma = site_lemma(CASES / f"{name}.patch")
-        verdict, text = proved_lemma(folder / "site", module, lemma, module, seconds, zero_start=False)
+        helper_file = CASES / f"{name}.site.lemma"
+        helper = helper_file.read_text() if helper_file.exists() else None
+        verdict, text = proved_lemma(folder / "site", module, lemma, module, seconds, zero_start=False,
+                                     helper=helper)
         if verdict == "PASS":
             return "PROVED", "the patched driver equals the original in every state after a reset"
         if verdict == "FAIL":
