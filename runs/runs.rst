@@ -242,6 +242,18 @@ ci-27               850a811       ``make ci`` in a fresh clone with an empty HOM
 ci-28               57dd424       ``make ci`` in a fresh clone with an empty HOME: 13 passed, 0 failed,
                                   beside the release build route-12
 ci-29               e1475d4       ``make ci`` in a fresh clone with an empty HOME: 13 passed, 0 failed
+function-2          59f5e5d       four faults, each with a bench test that fails before its mend and
+                                  passes after (function-2)
+settle-chain-1      64d925b       ``make settle-misses``: 64-byte rows 24 bytes into a line against
+                                  '%Complaints%' 5.97 cycles a row in each lane (bound 5), with three
+                                  CHAIN segments 8.00 (bound 7); the two controls 4.98 (5) and 6.00
+                                  (6); every match bit right
+ci-30               84e028b       ``make ci`` in a fresh clone with an empty HOME: 13 passed, 0 failed,
+                                  beside the build route-14
+mutant-proofs-1     bf7dfb0       ``scripts/mutant_proof.py``: 7 cases, 0 missed; freed_keeps_in_use
+                                  proved again with the lemma of the resumed chain test, under the
+                                  interface's 16-segment rule; bank_restored_bit3 UNDECIDED after
+                                  1800 s, as expected
 respin-compare-1    7b9957d       ``make -f eco/eco.mk`` and ``compare`` in a fresh clone: model checks
                                   pass; not_like, NOT with parity and early_exit fail on the frozen RTL
                                   and pass on the patched one (respin-1)
