@@ -137,6 +137,8 @@ signoff:
 		tail -n 5 build/release/flow_respin.log; status=1; \
 	fi; \
 	bash scripts/scan_shift.sh || status=1; \
+	$(MAKE) settle-misses > build/release/settle_misses.log 2>&1 || status=1; \
+	grep -E '^(chunk|BENCH)' build/release/settle_misses.log; \
 	for mode in func shift; do for corner in ss ff; do \
 		CORNER=$$corner MODE=$$mode FLAT_OUT=build/flat sta -no_init -no_splash -exit -threads $(SIGNOFF_THREADS) \
 			scripts/flat_timing.tcl > build/flat_$${mode}_$$corner.log 2>&1 || status=1; \
