@@ -87,6 +87,14 @@ route-12 [#]_            57dd424       pme_lane        GDS     +4.9    0        
 route-12                 57dd424       pme_manager     GDS     +14.6   0         +8.2      0      3,649
 route-12                 57dd424       pme_top         GDS     +40.1   0         +8.6      0      1,380
 route-12                 57dd424       lane respin     GDS     +4.8    0         +1.8      0      5,516
+route-13 [#]_            ec724ee       pme_lane        GDS     +8.2    0         +1.2      0      5,543
+route-13                 ec724ee       pme_manager     GDS     +16.7   0         +8.0      0      3,751
+route-13                 ec724ee       pme_top         GDS     +57.4   0         +8.9      0      1,388
+route-13                 ec724ee       lane respin     GDS     +7.9    0         +0.8      0      5,543
+route-14                 b4131d5       pme_lane        GDS     +5.0    0         +0.1      0      5,543
+route-14                 b4131d5       pme_manager     GDS     +16.7   0         +8.0      0      3,751
+route-14                 b4131d5       pme_top         GDS     +81.8   0         +8.2      0      1,387
+route-14                 b4131d5       lane respin     GDS     -7.8    -9.8      +0.1      0      5,543
 =======================  ============  ==============  ======  ======  ========  ========  =====  ========
 
 .. [#] The flow scripts of this commit, before the spare mix and routing-layer
@@ -258,6 +266,9 @@ respin-compare-1    7b9957d       ``make -f eco/eco.mk`` and ``compare`` in a fr
                                   pass; not_like, NOT with parity and early_exit fail on the frozen RTL
                                   and pass on the patched one (respin-1)
 ==================  ============  ===================================================================
+
+.. [#] From here on the area is sign-off's cell area of the final database.
+   Route-13's top failed sign-off on slew and a well (record route-13).
 
 .. [#] With the testbench as it stood at that time, which is committed with it.
 
