@@ -16,76 +16,81 @@ along the south edge. The light lines over the partitions are the top's M7
 wires and straps, the only layer on which it may cross them, and the dark
 bands are the channels that hold the top's own cells.
 
-**Status: release 1.1, not signed off.** Release 1.1 is the build of
-commit 57dd424 (route-12, `runs/route-12.rst`): `make signoff
-SIGNOFF_FLAGS=--record` in route-11's clone, brought forward by `git pull`,
-every flow stage at 6 threads, then `make release` for the release bars at
-every level. The flow stages had been built at b0781b1, whose flow files
-are those of 57dd424, and make ran them again only where their inputs had
-changed by content (the ECO stages, the manager's views and the whole top).
-Release 1.0 (route-11, commit 3297f40) stays as recorded.
+**Status: release 1.2, not signed off.** Release 1.2 is the build route-14
+(`runs/route-14.rst`): `make signoff SIGNOFF_FLAGS=--record` in a fresh
+clone, every flow stage at 6 threads, begun at e8dcc3c and brought forward
+by `git pull` to b4131d5 before the top's flow started, then the release
+bars at every level, of which the partitions' had passed and the others
+were still running when this was recorded. It is the first layout of the four RTL mends of record
+function-2 (the offsets FIFO's depth, null rows at full rate, the resumed
+CHAIN test and the APB side's view of `rst_n`). Later commits change tests,
+patches' context and records only, so the layout of b4131d5 is the layout
+of the RTL at the head of the tree.
 
-The lane and the manager are signed off, and the top's slew, capacitance
-and fanout pass. What is open stands in `signoff/pending` with its figure
-and cause: faults of the sign-off command itself (the drop check's point
-load at the top, the frozen check's M1 via count at the respin lane and its
-stop at the respin top), and in the project's own flat timing the slew
-across the partition pins and the plan's own clock window checks.
+The lane and the manager are signed off. The top passes every check but
+the drop check, which loads each partition at one point (a fault of the
+check, listed). The second stepping is not signed off: its lane misses
+setup by 7.8 ps at SS on a path that the NOT LIKE change loads. What is
+open stands in `signoff/pending` with its figure and cause: that setup
+miss, faults of the sign-off command itself (that drop check, and the
+frozen check's M1 via count at the respin lane and its stop at the respin
+top), in the project's own flat timing the slew across the partition pins
+and the plan's own clock window checks, the SS run of the project's check
+of the views' clock latency, which stopped with an error, and the settle
+bound on two kinds of rows of up to 64 bytes against patterns with CHAIN
+segments.
 
 | Run | Sign-off | Release bars | What is open |
 |---|---|---|---|
 | `pme_lane` | **SIGNOFF PASS**, 27 checks | **SIGNOFF PASS**, 28 checks | nothing |
 | `pme_manager` | **SIGNOFF PASS**, 27 checks | **SIGNOFF PASS**, 28 checks | nothing; its sign-off stands for both revisions |
-| `pme_top` | SIGNOFF OPEN, 27 checks passed | FAIL (ir), 28 passed | the drop check's point load (a fault of the check) |
-| `pme_lane_respin` | SIGNOFF OPEN, 27 checks passed | FAIL (frozen), 28 passed | the frozen check's M1 via count (a fault of the check) |
-| `pme_top_respin` | SIGNOFF OPEN, 25 checks passed | FAIL (frozen, ir, levels, goals), 26 passed | the drop check's point load and the frozen check's stop on the top's own database, which is the base's (faults of the check); the respin lane's open item |
+| `pme_top` | SIGNOFF OPEN, 27 checks passed | not finished when this was recorded | the drop check's point load (a fault of the check) |
+| `pme_lane_respin` | SIGNOFF FAIL, 26 checks passed; failed: slack; open: frozen | not finished when this was recorded | setup -7.8 ps at one path that the NOT LIKE change loads, and the frozen check's M1 via count (a fault of the check) |
+| `pme_top_respin` | SIGNOFF FAIL, 25 checks passed; failed: levels (the respin lane); open: frozen, ir, goals | not finished when this was recorded | the drop check's point load and the frozen check's stop on the top's own database, which is the base's (faults of the check); the respin lane's open items |
 
-Route-12 closes two misses of route-11 (`runs/eco-5.rst`). The flat setup
-miss at a manager clock gate (-4.5 ps) passes at +4.9 ps, because the
-manager's ECO now keeps 60 ps at its stream gates' enables by threshold
-swaps, which covers the top's port buffer and wire that the manager's
-budget does not see. The top's slew pins (five in route-11) are gone: the
-ECO moves its hold buffers beside their loads, so that long wires stay
-with the path's own driver, and buffers a partition pin that is over the
-limit at a far load.
+Route-14 closes the top's two faults of route-13 (`runs/route-13.rst`):
+the scan enables of the pipe rows, now repaired to a fanout of 20, and an
+n-well without a tap under the manager, whose open row stretch is now
+blocked. The manager's clock pin now aims at 231 ps like the lanes', which
+brought the flat `clk` skew from 111.7 ps (route-13) to 99.3 ps.
 
 Every level passes LVS, the DRC deck, the router's checks, equivalence
 (the respin lane against the patched RTL's synthesis too), the bench,
 gate-level runs, coverage and mutants. The respin's XOR through M1 passes
 for the lane (19 layers) and the top (20 layers), and fails on the bad
 input (101 differences), as it must. The project's own checks pass the
-scan shift of every chain, the mutant proofs, the floorplan checks of every
-final database, the top's drop with distributed partition loads, the drop
-shares, the views' clock latency, the result latency and the four-state
-reset check. Flat timing passes setup and hold at SS and FF, shift mode,
-the insertion cap and the skew of both clocks (`clk` 99.1 ps at SS and
-88.0 ps at FF, `pclk` 74.1 ps at SS). It fails its slew check across the
-partition pins (25 pins at SS, worst 669.6 ps) and the plan's own clock
-window checks. Figures below come from route-12 unless a row names another
+scan shift of every chain, the floorplan checks of every final database,
+the top's drop with distributed partition loads, the drop shares, the result
+latency and the four-state reset check. The views' clock latency passes at TT and FF, and its SS run stopped with an STA error (listed). Flat timing passes setup and hold at SS and FF, shift mode,
+the insertion cap and the skew of both clocks (`clk` 99.3 ps at SS and
+81.9 ps at FF, `pclk` 99.0 ps at SS). It fails its slew check across the
+partition pins (19 pins at SS, worst 657.6 ps) and the plan's own clock
+window checks. Figures below come from route-14 unless a row names another
 run.
 
 ## Targets and measured results
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 900 MHz at SS, 0.63 V, 100 C with OCV | sign-off: lane +4.9 ps, manager +14.6 ps, top +40.1 ps (all pass); respin lane +4.8 ps. Flat across all levels +4.9 ps (pass; route-11 missed by 4.5 ps at a manager clock gate) | [route-12](runs/route-12.rst) |
-| Hold at SS and FF, 8 ps uncertainty | sign-off: lane +3.2 ps, manager +8.2 ps, top +8.6 ps, respin lane +1.8 ps, all at FF (pass). Flat +16.5 ps at SS and +3.2 ps at FF (pass) | [route-12](runs/route-12.rst) |
-| APB clock 100 MHz, scan shift 100 MHz | flat shift mode passes: setup +464.0 ps at SS, hold +8.1 ps at FF; every scan chain shifts at every level | [route-12](runs/route-12.rst) |
+| Core clock 900 MHz at SS, 0.63 V, 100 C with OCV | sign-off: lane +5.0 ps, manager +16.7 ps, top +81.8 ps (all pass); respin lane -7.8 ps (fails, listed). Flat across all levels +5.0 ps (pass) | [route-14](runs/route-14.rst) |
+| Hold at SS and FF, 8 ps uncertainty | sign-off: lane +0.1 ps, manager +8.0 ps, top +8.2 ps, respin lane +0.1 ps, all at FF (pass). Flat +17.3 ps at SS and +0.1 ps at FF (pass) | [route-14](runs/route-14.rst) |
+| APB clock 100 MHz, scan shift 100 MHz | flat shift mode passes: setup +478.6 ps at SS, hold +6.5 ps at FF; every scan chain shifts at every level | [route-14](runs/route-14.rst) |
 | Port budgets 400 ps streams, 560 ps results, 4 ns APB | in the SDC with `at_mean_arrival`; port registers from their mean at SS: lane 12.6 ps, manager 13.8 ps, top 7.7 ps (clk) and 24.8 ps (pclk), all pass (limits 55.5 and 500). The out stage meets its `m_res_tready` budget (+16.1 ps) | [route-8](runs/route-8.rst) |
-| Clock insertion at most 595 ps, skew within 100 ps | flat with the derates: `clk` latest 585.3 ps at SS, skew 99.1 ps at SS and 88.0 ps at FF; `pclk` latest 236.7 ps, skew 74.1 ps at SS (all pass). Every clock pin between 511.8 and 557.4 ps nominal (plan 510 to 550). The partitions' trees 274.2 to 320.9 ps after their pins (plan 280 to 310); the top's pins at 226.1 to 246.5 ps (plan 230 to 240) | [route-12](runs/route-12.rst) |
-| SLVT at most 32% of cells | routed: lane 9.8%, manager 1.6%, top 3.1%, the whole block 8.3% with each partition counted per instance | [route-12](runs/route-12.rst) |
+| Clock insertion at most 595 ps, skew within 100 ps | flat with the derates: `clk` latest 579.9 ps at SS, skew 99.3 ps at SS and 81.9 ps at FF; `pclk` latest 257.7 ps, skew 99.0 ps at SS (all pass). Every clock pin between 505.8 and 552.3 ps nominal (plan 510 to 550). The partitions' trees 282.4 to 319.5 ps after their pins (plan 280 to 310); the top's pins at 221.7 to 234.6 ps (plan 230 to 240) | [route-14](runs/route-14.rst) |
+| SLVT at most 32% of cells | routed: lane 12.7%, manager 2.5%, top 3.3%, the whole block 10.8% with each partition counted per instance | [route-14](runs/route-14.rst) |
 | Outline a 2:1 rectangle | 229.392 x 458.730 um (2.000), 105,229 um², held at the frozen figure | [route-8](runs/route-8.rst) |
-| Starting utilization 46% lanes, 52% manager | synthesized, on the frozen floorplans: lane 44.9%, manager 50.3% (63.5% and 71.4% with macros) | [route-8](runs/route-8.rst) |
-| Channels at most 12 um | 8.35 to 8.39 um | [route-8](runs/route-8.rst) |
-| Streams west, results east, APB and clock south | held by the floorplan check | [route-8](runs/route-8.rst) |
-| Layers: partitions to M6, top to M7 | routed so at every level; sign-off routing passes at every level | [route-8](runs/route-8.rst) |
-| Static IR drop within 3% per rail (1% a partition, 2% the top) | lane 0.83% and manager 0.82% (pass); top by the own check with each partition's current at its feed crossings 10.06 mV VDD (1.60%) and 9.12 mV VSS (1.45%); the shares add to 2.43%. The sign-off check reads 9.30% and 9.02% at the top because it loads each partition at one point (a fault of the check, listed) | [route-12](runs/route-12.rst) |
-| Spare cells at least 2%, within 20 um | routed: lane 2.14% (15.8 um), manager 2.44% (16.5 um); every spare flop on a working leaf and a chain | [route-12](runs/route-12.rst) |
-| 64 bytes per cycle on 64-byte rows | 64.0 on the workload; every testbench run passes at every level | [function-1](runs/function-1.rst) |
-| Result word at most six cycles after its decision | every clean word in 5 cycles in every bench run on the RTL (scripts/latency_check.sh) | [route-5](runs/route-5.rst) |
-| Cells: lane 24,000, manager 18,000, top 9,000 (estimates) | synthesized 28,663, 19,979 and 6,443 | [route-8](runs/route-8.rst) |
-| Coverage 90% of lines and branches | lane 99.7% and 99.2%, manager 99.7% and 99.7%, top 99.7% and 99.4% | [route-3](runs/route-3.rst) |
-| Mutants 26 of 30 and 14 of 20 in control | lane 27 and 20, manager 28 and 20, top 29 and 20 | [route-3](runs/route-3.rst) |
+| Starting utilization 46% lanes, 52% manager | synthesized, on the frozen floorplans: lane 45.7%, manager 53.2% (64.0% and 72.4% with macros) | [route-14](runs/route-14.rst) |
+| Channels at most 12 um | 8.35 to 8.39 um | [route-14](runs/route-14.rst) |
+| Streams west, results east, APB and clock south | held by the floorplan check | [route-14](runs/route-14.rst) |
+| Layers: partitions to M6, top to M7 | routed so at every level; sign-off routing passes at every level | [route-14](runs/route-14.rst) |
+| Static IR drop within 3% per rail (1% a partition, 2% the top) | lane 0.83% and manager 0.82% (pass); top by the own check with each partition's current at its feed crossings 10.12 mV VDD (1.61%) and 9.30 mV VSS (1.48%); the shares add to 2.44%. The sign-off check reads 9.36% and 9.07% at the top because it loads each partition at one point (a fault of the check, listed) | [route-14](runs/route-14.rst) |
+| Spare cells at least 2%, within 20 um | routed: lane 2.19% (15.8 um), manager 2.36% (16.6 um); every spare flop on a working leaf and a chain | [route-14](runs/route-14.rst) |
+| 64 bytes per cycle on 64-byte rows | 64.0 on the workload, also with null rows among them. The rate holds on chunks of at least four rows; a chunk costs about three cycles, so chunks of one, two and three rows run at about 24, 41 and 55 bytes a cycle | [function-2](runs/function-2.rst) |
+| A row of n bytes and s segments settles in at most ceil(n/32)+s+1 cycles | held on the workload and the rate case; missed on chained pieces (listed): 64-byte rows 24 bytes into a line against `'%Complaints%'` take 5.97 cycles (bound 5), rows against `'%Complaints about the food%'` (three CHAIN segments) 8.00 (bound 7), and the plan's 128-byte example 8 (bound 7) | [settle-chain-1](runs/runs.rst) |
+| Result word at most six cycles after its decision | every clean word in 5 cycles in every bench run on the RTL (scripts/latency_check.sh) | [ci-30](runs/runs.rst) |
+| Cells: lane 24,000, manager 18,000, top 9,000 (estimates) | synthesized 29,037, 20,350 and 6,430 | [route-14](runs/route-14.rst) |
+| Coverage 90% of lines and branches | lane 99.4% and 99.2%, manager 99.7% and 99.8%, top 99.5% and 99.3% | [route-14](runs/route-14.rst) |
+| Mutants 26 of 30 and 14 of 20 in control | lane 28 and 20, manager 28 and 20, top 28 and 18 | [route-14](runs/route-14.rst) |
 
 All timing rests on the SRAMs' typical-only views with a 10% derate, so the
 figures are estimates.
@@ -105,63 +110,85 @@ SS, FF and TT (`scripts/view_latency.tcl`). `make signoff` runs the whole
 of it from a clean checkout, both revisions included, and `make release`
 applies the release bars at every level after it.
 
-The hand-off views of release 1.1 are build outputs, written by `make
+The hand-off views of release 1.2 are build outputs, written by `make
 handoff` into `build/handoff` for the base and by `make handoff
 HANDOFF_BUILD=build/respin` into `build/handoff_respin` for the second
 stepping, one folder for each of `pme_top`, `pme_manager` and `pme_lane`:
 GDS, the LEF abstract, Liberty at SS, TT and FF (each corner in a session
 of its own, without a driving cell), the netlist with and without physical
 cells, SPEF for each corner, and the SDC of each mode. `doc/integration.rst`
-describes them.
+describes them. Every ECO script and patch in the tree is part of the
+build; none was retired with this layout.
 
 Open, each listed in `signoff/pending` with its figure:
-- flat slew across the partition pins: 25 pins over the 320 ps limit at SS
-  (10 at FF), worst 669.6 ps at a lane's input hold buffer. Fourteen sit on
-  the lanes' input nets, where a pipe register's inverter in the top drives
-  the same input of two lanes and each lane's port net runs to a hold
-  buffer ahead of its input buffer, and eleven on pipe registers behind
-  manager outputs. Neither level's own sign-off reads them, because the
-  partitions drive their inputs from an ideal BUFx4 and the top reads the
-  partitions' pin capacitance and views. The flat script judges them from
-  40045dd on. No fix has been tried; the next is a transition budget at
-  every partition input with a matching limit at the top
+- the second stepping's lane misses setup by 7.8 ps at SS, from the
+  fetcher's `info_head[1]` to the window's saved copy, an endpoint at
+  +6.8 ps in the base lane. The NOT LIKE change hangs a spare inverter and
+  a spare AOI22 on that flop's output net, which also starts this path. No
+  fix has been tried; the next is to take the flop's value from the branch
+  with the most slack;
+- the settle bound on chained pieces in rows of up to 64 bytes
+  (`make settle-misses`): rows that start off the 32-byte grid touch one
+  window more, and each window with a head hit spends a cycle on every
+  CHAIN segment that it tests, so 64-byte rows 24 bytes into a line take
+  5.97 cycles against `'%Complaints%'` (bound 5), and rows with three CHAIN
+  segments 8.00 (bound 7). The plan lists the same case on longer rows. A
+  mend needs a first window that starts at the row's first word and more
+  than one CHAIN segment tested in a cycle, and has not been tried;
+- flat slew across the partition pins: 19 pins over the 320 ps limit at SS
+  (7 at FF), worst 657.6 ps at a lane's input hold buffer. They sit on the
+  lanes' input nets, where a pipe register's inverter in the top drives the
+  same input of two lanes and each lane's port net runs to a hold buffer
+  ahead of its input buffer, and on pipe registers behind manager outputs.
+  Neither level's own sign-off reads them, because the partitions drive
+  their inputs from an ideal BUFx4 and the top reads the partitions' pin
+  capacitance and views. No fix has been tried; the next is a transition
+  budget at every partition input with a matching limit at the top
   (`runs/eco-5.rst`);
 - the plan's own clock checks in flat timing, while the specification's
-  cap and skew pass: the window (511.8 to 557.4 ps nominal against 510 to
-  550), the partitions' trees (spreads of 31.4 to 36.6 ps against 30) and
-  the top's pins (226.1 to 246.5 ps against 230 to 240), after three
+  cap and skew pass: the window (505.8 to 552.3 ps nominal against 510 to
+  550), the partitions' trees (spreads of 31.0 to 37.0 ps against 30) and
+  the top's pins (221.7 to 234.6 ps against 230 to 240), after three
   reworks of the partitions' trees (`runs/clock-2.rst` to
   `runs/clock-4.rst`) and two of the top's tree (`runs/clock-1.rst`,
-  `runs/top-3.rst`). The top's pins follow the partitions' trees, since
-  the trim sets each pin so that its partition's registers sit in the
-  window;
+  `runs/top-3.rst`). Lane 0's pin lands about 7 ps before its target,
+  where the trim runs out of range;
+- the project's check of the views' clock latency: its SS run stopped with
+  an STA error in the script after the lane's insertion line, so the SS
+  comparison of view and netlist was not made in route-14; TT and FF pass
+  (`runs/route-14.rst`);
 - faults of the sign-off command, each with the smallest own check standing
   in: the drop check's point load of each partition at the top
   (`scripts/top_drop.tcl`), the frozen check's count of new M1 vias at the
   respin lane and its stop on the respin top's database
-  (`scripts/gds_xor.py`); they were tried again in the release bars of
-  route-10 to route-12;
-- a weakness of the base design: a chained pattern's worst settle case is
-  larger than the plan first said (57 cycles where its formula gave 19);
+  (`scripts/gds_xor.py`); they were tried again with signoff 1.6d in
+  route-13 and route-14 and read as before;
 - a weakness of the flow: the top's tree stage gives databases of the same
   content but with objects in another order from run to run at 6 threads,
   so its figures can differ by a few ps between builds of one commit
-  (`runs/route-8.rst`). The partitions repeat byte for byte, and so did the
-  partitions' ECO stages of route-10 to route-12 against their trials. The
-  top's slew pins moved from one (route-10) to five (route-11) to none
-  (route-12), and the flat `clk` skew reads 99.1 ps against its 100 ps
-  limit, so any rebuild of the top can move either;
-- a weakness of the checks: the router's detours at the lanes' pin columns,
-  which set the scan inputs' paths in trials E2 to H of top-3, have no
-  found cause. In route-11 a scan feed net over the manager took such a
-  detour (235 um against 113 um straight) where six feed buffers stand
-  within 4 um of each other (`runs/eco-5.rst`).
+  (`runs/route-8.rst`). The flat `clk` skew reads 99.3 ps against its
+  100 ps limit and the flat hold at FF +0.1 ps, and the lane's own hold at
+  FF +0.1 ps, so any rebuild can move them;
+- a weakness of the flow: the router's detours near the partitions, which
+  set the scan inputs' paths in trials E2 to H of top-3, have no found
+  cause. In route-11 a scan feed net over the manager took such a detour,
+  and in route-13's trial the ECO's buffer at a manager pin routed its net
+  around the manager on M2 and M3 (240 um) and left one pin at 427 ps of
+  slew (`runs/route-13.rst`). Route-14's ECO buffered no such pin;
+- a weakness of the mutant checks: at b4131d5 the project's mutant proofs
+  missed two cases (the lemma of `freed_keeps_in_use`, written for the
+  chain test before its mend, and `bank_restored_bit3`, which no input
+  reaches), and the top's sign-off left `saved_off[0]` of lane 0 and two
+  mutants of the batch cutter's `lead_open` alive. Commits ee6440e to
+  bf7dfb0 add a patterns chunk and a null-row part that kill two of them,
+  a proof for `lead_open`, and the mended lemma, under the interface's rule
+  of at most 16 segments; their proof run misses no case (mutant-proofs-1),
+  and the next sign-off run will show the mutant figures with them.
 
-Closed in route-12: flat setup at SS (-4.5 to +4.9 ps) and the top's slew
-pins (five to none), both by the ECO stage (`runs/eco-5.rst`). Closed in
-route-11: the lane's segment step (-76.7 to +4.9 ps) and with it the
-respin's match bit (-23.8 to +93.1 ps) and the flat setup of the lanes
-(`runs/eco-4.rst`).
+Closed in route-14: the top's slew and well faults of route-13 and the
+flat `clk` skew (111.7 to 99.3 ps, `runs/route-13.rst`). Closed in
+route-12: flat setup at SS and the top's slew pins of route-11
+(`runs/eco-5.rst`).
 
 ## RTL freeze
 
