@@ -1,68 +1,68 @@
 name,figure,value
 pme_lane,bench_values_bytes_per_cycle,64
-pme_lane,cell_area_um2,5516.33
+pme_lane,cell_area_um2,5543.23
 pme_lane,core_area_um2,16912.3
 pme_lane,die_area_um2,17562.4
 pme_lane,excepted_endpoints,0
 pme_lane,exceptions,4
-pme_lane,hold_slack_ns,0.003213
+pme_lane,hold_slack_ns,9e-05
 pme_lane,period_ns,1.111
-pme_lane,power_mw,34.5737
-pme_lane,setup_slack_ns,0.004931
-pme_lane,synth_cells,28663
-pme_lane,timed_endpoints,28874
-pme_lane,wire_length_um,390460
+pme_lane,power_mw,34.7729
+pme_lane,setup_slack_ns,0.005038
+pme_lane,synth_cells,29037
+pme_lane,timed_endpoints,28904
+pme_lane,wire_length_um,384371
 pme_lane_respin,bench_values_bytes_per_cycle,64
-pme_lane_respin,cell_area_um2,5516.33
+pme_lane_respin,cell_area_um2,5543.23
 pme_lane_respin,core_area_um2,16912.3
 pme_lane_respin,die_area_um2,17562.4
 pme_lane_respin,excepted_endpoints,0
 pme_lane_respin,exceptions,4
-pme_lane_respin,hold_slack_ns,0.001756
+pme_lane_respin,hold_slack_ns,9e-05
 pme_lane_respin,period_ns,1.111
-pme_lane_respin,power_mw,34.5745
-pme_lane_respin,setup_slack_ns,0.004771
-pme_lane_respin,synth_cells,28930
-pme_lane_respin,timed_endpoints,28874
-pme_lane_respin,wire_length_um,390674
+pme_lane_respin,power_mw,34.7735
+pme_lane_respin,setup_slack_ns,-0.007821
+pme_lane_respin,synth_cells,28632
+pme_lane_respin,timed_endpoints,28904
+pme_lane_respin,wire_length_um,384599
 pme_manager,bench_values_bytes_per_cycle,64
-pme_manager,cell_area_um2,3648.81
+pme_manager,cell_area_um2,3751.39
 pme_manager,core_area_um2,16008.1
 pme_manager,die_area_um2,16577.6
 pme_manager,excepted_endpoints,0
 pme_manager,exceptions,4
-pme_manager,hold_slack_ns,0.008184
+pme_manager,hold_slack_ns,0.007958
 pme_manager,period_ns,1.111
-pme_manager,power_mw,46.6765
-pme_manager,setup_slack_ns,0.01463
-pme_manager,synth_cells,19979
-pme_manager,timed_endpoints,23586
-pme_manager,wire_length_um,245485
+pme_manager,power_mw,47.6108
+pme_manager,setup_slack_ns,0.016747
+pme_manager,synth_cells,20350
+pme_manager,timed_endpoints,24038
+pme_manager,wire_length_um,260749
 pme_top,bench_values_bytes_per_cycle,64
-pme_top,cell_area_um2,1380.24
+pme_top,cell_area_um2,1387.26
 pme_top,core_area_um2,102275
 pme_top,die_area_um2,105229
 pme_top,excepted_endpoints,344
 pme_top,exceptions,10
-pme_top,hold_slack_ns,0.008568
+pme_top,hold_slack_ns,0.008243
 pme_top,max_delays_ns,1.111
 pme_top,period_ns,1.111
-pme_top,power_mw,187.955
-pme_top,setup_slack_ns,0.040119
-pme_top,synth_cells,6443
-pme_top,timed_endpoints,15402
-pme_top,wire_length_um,271536
+pme_top,power_mw,189.659
+pme_top,setup_slack_ns,0.081819
+pme_top,synth_cells,6430
+pme_top,timed_endpoints,15400
+pme_top,wire_length_um,272053
 pme_top_respin,bench_values_bytes_per_cycle,64
-pme_top_respin,cell_area_um2,1380.24
+pme_top_respin,cell_area_um2,1387.26
 pme_top_respin,core_area_um2,102275
 pme_top_respin,die_area_um2,105229
 pme_top_respin,excepted_endpoints,344
 pme_top_respin,exceptions,10
-pme_top_respin,hold_slack_ns,0.008568
+pme_top_respin,hold_slack_ns,0.008243
 pme_top_respin,max_delays_ns,1.111
 pme_top_respin,period_ns,1.111
-pme_top_respin,power_mw,187.958
-pme_top_respin,setup_slack_ns,0.040119
-pme_top_respin,synth_cells,6443
-pme_top_respin,timed_endpoints,15402
-pme_top_respin,wire_length_um,271536
+pme_top_respin,power_mw,189.661
+pme_top_respin,setup_slack_ns,0.081729
+pme_top_respin,synth_cells,6430
+pme_top_respin,timed_endpoints,15400
+pme_top_respin,wire_length_um,272053
