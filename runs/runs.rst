@@ -258,6 +258,8 @@ settle-chain-1      64d925b       ``make settle-misses``: 64-byte rows 24 bytes 
                                   (6); every match bit right
 ci-30               84e028b       ``make ci`` in a fresh clone with an empty HOME: 13 passed, 0 failed,
                                   beside the build route-14
+ci-31               47c5790       ``make ci`` in a fresh clone with an empty HOME: 13 passed, 0 failed,
+                                  beside route-14's release bars
 mutant-proofs-1     bf7dfb0       ``scripts/mutant_proof.py``: 7 cases, 0 missed; freed_keeps_in_use
                                   proved again with the lemma of the resumed chain test, under the
                                   interface's 16-segment rule; bank_restored_bit3 UNDECIDED after
