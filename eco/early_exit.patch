@@ -83,7 +83,7 @@
  
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -659,6 +659,50 @@
+@@ -717,6 +717,50 @@
      return case
  
  
@@ -134,7 +134,7 @@
  def random_case():
      case = Case("random", 6)
      rng = case.rng
-@@ -729,11 +773,11 @@
+@@ -787,11 +831,11 @@
  
  
  CASES = [basic, patterns, long_rows, sparse, workload, random_case, rate, depth, settle, nulls,
@@ -148,7 +148,7 @@
  
  
  # Writer
-@@ -764,12 +808,18 @@
+@@ -822,12 +866,18 @@
      values_lines = []
      result_lines = []
      chunk_lines = []
@@ -168,7 +168,7 @@
              decision = model.match_row(decoded[chunk.slot], row.data, row.valid)
              if row.expect is not None and row.expect != decision.match:
                  raise ValueError("%s chunk %d row %d: expected %d" % (
-@@ -801,10 +851,11 @@
+@@ -859,10 +909,11 @@
      size = os.path.getsize(os.path.join(folder, "values.hex"))
      segments = sum(len(decoded[slot]) for slot in decoded)
      print("%-12s chunks %4d  rows %6d  matches %5d  offsets %5d  values %6d  words %5d  "
@@ -220,7 +220,7 @@
      pieces = group_pieces(segments)
      steps = 0
  
-@@ -421,13 +422,97 @@
+@@ -421,13 +422,121 @@
      for piece in pieces:
          if piece is prefix or piece is suffix:
              continue
@@ -232,11 +232,17 @@
      return True, steps
  
  
++def piece_whole(piece, read, start):
++    return all(segment_hits(segment, read, start + SEGMENT_BYTES * index)
++               for index, segment in enumerate(piece.segments))
++
++
 +def lane_steps(segments, data, grid=0, early_exit=True, offsets=COMPARE_OFFSETS):
 +    """Match bit and step count of the lane's sequencer for one valid row.
 +
-+    grid is the row's first byte modulo 32 in its chunk, since the windows
-+    keep to the bank's 32-byte grid. A step is one cycle in which the
++    grid is the row's first byte modulo 32 in its chunk. The first window
++    starts at the 8-byte word that holds the row's first byte, and the
++    windows keep to that word's grid. A step is one cycle in which the
 +    sequencer runs, so stalls for data and the start of the row are not
 +    counted, nor is an advance that waits for the next half-line. Rows
 +    that the lane decides without a search take no step.
@@ -251,7 +257,7 @@
 +        return False, 0
 +
 +    steps = 0
-+    base = -grid
++    base = -(grid % SEGMENT_BYTES)
 +    position = 0
 +    for piece in group_pieces(segments):
 +        head = piece.segments[0]
@@ -291,15 +297,33 @@
 +                position = base
 +                continue
 +
-+            # Chain tests shift the window one word each. Once every head hit
-+            # has failed, the row ends where the done term of this window
-+            # would end it, and the search goes on in the next window.
-+            for index, segment in enumerate(piece.segments[1:], 1):
-+                steps += 1
-+                candidates = [start for start in candidates
-+                              if segment_hits(segment, read, start + SEGMENT_BYTES * index)]
-+                if not candidates:
-+                    break
++            # Chain tests shift the window one word each. A piece of three or
++            # four CHAIN segments whose starts in this window all lie in its
++            # first 16 offsets is tested whole instead, eight starts a step,
++            # and the window shifts one word more for the second eight. Once
++            # every head hit has failed, the row ends where the done term of
++            # this window would end it, and the search goes on in the next.
++            shift = len(piece.segments) - 1
++            if shift in (3, 4) and last_start - base < 2 * SEGMENT_BYTES:
++                shift = 1
++                for group in range(2):
++                    starts = [start for start in candidates
++                              if base + SEGMENT_BYTES * group <= start < base + SEGMENT_BYTES * (group + 1)]
++                    if group and not starts:
++                        break
++                    shift = group + 1
++                    steps += 1
++                    starts = [start for start in starts if piece_whole(piece, read, start)]
++                    if starts:
++                        break
++                candidates = starts
++            else:
++                for index, segment in enumerate(piece.segments[1:], 1):
++                    steps += 1
++                    candidates = [start for start in candidates
++                                  if segment_hits(segment, read, start + SEGMENT_BYTES * index)]
++                    if not candidates:
++                        break
 +            if candidates:
 +                break
 +            if base + offsets > stop:
@@ -307,7 +331,7 @@
 +            base += offsets
 +            position = base
 +
-+        base += SEGMENT_BYTES * (len(piece.segments) - 1)
++        base += SEGMENT_BYTES * shift
 +        if piece.segments[-1].last:
 +            return True, steps
 +        position = candidates[0] + piece.length
@@ -421,7 +445,7 @@
 +    sys.exit(main())
 --- a/rtl/lane/pme_lane.v
 +++ b/rtl/lane/pme_lane.v
-@@ -208,7 +208,6 @@
+@@ -213,7 +213,6 @@
      wire [COMPARE_OFFSETS - 1:0] hits;
      wire [31:0] current_control;
      wire [31:0] head_control;
@@ -429,7 +453,7 @@
      wire parity_error;
      wire current_load;
      wire [1:0] current_source;
-@@ -227,7 +226,6 @@
+@@ -234,7 +233,6 @@
          .head_load(head_load),
          .hits(hits),
          .current_control(current_control),
@@ -437,7 +461,7 @@
          .head_control(head_control),
          .parity_error(parity_error)
      );
-@@ -248,7 +246,6 @@
+@@ -255,7 +253,6 @@
          .scan_en(scan_en),
          .hits(hits),
          .current_control(current_control),
@@ -447,7 +471,7 @@
          .next_segment(next_segment),
 --- a/rtl/lane/pme_lane_compare.v
 +++ b/rtl/lane/pme_lane_compare.v
-@@ -17,7 +17,6 @@
+@@ -21,7 +21,6 @@
      input head_load,
      output [COMPARE_OFFSETS - 1:0] hits,
      output [31:0] current_control,
@@ -455,9 +479,9 @@
      output [31:0] head_control,
      output parity_error
  );
-@@ -44,11 +43,6 @@
-     wire [111:0] next_ready = prepare(next_segment);
-     wire [111:0] first_ready = prepare(first_segment);
+@@ -59,11 +58,6 @@
+     // A group test keeps the control word of the piece's last segment
+     wire [31:0] group_control = group_four ? later_ready[3][111:80] : later_ready[2][111:80];
  
 -    // Window width less the pattern length after the segment, the bound of
 -    // a floating head's done term
@@ -467,7 +491,7 @@
      // Parity of each source word, kept with the segment in use. The trees
      // read all 96 bits of every stored segment that reaches the comparators.
      wire next_parity = ^next_segment;
-@@ -58,7 +52,6 @@
+@@ -73,7 +67,6 @@
      wire head_clock;
      reg [111:0] head;
      reg head_parity;
@@ -475,18 +499,19 @@
  
      pme_clock_gate u_head_gate (
          .clk(clk),
-@@ -71,10 +64,8 @@
+@@ -86,11 +79,9 @@
      reg [31:0] control;
      reg [79:0] copy [0:GROUPS - 1];
      reg current_parity;
 -    reg [9:0] bound;
      reg [111:0] current_next;
+     reg [79:0] copy_next [1:GROUPS - 1];
      reg parity_next;
 -    reg [9:0] bound_next;
-     integer g;
+     integer group;
  
      always @(*) begin
-@@ -88,11 +79,6 @@
+@@ -108,11 +99,6 @@
              2'd2: parity_next = first_parity;
              default: parity_next = next_parity;
          endcase
@@ -498,15 +523,15 @@
      end
  
      // Loaded on the segment step's outcome, too late for a clock gate's enable
-@@ -100,7 +86,6 @@
+@@ -120,7 +106,6 @@
          if (current_load) begin
              control <= current_next[111:80];
              current_parity <= parity_next;
 -            bound <= bound_next;
-             for (g = 0; g < GROUPS; g = g + 1) begin
-                 copy[g] <= current_next[79:0];
-             end
-@@ -110,11 +95,9 @@
+             copy[0] <= current_next[79:0];
+             for (group = 1; group < GROUPS; group = group + 1) begin
+                 copy[group] <= copy_next[group];
+@@ -131,11 +116,9 @@
      always @(posedge head_clock) begin
          head <= {control, copy[0]};
          head_parity <= current_parity;
@@ -520,7 +545,7 @@
  
 --- a/rtl/lane/pme_lane_sequencer.v
 +++ b/rtl/lane/pme_lane_sequencer.v
-@@ -12,7 +12,6 @@
+@@ -15,7 +15,6 @@
      input scan_en,
      input [COMPARE_OFFSETS - 1:0] hits,
      input [31:0] current_control,
@@ -528,7 +553,7 @@
      input [31:0] head_control,
      input parity_error,
      input [95:0] next_segment,
-@@ -191,7 +190,6 @@
+@@ -202,7 +201,6 @@
  
      // Current and next segment fields
      wire [3:0] current_length = current_control[11:8];
@@ -536,7 +561,7 @@
      wire current_last = current_control[24];
      wire chain_on = next_segment[86] && !current_last;
      wire next_anchor_end = next_segment[85];
-@@ -200,14 +198,11 @@
+@@ -211,14 +209,11 @@
  
      assign next_index = segment + 4'd1;
  
@@ -554,8 +579,8 @@
 +    // test is limit < C, the same for a floating head and the suffix head.
 +    wire done = !limit_huge && ($signed(limit[9:0]) < C);
  
-     // A row whose first byte lies beyond the first window, possible only
-     // with fewer than 32 offsets, starts with one window advance.
+     wire [5:0] first_offset = {3'd0, next_offset};
+ 
 --- a/tb/pme_settle_probe.sv
 +++ b/tb/pme_settle_probe.sv
 @@ -0,0 +1,36 @@

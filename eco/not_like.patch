@@ -109,7 +109,7 @@
  
  Changes this small are possible only if the base lane already holds, as
  working logic, each flop and net that they connect to, since synthesis removes
-@@ -1193,6 +1202,13 @@
+@@ -1196,6 +1205,13 @@
                     ``pclk`` edge, and no access may act after the release
  =================  ==============================================================
  
@@ -198,7 +198,7 @@
  
      def chunk(self, slot, rows, base=0):
          if slot not in self.slots:
-@@ -703,6 +703,94 @@
+@@ -761,6 +761,94 @@
      return case
  
  
@@ -293,7 +293,7 @@
  def random_case():
      case = Case("random", 6)
      rng = case.rng
-@@ -773,11 +861,11 @@
+@@ -831,11 +919,11 @@
  
  
  CASES = [basic, patterns, long_rows, sparse, workload, random_case, rate, depth, settle, nulls,
@@ -307,7 +307,7 @@
  
  
  # Writer
-@@ -796,8 +884,8 @@
+@@ -854,8 +942,8 @@
  
      words = [(0, 0)] * (model.SLOTS * model.SEGMENTS)
      decoded = {}
@@ -347,7 +347,7 @@
      count = len(segments)
 --- a/rtl/lane/pme_lane_sequencer.v
 +++ b/rtl/lane/pme_lane_sequencer.v
-@@ -732,9 +732,12 @@
+@@ -807,9 +807,12 @@
          end
      end
  

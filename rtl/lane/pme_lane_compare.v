@@ -3,7 +3,9 @@
 // ignoring wildcard bytes, bytes past LEN and, under FOLD, the case bit of a
 // lower-case pattern letter. The segment's bytes are copied once per group
 // of eight columns, and the head of a piece under chain test is kept aside
-// so that a failed test returns to it in one cycle.
+// so that a failed test returns to it in one cycle. For a group test the
+// groups take the next three or four segments, one each, so that columns 0
+// to 7 see a whole piece of up to 32 bytes.
 module pme_lane_compare #(
     parameter COMPARE_OFFSETS = 32
 ) (
@@ -11,7 +13,9 @@ module pme_lane_compare #(
     input scan_en,
     input [(COMPARE_OFFSETS + 7) * 8 - 1:0] window,
     input [95:0] next_segment,
+    input [3 * 96 - 1:0] later_segments,
     input [95:0] first_segment,
+    input group_four,
     input current_load,
     input [1:0] current_source,
     input head_load,
@@ -43,6 +47,17 @@ module pme_lane_compare #(
 
     wire [111:0] next_ready = prepare(next_segment);
     wire [111:0] first_ready = prepare(first_segment);
+    wire [111:0] later_ready [1:3];
+
+    genvar g;
+    generate
+        for (g = 1; g < 4; g = g + 1) begin : later
+            assign later_ready[g] = prepare(later_segments[96 * (g - 1) +: 96]);
+        end
+    endgenerate
+
+    // A group test keeps the control word of the piece's last segment
+    wire [31:0] group_control = group_four ? later_ready[3][111:80] : later_ready[2][111:80];
 
     // Window width less the pattern length after the segment, the bound of
     // a floating head's done term
@@ -73,16 +88,21 @@ module pme_lane_compare #(
     reg current_parity;
     reg [9:0] bound;
     reg [111:0] current_next;
+    reg [79:0] copy_next [1:GROUPS - 1];
     reg parity_next;
     reg [9:0] bound_next;
-    integer g;
+    integer group;
 
     always @(*) begin
         case (current_source)
             2'd1: current_next = head;
             2'd2: current_next = first_ready;
+            2'd3: current_next = {group_control, next_ready[79:0]};
             default: current_next = next_ready;
         endcase
+        for (group = 1; group < GROUPS; group = group + 1) begin
+            copy_next[group] = (current_source == 2'd3 && group < 4) ? later_ready[(group < 4) ? group : 3][79:0] : current_next[79:0];
+        end
         case (current_source)
             2'd1: parity_next = head_parity;
             2'd2: parity_next = first_parity;
@@ -101,8 +121,9 @@ module pme_lane_compare #(
             control <= current_next[111:80];
             current_parity <= parity_next;
             bound <= bound_next;
-            for (g = 0; g < GROUPS; g = g + 1) begin
-                copy[g] <= current_next[79:0];
+            copy[0] <= current_next[79:0];
+            for (group = 1; group < GROUPS; group = group + 1) begin
+                copy[group] <= copy_next[group];
             end
         end
     end

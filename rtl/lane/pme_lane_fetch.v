@@ -34,7 +34,7 @@ module pme_lane_fetch (
     output row_valid,
     output [86:0] row,
     output row_second_valid,
-    output [18:0] row_second,
+    output [20:0] row_second,
     input row_take
 );
 
@@ -55,11 +55,11 @@ module pme_lane_fetch (
     wire [4:0] offset = descriptor[4:0];
     wire [6:0] first_half = descriptor[11:5];
     wire entry_bank = entry[33];
-    wire [19:0] reach = {15'd0, offset} + {1'b0, length};
+    wire [19:0] reach = {17'd0, offset[2:0]} + {1'b0, length};
     wire [5:0] offset_round = {1'b0, offset} + 6'd31;
     wire [19:0] span = {14'd0, offset_round} + {1'b0, length};
     wire [6:0] entry_lines = entry_bank ? bank_lines[13:7] : bank_lines[6:0];
-    wire signed [13:0] bank_room = $signed({1'b0, entry_lines, 6'd0}) - $signed({2'd0, first_half, 5'd0});
+    wire signed [13:0] bank_room = $signed({1'b0, entry_lines, 6'd0}) - $signed({2'd0, first_half, offset[4:3], 3'd0});
     wire length_short = no_percent ? (length != {11'd0, total}) : (length < {11'd0, total});
     wire immediate = descriptor[31] || empty_pattern || length_short;
     wire immediate_match = !descriptor[31] && empty_pattern && (!no_percent || (length == 19'd0));
@@ -288,8 +288,9 @@ module pme_lane_fetch (
     assign write_pointer = write_ptr;
     assign busy = fetching;
 
-    // Row information for the sequencer, with the limit distance of the
-    // row's first window, n + offset - REMAIN
+    // Row information for the sequencer, with the distances taken from the
+    // start of the row's first window, the word that holds its first byte.
+    // The limit distance is n + offset - REMAIN, offset within that word.
     wire [19:0] prepared_reach = prepared[60:41];
     wire signed [20:0] prepared_limit = $signed({1'b0, prepared_reach}) - $signed({13'd0, total});
     wire [86:0] info_in = {prepared[65:41], prepared_limit, prepared[40:22], prepared_count, row_start, prepared_tail};
@@ -342,6 +343,6 @@ module pme_lane_fetch (
         end
     end
     assign row_second_valid = (info_count >= 3'd2);
-    assign row_second = {second_row[85], second_row[21:7], second_row[6:4]};
+    assign row_second = {second_row[26:25], second_row[85], second_row[21:7], second_row[6:4]};
 
 endmodule

@@ -4,6 +4,9 @@
 // may use, and the leftmost hit moves the search on. Everything except the
 // hit vector is worked out ahead, so the loop holds only compare, mask,
 // reduction and the final select of the next window, segment and masks.
+// A floating piece of three or four CHAIN segments whose head hits lie in
+// the window's first 16 offsets is tested whole, eight starts a cycle, with
+// each group of comparator columns holding one of its CHAIN segments.
 module pme_lane_sequencer #(
     parameter COMPARE_OFFSETS = 32
 ) (
@@ -16,8 +19,11 @@ module pme_lane_sequencer #(
     input [31:0] head_control,
     input parity_error,
     input [95:0] next_segment,
+    input [3 * 96 - 1:0] later_segments,
+    input fifth_chain,
     input [95:0] first_segment,
     output [3:0] next_index,
+    output group_four,
     output current_load,
     output [1:0] current_source,
     output head_load,
@@ -62,6 +68,7 @@ module pme_lane_sequencer #(
     localparam MODE_SEARCH = 2'd0;
     localparam MODE_CHAIN = 2'd1;
     localparam MODE_WALK = 2'd2;
+    localparam MODE_GROUP = 2'd3;
     localparam WINDOW_ADVANCE = 2'd0;
     localparam WINDOW_SHIFT = 2'd1;
     localparam WINDOW_ROW = 2'd2;
@@ -69,6 +76,7 @@ module pme_lane_sequencer #(
     localparam CURRENT_NEXT = 2'd0;
     localparam CURRENT_HEAD = 2'd1;
     localparam CURRENT_FIRST = 2'd2;
+    localparam CURRENT_GROUP = 2'd3;
     localparam [3:0] STEP_WORDS = COMPARE_OFFSETS / 8;
 
     // Read-ahead queue and fetcher
@@ -87,7 +95,7 @@ module pme_lane_sequencer #(
     wire row_valid;
     wire [86:0] row;
     wire row_second_valid;
-    wire [18:0] row_second;
+    wire [20:0] row_second;
     wire row_take;
 
     pme_lane_queue u_queue (
@@ -150,7 +158,8 @@ module pme_lane_sequencer #(
     wire next_last = row[3];
     wire [2:0] next_start = row[6:4];
     wire [14:0] next_count = row[21:7];
-    wire [4:0] next_offset = row[26:22];
+    wire [2:0] next_offset = row[24:22];
+    wire [1:0] next_word = row[26:25];
     wire signed [13:0] next_bank_left = row[40:27];
     wire signed [20:0] next_limit_start = row[61:41];
     wire [19:0] next_left = row[81:62];
@@ -169,6 +178,8 @@ module pme_lane_sequencer #(
     reg [3:0] chain_step;
     reg [5:0] start_at;
     reg [C - 1:0] live;
+    reg [2:0] group_used;
+    reg [1:0] group_words;
     reg signed [21:0] row_left;
     reg signed [21:0] limit;
     reg limit_high;
@@ -209,10 +220,16 @@ module pme_lane_sequencer #(
     wire signed [9:0] done_bound = current_anchor_end ? C : current_bound;
     wire done = !limit_huge && ($signed(limit[9:0]) < done_bound);
 
-    // A row whose first byte lies beyond the first window, possible only
-    // with fewer than 32 offsets, starts with one window advance.
-    wire first_beyond = (C < 32) && (next_offset >= C);
-    wire [5:0] first_offset = first_beyond ? ({1'b0, next_offset} - C) : {1'b0, next_offset};
+    wire [5:0] first_offset = {3'd0, next_offset};
+
+    // Group test. Column groups 1 to 3 take the piece's CHAIN segments 2 to
+    // 4, so the hit of column k < 8 holds only with those of k + 8, k + 16
+    // and k + 24, and a hit ends the piece further on.
+    localparam GROUP_TEST = (C >= 32);
+    wire in_group = (mode == MODE_GROUP);
+    wire [2:0] groups_on = in_group ? group_used : 3'd0;
+    wire [1:0] words_on = in_group ? group_words : 2'd0;
+    wire [5:0] step_length = {1'b0, words_on, 3'd0} + {2'd0, current_length};
 
     // Position masks from registered distances
     reg [C - 1:0] walk_window;
@@ -224,7 +241,7 @@ module pme_lane_sequencer #(
     always @(*) begin
         for (i = 0; i < C; i = i + 1) begin
             walk_window[i] = !limit[21] && !limit_high && (limit[5:0] == i);
-            early_window[i] = (i + current_length <= C - 1);
+            early_window[i] = (i + step_length <= C - 1);
             start_window[i] = (start_at <= i);
             first_point[i] = (first_offset == i);
         end
@@ -237,11 +254,24 @@ module pme_lane_sequencer #(
         case (mode)
             MODE_SEARCH: mask = start_window & limit_window;
             MODE_CHAIN: mask = live;
+            MODE_GROUP: mask = {{(C - 8){1'b0}}, live[7:0]};
             default: mask = walk_window;
         endcase
     end
 
-    wire [C - 1:0] step_hits = hits & mask;
+    reg [C - 1:0] group_hits;
+
+    always @(*) begin
+        group_hits = hits;
+        if (GROUP_TEST) begin
+            for (i = 0; i < 8; i = i + 1) begin
+                group_hits[i] = hits[i] && (hits[i + 8] || !groups_on[0]) && (hits[i + 16] || !groups_on[1]) &&
+                                (hits[(i + 24) % C] || !groups_on[2]);
+            end
+        end
+    end
+
+    wire [C - 1:0] step_hits = group_hits & mask;
     wire any = |step_hits;
     wire early = |(step_hits & early_window);
 
@@ -275,7 +305,7 @@ module pme_lane_sequencer #(
     end
 
     // Start of the next segment's search after a hit
-    wire [6:0] next_start_at = {{(7 - LEVELS){1'b0}}, leftmost} + {3'd0, current_length};
+    wire [6:0] next_start_at = {{(7 - LEVELS){1'b0}}, leftmost} + {1'b0, step_length};
     wire [6:0] next_start_moved = next_start_at - C;
 
     // Ring readiness. The next row's readiness is registered, and worked
@@ -297,15 +327,41 @@ module pme_lane_sequencer #(
     wire ready_advance = lines_done ||
                          (slot_ready && (({1'b0, read_off} + STEP <= 4) || lines_one || slot_after_ready));
 
+    // A row that starts past its first half-line's first word loads from
+    // three half-lines
     wire [2:0] second_start = row_second[2:0];
+    wire [14:0] second_count = row_second[17:3];
+    wire [1:0] second_word = row_second[20:19];
     wire head_ready = row_valid && !next_immediate && filled(next_start, slot_valid, slot_lap) &&
-                      ((next_count < 15'd2) || filled(next_start + 3'd1, slot_valid, slot_lap));
+                      ((next_count < 15'd2) || filled(next_start + 3'd1, slot_valid, slot_lap)) &&
+                      ((next_count < 15'd3) || (next_word == 2'd0) || filled(next_start + 3'd2, slot_valid, slot_lap));
     wire second_ready = row_second_valid && !row_second[18] && filled(second_start, slot_valid, slot_lap) &&
-                        ((row_second[17:3] < 15'd2) || filled(second_start + 3'd1, slot_valid, slot_lap));
+                        ((second_count < 15'd2) || filled(second_start + 3'd1, slot_valid, slot_lap)) &&
+                        ((second_count < 15'd3) || (second_word == 2'd0) ||
+                         filled(second_start + 3'd2, slot_valid, slot_lap));
     reg row_ready;
-    wire quick = row_ready && (lines_done || ((read_ptr == next_start) && (read_off == 2'd0)));
+    wire quick = row_ready && (lines_done || ((read_ptr == next_start) && (read_off == next_word)));
+    wire chain_like = (mode == MODE_CHAIN) || in_group;
     wire run = active && result_space &&
-               (pending ? ready_advance : ((mode == MODE_CHAIN) ? ready_shift : (ready_shift && ready_advance)));
+               (pending ? ready_advance : (chain_like ? ready_shift : (ready_shift && ready_advance)));
+
+    // A floating head goes to a group test with three or four CHAIN
+    // segments, every start of the window in its first 16 offsets and
+    // sound parity on the segments that the test loads
+    wire [95:0] second_segment = later_segments[95:0];
+    wire [95:0] third_segment = later_segments[191:96];
+    wire [95:0] fourth_segment = later_segments[287:192];
+    wire chain_two = chain_on && second_segment[86] && !next_segment[88];
+    wire chain_three = chain_two && third_segment[86] && !second_segment[88];
+    wire chain_four = chain_three && fourth_segment[86] && !third_segment[88];
+    wire chain_five = chain_four && fifth_chain && !fourth_segment[88];
+    wire group_parity = (^next_segment) || (^second_segment) || (^third_segment) ||
+                        (chain_four && (^fourth_segment));
+    wire starts_low = GROUP_TEST && !limit_window[GROUP_TEST ? 16 : 0];
+    wire group_fit = starts_low && chain_three && !chain_five && !group_parity;
+    wire group_more = |live[15:8];
+
+    assign group_four = chain_four;
 
     // Step outcome. Everything but the hit vector is known early in the
     // cycle, so the outcome is worked out for no hit, a hit that leaves the
@@ -325,12 +381,14 @@ module pme_lane_sequencer #(
     localparam F_FOUND = 11;
     localparam F_WAIT = 12;
     localparam F_MISS = 13;
+    localparam F_GROUP_SHIFT = 14;
     localparam F_SAVE = 15;
     localparam F_WINDOW_LOAD = 16;
     localparam F_WINDOW_SOURCE = 17;
     localparam F_CURRENT_LOAD = 19;
     localparam F_CURRENT_SOURCE = 20;
-    localparam FLAGS = 22;
+    localparam F_GROUP = 22;
+    localparam FLAGS = 23;
 
     wire [3 * FLAGS - 1:0] outcome;
     wire save_step = (chain_step + 4'd1 == STEP_WORDS);
@@ -373,6 +431,9 @@ module pme_lane_sequencer #(
                             f[F_ADVANCE] = 1'b1;
                             f[F_MISS] = 1'b1;
                         end
+                    end else if (in_group && group_more) begin
+                        f[F_SHIFT] = 1'b1;
+                        f[F_GROUP_SHIFT] = 1'b1;
                     end else if (!floating || head_done) begin
                         f[F_FINISH] = 1'b1;
                     end else begin
@@ -384,6 +445,7 @@ module pme_lane_sequencer #(
                     f[F_NEXT] = 1'b1;
                     if (mode == MODE_SEARCH) begin
                         f[F_ENTER] = 1'b1;
+                        f[F_GROUP] = group_fit;
                     end else begin
                         f[F_CHAIN_NEXT] = 1'b1;
                         f[F_SAVE] = save_step;
@@ -419,6 +481,8 @@ module pme_lane_sequencer #(
                     f[F_CURRENT_SOURCE +: 2] = CURRENT_FIRST;
                 end else if (f[F_HEAD]) begin
                     f[F_CURRENT_SOURCE +: 2] = CURRENT_HEAD;
+                end else if (f[F_GROUP]) begin
+                    f[F_CURRENT_SOURCE +: 2] = CURRENT_GROUP;
                 end else begin
                     f[F_CURRENT_SOURCE +: 2] = CURRENT_NEXT;
                 end
@@ -454,7 +518,7 @@ module pme_lane_sequencer #(
     assign window_source = any ? window_source_hit : window_source_miss;
     assign save_load = flags[F_ENTER];
     assign read_slot = (lines_done && row_valid) ? next_start[1:0] : read_ptr[1:0];
-    assign read_word = lines_done ? 2'd0 : read_off;
+    assign read_word = lines_done ? next_word : read_off;
     assign current_load = any ? current_load_hit : current_load_miss;
     assign current_source = any ? current_source_hit : current_source_miss;
     assign head_load = flags[F_ENTER];
@@ -588,7 +652,7 @@ module pme_lane_sequencer #(
     // Stream position candidates with their end-of-row flags
     wire [19:0] after_advance = consume(read_ptr, read_off, lines_left, STEP_WORDS, row_left <= C + 64);
     wire [19:0] after_shift = consume(read_ptr, read_off, lines_left, 4'd1, row_left <= 72);
-    wire [19:0] after_start = consume(next_start, 2'd0, next_count, 4'd8, 1'b0);
+    wire [19:0] after_start = consume(next_start, next_word, next_count, 4'd8, 1'b0);
     wire [19:0] saved_stream = {saved_ptr, saved_off, saved_left};
 
     function [1:0] ends;
@@ -620,7 +684,7 @@ module pme_lane_sequencer #(
             end
 
             if (start) begin
-                pending <= first_beyond;
+                pending <= 1'b0;
             end else if (finish || flags[F_ADVANCE]) begin
                 pending <= 1'b0;
             end else if (flags[F_WAIT]) begin
@@ -702,12 +766,23 @@ module pme_lane_sequencer #(
         end else begin
             if (finish) begin
                 segment <= 4'd0;
+            end else if (flags[F_GROUP]) begin
+                mode <= MODE_GROUP;
+                floating <= 1'b1;
+                chain_step <= 4'd1;
+                segment <= segment + (chain_four ? 4'd4 : 4'd3);
+                live <= step_hits;
+                group_used <= chain_four ? 3'b111 : 3'b011;
+                group_words <= chain_four ? 2'd3 : 2'd2;
             end else if (flags[F_ENTER] || flags[F_WALK_ENTER]) begin
                 mode <= MODE_CHAIN;
                 floating <= flags[F_ENTER];
                 chain_step <= 4'd1;
                 segment <= segment + 4'd1;
                 live <= step_hits;
+            end else if (flags[F_GROUP_SHIFT]) begin
+                chain_step <= chain_step + 4'd1;
+                live <= {{(C - 8){1'b0}}, live[15:8]};
             end else if (flags[F_CHAIN_NEXT]) begin
                 chain_step <= chain_step + 4'd1;
                 segment <= segment + 4'd1;

@@ -2,11 +2,12 @@
 // Half-lines read from the batch buffers land in a four-slot ring, with even
 // half-lines (low SRAMs) in slots 0 and 2 and odd ones (high SRAMs) in slots
 // 1 and 3. The 64-byte window holds the bytes the comparators see, aligned to
-// the bank's 32-byte grid, and is reloaded in one step: by COMPARE_OFFSETS
-// bytes from the ring, by one 8-byte word for a chain test, with the first
-// two half-lines of a new row, or from the copy of the next window saved as
-// a chain test starts. The row's start offset inside the window is handled
-// by the masks, so no byte rotation sits in front of the comparators.
+// 8-byte words, and is reloaded in one step: by COMPARE_OFFSETS bytes from
+// the ring, by one 8-byte word for a chain test, with the row's first eight
+// words from the word that holds its first byte, or from the copy of the next
+// window saved as a chain test starts. The row's start offset inside its
+// first word is handled by the masks, so no byte rotation sits in front of
+// the comparators.
 module pme_lane_window #(
     parameter COMPARE_OFFSETS = 32
 ) (
@@ -98,6 +99,10 @@ module pme_lane_window #(
     wire [511:0] stream_from_word = stream >> (64 * read_word);
     wire [64 * STEP - 1:0] fresh = stream_from_word[64 * STEP - 1:0];
 
+    // A new row's eight words can reach into the third half-line
+    wire [255:0] third_read = read_slot[0] ? (read_slot[1] ? odd0 : odd1) : (read_slot[1] ? even0 : even1);
+    wire [767:0] row_stream = {third_read, stream} >> (64 * read_word);
+
     // Window
     reg [511:0] window;
     reg [511:0] saved;
@@ -109,7 +114,7 @@ module pme_lane_window #(
         case (window_source)
             SOURCE_ADVANCE: window_next = advanced;
             SOURCE_SHIFT: window_next = shifted;
-            SOURCE_ROW: window_next = stream;
+            SOURCE_ROW: window_next = row_stream[511:0];
             default: window_next = saved;
         endcase
     end
