@@ -85,7 +85,8 @@
       "+test=reset_both",
       "+test=reset_cdc",
       "+test=workload",
-      "+test=workload +case=rate"
+      "+test=workload +case=rate",
+      "+test=workload +case=settle_chain"
     ],
     "timescale": "1ns/1ps"
   },
