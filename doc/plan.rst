@@ -68,21 +68,39 @@ sequencer keeps the row's position and segment pointer.
   at every head hit in the window, 8 bytes further on each time, and keeps the
   leftmost hit that survives all of them. If none survives, the search goes on
   in the next window.
+* Group test. When the piece has three or four CHAIN segments and every start
+  that the window may still hold lies in its first 16 offsets, the column
+  groups 1 to 3 take CHAIN segments 2 to 4 in place of copies of the first.
+  Columns 0 to 7 then test the whole piece, up to 32 bytes, at eight starts in
+  one cycle, and one more cycle covers starts 8 to 15.
+
+A row's first window starts at the 8-byte word that holds its first byte, and
+later windows follow 32 bytes apart. The row load therefore reads up to three
+half-lines of the ring, shifted by zero to three words. A row of ``n`` bytes
+that starts ``o`` bytes into its word touches ``ceil((n + o) / 32)`` windows.
+Its distances (bytes left, the limit and the room left in the bank) are
+counted from that word.
 
 A row of ``n`` bytes and ``s`` segments settles in at most ``ceil(n / 32) + s +
-1`` cycles. Windows keep to the bank's 32-byte grid, so a row that starts off
-the grid can touch one window more, and the bound's last cycle covers it. A
-pattern with CHAIN segments spends one extra cycle for each CHAIN segment that
-it tests in a window that holds a head hit. Once every head hit of a window has
-failed, the search goes on in the next window, or the row ends there if the
-head no longer fits. A row of up to 64 bytes that starts on the 32-byte grid
-therefore keeps the bound with one CHAIN segment. With false head hits in
-several windows a floating piece longer than 8 bytes can exceed it: on rows
-over 64 bytes, on rows that start off the grid and so touch one window more,
-and with two or more CHAIN segments. That case is a listed miss against the
-requirement. It takes at most ``w * (1 + c) + s + 1`` cycles, for ``w`` windows
-of the grid that the row touches and ``c`` CHAIN segments. ``'%aaaaaaaab%'``
-against a 256-byte row of ``a`` takes 17 cycles, where the bound gives 11.
+1`` cycles. A pattern with CHAIN segments spends one extra cycle for each CHAIN
+segment that it tests in a window that holds a head hit. Once every head hit of
+a window has failed, the search goes on in the next window, or the row ends
+there if the head no longer fits. On a row of up to 64 bytes a piece with CHAIN
+segments has at most two windows of starts, since its REMAIN is at least 9. With
+one or two CHAIN segments two windows of ``1 + c`` cycles fit the bound. With
+three or four, the second window holds only the first 15 starts, so its group
+test takes at most three cycles with the head's, and with five or more the piece
+fits in one window. The group test loads its segments only when all of them
+have sound parity, so a bad segment is found exactly where the one-a-cycle
+test would find it. '%Complaints about the food%' (three CHAIN segments) on
+64-byte rows with false hits at bytes 0 and 32 takes 4 cycles in the first
+window and 2 in the second, 6 in all against a bound of 7.
+
+The listed miss against the requirement is a floating piece with CHAIN
+segments and false head hits in several windows of a row over 64 bytes. It
+takes at most ``w * (1 + c) + s + 1`` cycles, for ``w`` windows that the row
+touches and ``c`` CHAIN segments. ``'%aaaaaaaab%'`` against a 256-byte row of
+``a`` takes 17 cycles, where the bound gives 11.
 
 Offsets FIFO
 ------------

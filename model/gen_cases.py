@@ -662,15 +662,19 @@ def settle_chain():
     CHAIN segments.
 
     Against '%Complaints%' (bound 5) the rows of the first chunk start 24
-    bytes into a line and touch three windows, each with a false head hit.
-    The second chunk has the settle case's row 8 bytes into a line. On the
-    grid, the third chunk's rows fail the last of three CHAIN segments twice
-    (bound 7) and the fourth chunk's the last of two (bound 6).
+    bytes into a line with false head hits at 0, 20 and 50, and the second
+    chunk has the settle case's row 8 bytes into a line. On the grid, the
+    third chunk's rows fail the last of three CHAIN segments twice (bound 7)
+    and the fourth chunk's the last of two (bound 6). The last two chunks
+    start 31 bytes into a line, so that the second window's starts reach
+    past its first eight offsets: three CHAIN segments with hits at 0 and 38
+    (bound 7), and four with hits at 0 and 30 (bound 8).
     """
     case = Case("settle_chain", 13)
     case.pattern(0, b"%Complaints%")
     case.pattern(1, b"%Complaints about the food%")
     case.pattern(2, b"%Complaints about!%")
+    case.pattern(3, b"%Complaints about the food in here%")
 
     def row(literal, positions):
         data = bytearray(b"x" * 64)
@@ -678,10 +682,13 @@ def settle_chain():
             place(data, position, literal)
         return Row(bytes(data), expect=False)
 
-    case.chunk(0, [Row(b"x" * 24)] + [row(b"Complained", (0, 20, 50)) for _ in range(1500)])
-    case.chunk(0, [Row(b"x" * 8)] + [row(b"Complained", (4, 36)) for _ in range(1500)])
-    case.chunk(1, [row(b"Complaints about the foox", (0, 32)) for _ in range(1500)])
-    case.chunk(2, [row(b"Complaints about?", (0, 32)) for _ in range(1500)])
+    rows = 600
+    case.chunk(0, [Row(b"x" * 24)] + [row(b"Complained", (0, 20, 50)) for _ in range(rows)])
+    case.chunk(0, [Row(b"x" * 8)] + [row(b"Complained", (4, 36)) for _ in range(rows)])
+    case.chunk(1, [row(b"Complaints about the foox", (0, 32)) for _ in range(rows)])
+    case.chunk(2, [row(b"Complaints about?", (0, 32)) for _ in range(rows)])
+    case.chunk(1, [Row(b"x" * 31)] + [row(b"Complaints about the foox", (0, 38)) for _ in range(rows)])
+    case.chunk(3, [Row(b"x" * 31)] + [row(b"Complaints about the food in herx", (0, 30)) for _ in range(rows)])
     return case
 
 

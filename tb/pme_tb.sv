@@ -2169,7 +2169,8 @@ module pme_tb;
     // segments. Each chunk is timed as in the settle run and judged against
     // the bound of its last row and its own slot. Every chunk is timed and
     // printed before the first miss is raised, since that one may end the
-    // run.
+    // run. It follows the settle run in the rate run, since the command
+    // takes twelve runs of the bench.
     task automatic settle_chain_test();
         string misses [$];
         int first_word;
@@ -2183,15 +2184,13 @@ module pme_tb;
         real rate;
         real lane_cycles;
 
-        start_resets();
-        measure_apb();
-        load_patterns();
+        $display("%0.1f ns: settle bound of 64-byte rows, off the grid and with CHAIN segments", $realtime);
+        load_next_case("settle_chain");
         rates_random = 1'b0;
         slot_rewrite = 1'b0;
         offs_rate = 100;
         vals_rate = 100;
         ready_mode = READY_ALWAYS;
-        $display("%0.1f ns: settle bound of 64-byte rows, off the grid and with CHAIN segments", $realtime);
         run_case_checked(1'b1);
 
         first_word = 0;
@@ -2906,14 +2905,13 @@ module pme_tb;
             backpressure_test();
         end else if (test_name == "workload") begin
             // the lanes, not the values stream, set this case's rate
-            if (case_name == "settle_chain")
-                settle_chain_test();
-            else
-                workload_test();
-            if (case_name == "workload")
+            workload_test();
+            if (case_name == "workload") begin
                 null_rate_test();
-            else if (case_name == "rate")
+            end else if (case_name == "rate") begin
                 settle_rate_test();
+                settle_chain_test();
+            end
         end else if (test_name == "reset_core") begin
             reset_core_test();
         end else if (test_name == "reset_apb") begin
