@@ -2216,6 +2216,21 @@ module pme_tb;
             report_error(misses[i]);
     endtask
 
+    // One checked pass with both streams and the result port always ready.
+    // Nothing here judges the rate, so the pass suits cases whose rows the
+    // lanes set the pace for.
+    task automatic full_rate_test();
+        start_resets();
+        measure_apb();
+        load_patterns();
+        rates_random = 1'b0;
+        slot_rewrite = 1'b0;
+        offs_rate = 100;
+        vals_rate = 100;
+        ready_mode = READY_ALWAYS;
+        run_case_checked(1'b1);
+    endtask
+
     // Cycles in which a values beat waits although the beat before it,
     // already taken, belongs to the same chunk
     int chunk_waits = 0;
@@ -2914,6 +2929,8 @@ module pme_tb;
                 null_rate_test();
             else if (case_name == "rate")
                 settle_rate_test();
+        end else if (test_name == "full_rate") begin
+            full_rate_test();
         end else if (test_name == "reset_core") begin
             reset_core_test();
         end else if (test_name == "reset_apb") begin
