@@ -685,6 +685,118 @@ def settle_chain():
     return case
 
 
+def settle_random():
+    """Rows of 1 to 64 bytes at every offset of a line, held to the settle
+    bound row by row.
+
+    The floating pieces carry 0 to 5 CHAIN segments, some next to a prefix
+    or suffix, with wildcards or under case folding. Each slot has rows at
+    every offset of a line six times over, and the rows in between, which
+    move the next row to its offset, are built the same way. A row is dense
+    with head hits of its pieces: pieces whose last byte is changed, so that
+    the last CHAIN test fails, pieces changed in an earlier segment, bare
+    heads and, now and then, the piece itself.
+    """
+    case = Case("settle_random", 14)
+    rng = case.rng
+    texts = [
+        (b"%Complaints%", False),
+        (b"%Complaints about!%", False),
+        (b"%Complaints about the food%", False),
+        (b"%Complaints about the food and tea%", False),
+        (b"%Complaints about the food and the tea bill%", False),
+        (b"%Complain%", False),
+        (b"%Customer service%Complaints about!%", False),
+        (b"Dear %Complaints about%regards", False),
+        (b"Complaints about the%food%", False),
+        (b"%Complain%about the food!!", False),
+        (b"%Compl_ints a_out the f__d%", False),
+        (b"%COMPLAINTS ABOUT THE%", True),
+        (b"%aaaaaaaaaaaaaaaaaaaaaaab%", False),
+        (b"%abcdefghij%abcdefghijklmnopq%abcdefghi%", False),
+        (b"A_%complaints about the food and the tea%x", True),
+        (b"%Th_ quick brown fox jumps over th_ lazy dog!!%", True),
+    ]
+    alphabets = {12: b"aaaab#", 13: b"abcdefghij#"}
+    changes = b"#=+~"
+
+    def instance(tokens, fold):
+        return bytearray(stimulus.instantiate(rng, tokens, FILLER, fold, (0,)))
+
+    def changed(tokens, fold, low, high):
+        """An instance with one literal byte from low to high changed."""
+        row = instance(tokens, fold)
+        places = [index for index in range(low, min(high, len(tokens))) if tokens[index] >= 0]
+        if places:
+            index = rng.choice(places)
+            row[index] = rng.choice([byte for byte in changes if byte != tokens[index]])
+        return row
+
+    def decoy(tokens, fold):
+        size = len(tokens)
+        choice = rng.random()
+        if choice < 0.1:
+            return instance(tokens, fold)
+        if choice < 0.5 and size > model.SEGMENT_BYTES:
+            last = (size - 1) // model.SEGMENT_BYTES * model.SEGMENT_BYTES
+            return changed(tokens, fold, last, size)
+        if choice < 0.7 and size > 2 * model.SEGMENT_BYTES:
+            return changed(tokens, fold, model.SEGMENT_BYTES, size - 1)
+        if choice < 0.85:
+            return instance(tokens, fold)[:rng.randint(min(size, model.SEGMENT_BYTES), size)]
+        return changed(tokens, fold, 0, size)
+
+    def row_of(length, pieces, fold, alphabet):
+        prefix = [tokens for tokens, is_prefix, _ in pieces if is_prefix and tokens]
+        suffix = [tokens for tokens, is_prefix, is_suffix in pieces if is_suffix and not is_prefix]
+        floating = [tokens for tokens, is_prefix, is_suffix in pieces if not is_prefix and not is_suffix]
+        head = instance(prefix[0], fold) if prefix else bytearray()
+        tail = instance(suffix[0], fold) if suffix else bytearray()
+        if rng.random() < 0.1:
+            head = bytearray(stimulus.mutate(rng, head, alphabet))
+        if rng.random() < 0.1:
+            tail = bytearray(stimulus.mutate(rng, tail, alphabet))
+        middle = bytearray()
+        while len(middle) < length:
+            middle += bytes(rng.choice(alphabet) for _ in range(rng.choice([0, 0, 1, 2, 3, 5, 8, 13])))
+            middle += decoy(rng.choice(floating), fold)
+        middle = middle[:max(0, length - len(head) - len(tail))]
+        return Row(bytes(head + middle + tail)[:length], valid=rng.random() < 0.97)
+
+    def length_of(least):
+        choice = rng.random()
+        if choice < 0.5:
+            return 64
+        if choice < 0.8:
+            return rng.randint(min(least, 64), 64)
+        return rng.randint(1, 64)
+
+    chunks = []
+    for slot, (text, fold) in enumerate(texts):
+        case.pattern(slot, text, fold=fold)
+        pieces = model.split_pieces(model.parse_like(text))
+        least = len(model.parse_like(text)) - text.count(b"%")
+        alphabet = alphabets.get(slot, FILLER + b" xyz")
+        targets = list(range(model.LINE_BYTES)) * 6
+        rng.shuffle(targets)
+        while targets:
+            count = rng.randint(8, 48)
+            rows = []
+            position = 0
+            for target in targets[:count]:
+                gap = (target - position) % model.LINE_BYTES
+                if gap:
+                    rows.append(row_of(gap, pieces, fold, alphabet))
+                rows.append(row_of(length_of(least), pieces, fold, alphabet))
+                position = target + len(rows[-1].data)
+            del targets[:count]
+            chunks.append((slot, rows))
+    rng.shuffle(chunks)
+    for slot, rows in chunks:
+        case.chunk(slot, rows, base=rng.randrange(1 << 20))
+    return case
+
+
 def nulls():
     """The workload's 64-byte rows with null rows among them.
 
@@ -864,6 +976,12 @@ def write_case(case, root):
               counts[2], segments, stats["batches"], size, stats["cycles"] // 4, stats["ratio"],
               stats["over_bound"]))
     return size
+
+
+# The respin's patches carry the two lists above as context, so the settle
+# bound's case joins them here and leaves those lines as they are
+CASES.append(settle_random)
+CASE_NAMES += ("settle_random",)
 
 
 def main():
