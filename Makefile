@@ -4,7 +4,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 LEVELS := pme_lane pme_manager pme_top
 
-.PHONY: all model cases ci signoff release clean pictures settle-misses
+.PHONY: all model cases ci signoff release clean pictures settle-misses settle-bound
 
 all: model
 
@@ -83,6 +83,33 @@ settle-misses:
 		grep -E '^(chunk |ERROR at|BENCH )' $(SETTLE_DIR)/run.log; \
 		[ $$status -eq 0 ] && grep -q '^BENCH PASS' $(SETTLE_DIR)/run.log \
 			&& ! grep -q -E '^ERROR at|BENCH FAIL|%Error' $(SETTLE_DIR)/run.log
+
+# The settle bound row by row. The bench is built as for settle-misses with
+# a probe bound into every lane, and runs each case below at full rate. Every
+# row of up to 64 bytes that a lane starts must then settle within
+# ceil(n / 32) + s + 1 cycles of its own, stalls left out. The probe reaches
+# inside the lanes, so it stays out of the sign-off bench.
+BOUND_DIR := build/settle_bound
+BOUND_CASES := settle settle_chain settle_random rate patterns random
+settle-bound:
+	rm -rf $(BOUND_DIR)
+	mkdir -p $(BOUND_DIR)
+	$(PYTHON) -c 'import json; design = json.load(open("designs/pme_top.json")); \
+		print(" ".join(design["files"] + design["bench"]["files"])); print(design["clocks"][0]["period_ns"])' \
+		> $(BOUND_DIR)/design.txt
+	verilator --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+		-Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
+		--x-initial unique --x-assign unique --top-module pme_tb --prefix Vbench -o bench --Mdir $(BOUND_DIR)/obj \
+		-Itb $$(sed -n 1p $(BOUND_DIR)/design.txt) tb/pme_settle_bound.sv rtl/macros/*.v tb/cells/ICGx1_ASAP7_75t_R.v \
+		> $(BOUND_DIR)/build.log 2>&1 || { tail -n 5 $(BOUND_DIR)/build.log; exit 1; }
+	$(MAKE) -s -C $(BOUND_DIR)/obj -f Vbench.mk -j 2 OPT_FAST=-O1 OPT_GLOBAL=-O1 \
+		> $(BOUND_DIR)/compile.log 2>&1 || { tail -n 5 $(BOUND_DIR)/compile.log; exit 1; }
+	for name in $(BOUND_CASES); do \
+		$(BOUND_DIR)/obj/bench +verilator+seed+1 +test=full_rate +case=$$name \
+			+period_ns=$$(sed -n 2p $(BOUND_DIR)/design.txt) > $(BOUND_DIR)/$$name.log 2>&1; \
+		echo $$? > $(BOUND_DIR)/$$name.status; \
+	done
+	$(PYTHON) scripts/settle_bound.py --logs $(BOUND_DIR) $(BOUND_CASES)
 
 # Checks run on every landing
 ci:

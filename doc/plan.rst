@@ -221,6 +221,21 @@ With the bound's extra cycle the row takes 9 cycles, where the bound gives ``4
 + 2 + 1 = 7``. Without the three false hits it would take 6. Such rows slow
 their lane but do not change a result, and the sustained workload has none.
 
+We check the bound row by row with ``make settle-bound``. A probe bound into
+each lane notes the cycle in which the sequencer takes a row and loads its
+first window, and the cycle of the row's decision. The difference is the
+row's time in the lane, since the next row is taken in the decision cycle
+when it is ready. Cycles in which the sequencer cannot step, for want of ring
+data or of room in the result buffer, are counted apart and left out. Every
+row of up to 64 bytes must then keep the bound, wherever it starts in its
+line and whatever the pattern. The bench runs the settle, settle_chain,
+settle_random, rate, patterns and random cases once each at full rate
+(``+test=full_rate``) and checks every match bit as usual. Rows over 64 bytes
+and rows decided without a window are counted but not judged. The
+settle_random case puts rows of 1 to 64 bytes at every offset of a line
+against floating pieces with up to five CHAIN segments, dense with head hits
+whose last CHAIN test fails.
+
 Collector order and result buffering
 ------------------------------------
 
