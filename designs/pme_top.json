@@ -85,8 +85,7 @@
       "+test=reset_both",
       "+test=reset_cdc",
       "+test=workload",
-      "+test=workload +case=rate",
-      "+test=workload +case=settle_chain"
+      "+test=workload +case=rate"
     ],
     "timescale": "1ns/1ps"
   },

@@ -154,10 +154,10 @@ module pme_lane #(
     // Pattern segments
     wire [3:0] next_index;
     wire [95:0] next_segment;
-    wire [3 * 96 - 1:0] later_segments;
-    wire fifth_chain;
+    wire [4:0] later_flags;
     wire [95:0] first_segment;
-    wire group_four;
+    wire second_capture;
+    wire third_capture;
 
     pme_lane_segments u_segments (
         .clk(clk),
@@ -167,8 +167,7 @@ module pme_lane #(
         .segment_data(segment_data),
         .next_index(next_index),
         .next_segment(next_segment),
-        .later_segments(later_segments),
-        .fifth_chain(fifth_chain),
+        .later_flags(later_flags),
         .first_segment(first_segment)
     );
 
@@ -226,12 +225,12 @@ module pme_lane #(
         .scan_en(scan_en),
         .window(window_bytes),
         .next_segment(next_segment),
-        .later_segments(later_segments),
         .first_segment(first_segment),
-        .group_four(group_four),
         .current_load(current_load),
         .current_source(current_source),
         .head_load(head_load),
+        .second_capture(second_capture),
+        .third_capture(third_capture),
         .hits(hits),
         .current_control(current_control),
         .current_bound(current_bound),
@@ -259,11 +258,11 @@ module pme_lane #(
         .head_control(head_control),
         .parity_error(parity_error),
         .next_segment(next_segment),
-        .later_segments(later_segments),
-        .fifth_chain(fifth_chain),
+        .later_flags(later_flags),
         .first_segment(first_segment),
         .next_index(next_index),
-        .group_four(group_four),
+        .second_capture(second_capture),
+        .third_capture(third_capture),
         .current_load(current_load),
         .current_source(current_source),
         .head_load(head_load),

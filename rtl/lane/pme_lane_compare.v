@@ -3,9 +3,9 @@
 // ignoring wildcard bytes, bytes past LEN and, under FOLD, the case bit of a
 // lower-case pattern letter. The segment's bytes are copied once per group
 // of eight columns, and the head of a piece under chain test is kept aside
-// so that a failed test returns to it in one cycle. For a group test the
-// groups take the next three or four segments, one each, so that columns 0
-// to 7 see a whole piece of up to 32 bytes.
+// so that a failed test returns to it in one cycle. The piece's second and
+// third CHAIN segments are kept too, so that a group test can load them into
+// column groups 1 and 2 beside the first in group 0.
 module pme_lane_compare #(
     parameter COMPARE_OFFSETS = 32
 ) (
@@ -13,12 +13,12 @@ module pme_lane_compare #(
     input scan_en,
     input [(COMPARE_OFFSETS + 7) * 8 - 1:0] window,
     input [95:0] next_segment,
-    input [3 * 96 - 1:0] later_segments,
     input [95:0] first_segment,
-    input group_four,
     input current_load,
     input [1:0] current_source,
     input head_load,
+    input second_capture,
+    input third_capture,
     output [COMPARE_OFFSETS - 1:0] hits,
     output [31:0] current_control,
     output [9:0] current_bound,
@@ -47,17 +47,6 @@ module pme_lane_compare #(
 
     wire [111:0] next_ready = prepare(next_segment);
     wire [111:0] first_ready = prepare(first_segment);
-    wire [111:0] later_ready [1:3];
-
-    genvar g;
-    generate
-        for (g = 1; g < 4; g = g + 1) begin : later
-            assign later_ready[g] = prepare(later_segments[96 * (g - 1) +: 96]);
-        end
-    endgenerate
-
-    // A group test keeps the control word of the piece's last segment
-    wire [31:0] group_control = group_four ? later_ready[3][111:80] : later_ready[2][111:80];
 
     // Window width less the pattern length after the segment, the bound of
     // a floating head's done term
@@ -82,26 +71,32 @@ module pme_lane_compare #(
         .gclk(head_clock)
     );
 
-    // Current segment
+    // Current segment, and the captured CHAIN segments of a group test
     reg [31:0] control;
     reg [79:0] copy [0:GROUPS - 1];
     reg current_parity;
     reg [9:0] bound;
     reg [111:0] current_next;
-    reg [79:0] copy_next [1:GROUPS - 1];
+    reg [79:0] copy_next [0:GROUPS - 1];
+    reg [79:0] second;
+    reg [111:0] third;
     reg parity_next;
     reg [9:0] bound_next;
-    integer group;
+    integer g;
 
     always @(*) begin
         case (current_source)
             2'd1: current_next = head;
             2'd2: current_next = first_ready;
-            2'd3: current_next = {group_control, next_ready[79:0]};
+            2'd3: current_next = {third[111:80], next_ready[79:0]};
             default: current_next = next_ready;
         endcase
-        for (group = 1; group < GROUPS; group = group + 1) begin
-            copy_next[group] = (current_source == 2'd3 && group < 4) ? later_ready[(group < 4) ? group : 3][79:0] : current_next[79:0];
+        for (g = 0; g < GROUPS; g = g + 1) begin
+            copy_next[g] = current_next[79:0];
+        end
+        if (current_source == 2'd3 && GROUPS >= 3) begin
+            copy_next[1] = second;
+            copy_next[2] = third[79:0];
         end
         case (current_source)
             2'd1: parity_next = head_parity;
@@ -121,11 +116,37 @@ module pme_lane_compare #(
             control <= current_next[111:80];
             current_parity <= parity_next;
             bound <= bound_next;
-            copy[0] <= current_next[79:0];
-            for (group = 1; group < GROUPS; group = group + 1) begin
-                copy[group] <= copy_next[group];
+            for (g = 0; g < GROUPS; g = g + 1) begin
+                copy[g] <= copy_next[g];
             end
         end
+    end
+
+    // Second and third CHAIN segments, taken from the current segment as
+    // the chain test reaches them
+    wire second_clock;
+    wire third_clock;
+
+    pme_clock_gate u_second_gate (
+        .clk(clk),
+        .enable(second_capture),
+        .scan_en(scan_en),
+        .gclk(second_clock)
+    );
+
+    pme_clock_gate u_third_gate (
+        .clk(clk),
+        .enable(third_capture),
+        .scan_en(scan_en),
+        .gclk(third_clock)
+    );
+
+    always @(posedge second_clock) begin
+        second <= copy[0];
+    end
+
+    always @(posedge third_clock) begin
+        third <= {control, copy[0]};
     end
 
     always @(posedge head_clock) begin

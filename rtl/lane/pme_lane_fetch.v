@@ -7,6 +7,7 @@
 module pme_lane_fetch (
     input clk,
     input rst_n,
+    input scan_en,
     input entry_valid,
     input [34:0] entry,
     output entry_take,
@@ -88,12 +89,19 @@ module pme_lane_fetch (
         end
     end
 
-    always @(posedge clk) begin
-        if (entry_take) begin
-            prepared <= {descriptor[31], immediate, immediate_match, start_type, reach, bank_room,
-                         offset, first_half, span[19:5]};
-            prepared_tail <= {entry[32], entry[34:33], continues};
-        end
+    wire prepared_clock;
+
+    pme_clock_gate u_prepared_gate (
+        .clk(clk),
+        .enable(entry_take),
+        .scan_en(scan_en),
+        .gclk(prepared_clock)
+    );
+
+    always @(posedge prepared_clock) begin
+        prepared <= {descriptor[31], immediate, immediate_match, start_type, reach, bank_room,
+                     offset, first_half, span[19:5]};
+        prepared_tail <= {entry[32], entry[34:33], continues};
     end
 
     // Free slots begin at the sequencer's release point, or one slot
@@ -301,12 +309,18 @@ module pme_lane_fetch (
     genvar i;
     generate
         for (i = 0; i < 4; i = i + 1) begin : information
+            wire entry_clock;
             reg [86:0] value;
 
-            always @(posedge clk) begin
-                if (switch_row && (info_tail == i)) begin
-                    value <= info_in;
-                end
+            pme_clock_gate u_gate (
+                .clk(clk),
+                .enable(switch_row && (info_tail == i)),
+                .scan_en(scan_en),
+                .gclk(entry_clock)
+            );
+
+            always @(posedge entry_clock) begin
+                value <= info_in;
             end
 
             assign info[87 * i +: 87] = value;

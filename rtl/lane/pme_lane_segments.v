@@ -7,12 +7,13 @@ module pme_lane_segments (
     input [95:0] segment_data,
     input [3:0] next_index,
     output [95:0] next_segment,
-    output [3 * 96 - 1:0] later_segments,
-    output fifth_chain,
+    output [4:0] later_flags,
     output [95:0] first_segment
 );
 
     wire [96 * 16 - 1:0] store;
+    reg [95:0] selected;
+    integer s;
 
     genvar i;
     generate
@@ -35,41 +36,33 @@ module pme_lane_segments (
         end
     endgenerate
 
-    // Four segments from the next index on. Segment 4j + b sits in bank b,
-    // so each bank gives one of the four and a rotation puts them in order.
-    wire [1:0] first_bank = next_index[1:0];
-    wire [1:0] row = next_index[3:2];
-    wire [4 * 96 - 1:0] bank_out;
-    wire [4 * 96 - 1:0] ordered;
-
-    genvar b;
-    generate
-        for (b = 0; b < 4; b = b + 1) begin : bank
-            wire [1:0] bank_row = row + {1'b0, (b < first_bank)};
-
-            assign bank_out[96 * b +: 96] = store[96 * (4 * bank_row + b) +: 96];
+    always @(*) begin
+        selected = 96'd0;
+        for (s = 0; s < 16; s = s + 1) begin
+            if (next_index == s) begin
+                selected = store[96 * s +: 96];
+            end
         end
+    end
 
-        for (b = 0; b < 4; b = b + 1) begin : port
-            wire [1:0] source = first_bank + b;
-
-            assign ordered[96 * b +: 96] = bank_out[96 * source +: 96];
-        end
-    endgenerate
-
-    // CHAIN flag of the fifth segment, which ends a four-segment group
-    wire [3:0] fifth_index = next_index + 4'd4;
+    // CHAIN and LAST of the three segments after the next one, which tell
+    // how many CHAIN segments follow a head
+    wire [3:0] second_index = next_index + 4'd1;
+    wire [3:0] third_index = next_index + 4'd2;
+    wire [3:0] fourth_index = next_index + 4'd3;
     wire [15:0] chain_flags;
+    wire [15:0] last_flags;
 
     generate
         for (i = 0; i < 16; i = i + 1) begin : flag
             assign chain_flags[i] = store[96 * i + 86];
+            assign last_flags[i] = store[96 * i + 88];
         end
     endgenerate
 
-    assign next_segment = ordered[95:0];
-    assign later_segments = ordered[4 * 96 - 1:96];
-    assign fifth_chain = chain_flags[fifth_index];
+    assign later_flags = {chain_flags[fourth_index], last_flags[third_index], chain_flags[third_index],
+                          last_flags[second_index], chain_flags[second_index]};
+    assign next_segment = selected;
     assign first_segment = store[95:0];
 
 endmodule

@@ -4,9 +4,10 @@
 // may use, and the leftmost hit moves the search on. Everything except the
 // hit vector is worked out ahead, so the loop holds only compare, mask,
 // reduction and the final select of the next window, segment and masks.
-// A floating piece of three or four CHAIN segments whose head hits lie in
-// the window's first 16 offsets is tested whole, eight starts a cycle, with
-// each group of comparator columns holding one of its CHAIN segments.
+// Once a window has tested a piece's third CHAIN segment, a later window
+// whose starts lie in its first 16 offsets tests the first three CHAIN
+// segments together, eight starts a cycle, from copies kept in the
+// comparator array.
 module pme_lane_sequencer #(
     parameter COMPARE_OFFSETS = 32
 ) (
@@ -19,11 +20,11 @@ module pme_lane_sequencer #(
     input [31:0] head_control,
     input parity_error,
     input [95:0] next_segment,
-    input [3 * 96 - 1:0] later_segments,
-    input fifth_chain,
+    input [4:0] later_flags,
     input [95:0] first_segment,
     output [3:0] next_index,
-    output group_four,
+    output second_capture,
+    output third_capture,
     output current_load,
     output [1:0] current_source,
     output head_load,
@@ -121,6 +122,7 @@ module pme_lane_sequencer #(
     pme_lane_fetch u_fetch (
         .clk(clk),
         .rst_n(rst_n),
+        .scan_en(scan_en),
         .entry_valid(entry_valid),
         .entry(entry),
         .entry_take(entry_take),
@@ -178,8 +180,7 @@ module pme_lane_sequencer #(
     reg [3:0] chain_step;
     reg [5:0] start_at;
     reg [C - 1:0] live;
-    reg [2:0] group_used;
-    reg [1:0] group_words;
+    reg captured;
     reg signed [21:0] row_left;
     reg signed [21:0] limit;
     reg limit_high;
@@ -222,14 +223,12 @@ module pme_lane_sequencer #(
 
     wire [5:0] first_offset = {3'd0, next_offset};
 
-    // Group test. Column groups 1 to 3 take the piece's CHAIN segments 2 to
-    // 4, so the hit of column k < 8 holds only with those of k + 8, k + 16
-    // and k + 24, and a hit ends the piece further on.
-    localparam GROUP_TEST = (C >= 32);
+    // Group test. Column groups 1 and 2 take the piece's second and third
+    // CHAIN segments, so the hit of column k < 8 holds only with those of
+    // k + 8 and k + 16, and a hit ends the third segment 16 bytes further on.
+    localparam GROUP_TEST = (C >= 24);
     wire in_group = (mode == MODE_GROUP);
-    wire [2:0] groups_on = in_group ? group_used : 3'd0;
-    wire [1:0] words_on = in_group ? group_words : 2'd0;
-    wire [5:0] step_length = {1'b0, words_on, 3'd0} + {2'd0, current_length};
+    wire [5:0] step_length = {1'b0, in_group, 4'd0} + {2'd0, current_length};
 
     // Position masks from registered distances
     reg [C - 1:0] walk_window;
@@ -265,8 +264,7 @@ module pme_lane_sequencer #(
         group_hits = hits;
         if (GROUP_TEST) begin
             for (i = 0; i < 8; i = i + 1) begin
-                group_hits[i] = hits[i] && (hits[i + 8] || !groups_on[0]) && (hits[i + 16] || !groups_on[1]) &&
-                                (hits[(i + 24) % C] || !groups_on[2]);
+                group_hits[i] = hits[i] && ((hits[i + 8] && hits[(i + 16) % C]) || !in_group);
             end
         end
     end
@@ -345,23 +343,22 @@ module pme_lane_sequencer #(
     wire run = active && result_space &&
                (pending ? ready_advance : (chain_like ? ready_shift : (ready_shift && ready_advance)));
 
-    // A floating head goes to a group test with three or four CHAIN
-    // segments, every start of the window in its first 16 offsets and
-    // sound parity on the segments that the test loads
-    wire [95:0] second_segment = later_segments[95:0];
-    wire [95:0] third_segment = later_segments[191:96];
-    wire [95:0] fourth_segment = later_segments[287:192];
-    wire chain_two = chain_on && second_segment[86] && !next_segment[88];
-    wire chain_three = chain_two && third_segment[86] && !second_segment[88];
-    wire chain_four = chain_three && fourth_segment[86] && !third_segment[88];
-    wire chain_five = chain_four && fifth_chain && !fourth_segment[88];
-    wire group_parity = (^next_segment) || (^second_segment) || (^third_segment) ||
-                        (chain_four && (^fourth_segment));
-    wire starts_low = GROUP_TEST && !limit_window[GROUP_TEST ? 16 : 0];
-    wire group_fit = starts_low && chain_three && !chain_five && !group_parity;
+    // A floating head goes to a group test once the piece's second and third
+    // CHAIN segments are captured, with the window's starts in its first 16
+    // offsets, or its first 8 when a fourth CHAIN segment follows, since that
+    // one is tested from the survivors of the first 8 alone
+    wire chain_two = chain_on && later_flags[0] && !next_segment[88];
+    wire chain_three = chain_two && later_flags[2] && !later_flags[1];
+    wire chain_four = chain_three && later_flags[4] && !later_flags[3];
+    wire starts_low = GROUP_TEST && !limit_window[GROUP_TEST ? (chain_four ? 8 : 16) : 0];
+    wire group_fit = captured && chain_three && starts_low;
     wire group_more = |live[15:8];
 
-    assign group_four = chain_four;
+    // The copies are taken while the copy in use holds the segment, and kept
+    // for the piece until it is found or the row ends
+    wire chain_floating = active && (mode == MODE_CHAIN) && floating && !captured;
+    assign second_capture = chain_floating && (chain_step == 4'd2);
+    assign third_capture = chain_floating && (chain_step == 4'd3);
 
     // Step outcome. Everything but the hit vector is known early in the
     // cycle, so the outcome is worked out for no hit, a hit that leaves the
@@ -516,7 +513,7 @@ module pme_lane_sequencer #(
     // Window and segment controls
     assign window_load = flags[F_WINDOW_LOAD];
     assign window_source = any ? window_source_hit : window_source_miss;
-    assign save_load = flags[F_ENTER];
+    assign save_load = active && (mode == MODE_SEARCH) && !pending;
     assign read_slot = (lines_done && row_valid) ? next_start[1:0] : read_ptr[1:0];
     assign read_word = lines_done ? next_word : read_off;
     assign current_load = any ? current_load_hit : current_load_miss;
@@ -760,6 +757,7 @@ module pme_lane_sequencer #(
             chain_step <= 4'd0;
             live <= first_point;
             start_at <= first_offset;
+            captured <= 1'b0;
             row_last <= next_last;
             row_batch <= next_batch;
             row_continues <= next_continues;
@@ -770,10 +768,8 @@ module pme_lane_sequencer #(
                 mode <= MODE_GROUP;
                 floating <= 1'b1;
                 chain_step <= 4'd1;
-                segment <= segment + (chain_four ? 4'd4 : 4'd3);
+                segment <= segment + 4'd3;
                 live <= step_hits;
-                group_used <= chain_four ? 3'b111 : 3'b011;
-                group_words <= chain_four ? 2'd3 : 2'd2;
             end else if (flags[F_ENTER] || flags[F_WALK_ENTER]) begin
                 mode <= MODE_CHAIN;
                 floating <= flags[F_ENTER];
@@ -784,9 +780,12 @@ module pme_lane_sequencer #(
                 chain_step <= chain_step + 4'd1;
                 live <= {{(C - 8){1'b0}}, live[15:8]};
             end else if (flags[F_CHAIN_NEXT]) begin
+                // After a group test the fourth CHAIN segment lies 16
+                // columns on from the survivors, once the window shifts
+                mode <= MODE_CHAIN;
                 chain_step <= chain_step + 4'd1;
                 segment <= segment + 4'd1;
-                live <= step_hits;
+                live <= in_group ? (step_hits << 16) : step_hits;
             end else if (flags[F_FOUND]) begin
                 mode <= next_anchor_end ? MODE_WALK : MODE_SEARCH;
                 chain_step <= 4'd0;
@@ -803,6 +802,12 @@ module pme_lane_sequencer #(
 
             if (flags[F_ENTER]) begin
                 head_segment <= segment;
+            end
+
+            if (finish || flags[F_FOUND]) begin
+                captured <= 1'b0;
+            end else if (third_capture) begin
+                captured <= 1'b1;
             end
 
             if (carry_row) begin

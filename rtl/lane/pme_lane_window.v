@@ -5,7 +5,7 @@
 // 8-byte words, and is reloaded in one step: by COMPARE_OFFSETS bytes from
 // the ring, by one 8-byte word for a chain test, with the row's first eight
 // words from the word that holds its first byte, or from the copy of the next
-// window saved as a chain test starts. The row's start offset inside its
+// window saved in every step of a head search. The row's start offset inside its
 // first word is handled by the masks, so no byte rotation sits in front of
 // the comparators.
 module pme_lane_window #(
@@ -95,13 +95,12 @@ module pme_lane_window #(
     wire [255:0] odd_read = read_slot[1] ? odd1 : odd0;
     wire [511:0] stream = read_slot[0] ? {even_read, odd_read} : {odd_read, even_read};
 
-    // Words from the read word on
-    wire [511:0] stream_from_word = stream >> (64 * read_word);
-    wire [64 * STEP - 1:0] fresh = stream_from_word[64 * STEP - 1:0];
-
-    // A new row's eight words can reach into the third half-line
+    // Eight words from the read word on, which reach into a third half-line
+    // when the read word is not the first
     wire [255:0] third_read = read_slot[0] ? (read_slot[1] ? odd0 : odd1) : (read_slot[1] ? even0 : even1);
-    wire [767:0] row_stream = {third_read, stream} >> (64 * read_word);
+    wire [767:0] stream_from_word = {third_read, stream} >> (64 * read_word);
+    wire [511:0] row_stream = stream_from_word[511:0];
+    wire [64 * STEP - 1:0] fresh = stream_from_word[64 * STEP - 1:0];
 
     // Window
     reg [511:0] window;
@@ -119,19 +118,28 @@ module pme_lane_window #(
         endcase
     end
 
-    // The window and its saved copy load on the segment step's own outcome,
-    // which arrives too late for a clock gate's enable once the gate sits
-    // ahead of its registers in the tree, so they take plain enables.
+    // The window loads on the segment step's own outcome, which arrives too
+    // late for a clock gate's enable once the gate sits ahead of its
+    // registers in the tree, so it takes a plain enable. The saved copy is
+    // read only after a chain test has started from a head search, so it
+    // loads in every step of the search, which is known early.
     always @(posedge clk) begin
         if (window_load) begin
             window <= window_next;
         end
     end
 
-    always @(posedge clk) begin
-        if (save_load) begin
-            saved <= advanced;
-        end
+    wire saved_clock;
+
+    pme_clock_gate u_saved_gate (
+        .clk(clk),
+        .enable(save_load),
+        .scan_en(scan_en),
+        .gclk(saved_clock)
+    );
+
+    always @(posedge saved_clock) begin
+        saved <= advanced;
     end
 
     assign window_bytes = window[(COMPARE_OFFSETS + 7) * 8 - 1:0];
