@@ -220,7 +220,7 @@
      pieces = group_pieces(segments)
      steps = 0
  
-@@ -421,13 +422,121 @@
+@@ -421,13 +422,131 @@
      for piece in pieces:
          if piece is prefix or piece is suffix:
              continue
@@ -232,11 +232,6 @@
      return True, steps
  
  
-+def piece_whole(piece, read, start):
-+    return all(segment_hits(segment, read, start + SEGMENT_BYTES * index)
-+               for index, segment in enumerate(piece.segments))
-+
-+
 +def lane_steps(segments, data, grid=0, early_exit=True, offsets=COMPARE_OFFSETS):
 +    """Match bit and step count of the lane's sequencer for one valid row.
 +
@@ -285,6 +280,7 @@
 +        # past n - LEN in the first stepping.
 +        last_start = size - head.remain
 +        stop = size - (head.remain if early_exit else head.length)
++        captured = False
 +        while True:
 +            steps += 1
 +            low = max(position, base)
@@ -297,15 +293,18 @@
 +                position = base
 +                continue
 +
-+            # Chain tests shift the window one word each. A piece of three or
-+            # four CHAIN segments whose starts in this window all lie in its
-+            # first 16 offsets is tested whole instead, eight starts a step,
-+            # and the window shifts one word more for the second eight. Once
-+            # every head hit has failed, the row ends where the done term of
-+            # this window would end it, and the search goes on in the next.
-+            shift = len(piece.segments) - 1
-+            if shift in (3, 4) and last_start - base < 2 * SEGMENT_BYTES:
-+                shift = 1
++            # Chain tests shift the window one word each. Once a window has
++            # tested the piece's third CHAIN segment, a later window whose
++            # starts lie in its first 16 offsets, or its first 8 with a fourth
++            # CHAIN segment, tests the first three together, eight starts a
++            # step, with one more word of shift for the second eight. A fourth
++            # and later CHAIN segment follow one a step from the survivors.
++            # Once every head hit has failed, the row ends where the done term
++            # of this window would end it, and the search goes on in the next.
++            chains = len(piece.segments) - 1
++            reach = SEGMENT_BYTES * (2 if chains == 3 else 1)
++            if captured and chains >= 3 and last_start - base < reach:
++                shift = 0
 +                for group in range(2):
 +                    starts = [start for start in candidates
 +                              if base + SEGMENT_BYTES * group <= start < base + SEGMENT_BYTES * (group + 1)]
@@ -313,13 +312,24 @@
 +                        break
 +                    shift = group + 1
 +                    steps += 1
-+                    starts = [start for start in starts if piece_whole(piece, read, start)]
++                    starts = [start for start in starts
++                              if all(segment_hits(segment, read, start + SEGMENT_BYTES * index)
++                                     for index, segment in enumerate(piece.segments[:4]))]
 +                    if starts:
 +                        break
 +                candidates = starts
++                for index, segment in enumerate(piece.segments[4:], 4):
++                    if not candidates:
++                        break
++                    steps += 1
++                    shift += 1
++                    candidates = [start for start in candidates
++                                  if segment_hits(segment, read, start + SEGMENT_BYTES * index)]
 +            else:
++                shift = chains
 +                for index, segment in enumerate(piece.segments[1:], 1):
 +                    steps += 1
++                    captured = captured or index == 3
 +                    candidates = [start for start in candidates
 +                                  if segment_hits(segment, read, start + SEGMENT_BYTES * index)]
 +                    if not candidates:
@@ -445,7 +455,7 @@
 +    sys.exit(main())
 --- a/rtl/lane/pme_lane.v
 +++ b/rtl/lane/pme_lane.v
-@@ -213,7 +213,6 @@
+@@ -212,7 +212,6 @@
      wire [COMPARE_OFFSETS - 1:0] hits;
      wire [31:0] current_control;
      wire [31:0] head_control;
@@ -453,15 +463,15 @@
      wire parity_error;
      wire current_load;
      wire [1:0] current_source;
-@@ -234,7 +233,6 @@
-         .head_load(head_load),
+@@ -233,7 +232,6 @@
+         .third_capture(third_capture),
          .hits(hits),
          .current_control(current_control),
 -        .current_bound(current_bound),
          .head_control(head_control),
          .parity_error(parity_error)
      );
-@@ -255,7 +253,6 @@
+@@ -254,7 +252,6 @@
          .scan_en(scan_en),
          .hits(hits),
          .current_control(current_control),
@@ -472,16 +482,16 @@
 --- a/rtl/lane/pme_lane_compare.v
 +++ b/rtl/lane/pme_lane_compare.v
 @@ -21,7 +21,6 @@
-     input head_load,
+     input third_capture,
      output [COMPARE_OFFSETS - 1:0] hits,
      output [31:0] current_control,
 -    output [9:0] current_bound,
      output [31:0] head_control,
      output parity_error
  );
-@@ -59,11 +58,6 @@
-     // A group test keeps the control word of the piece's last segment
-     wire [31:0] group_control = group_four ? later_ready[3][111:80] : later_ready[2][111:80];
+@@ -48,11 +47,6 @@
+     wire [111:0] next_ready = prepare(next_segment);
+     wire [111:0] first_ready = prepare(first_segment);
  
 -    // Window width less the pattern length after the segment, the bound of
 -    // a floating head's done term
@@ -491,7 +501,7 @@
      // Parity of each source word, kept with the segment in use. The trees
      // read all 96 bits of every stored segment that reaches the comparators.
      wire next_parity = ^next_segment;
-@@ -73,7 +67,6 @@
+@@ -62,7 +56,6 @@
      wire head_clock;
      reg [111:0] head;
      reg head_parity;
@@ -499,19 +509,21 @@
  
      pme_clock_gate u_head_gate (
          .clk(clk),
-@@ -86,11 +79,9 @@
+@@ -75,13 +68,11 @@
      reg [31:0] control;
      reg [79:0] copy [0:GROUPS - 1];
      reg current_parity;
 -    reg [9:0] bound;
      reg [111:0] current_next;
-     reg [79:0] copy_next [1:GROUPS - 1];
+     reg [79:0] copy_next [0:GROUPS - 1];
+     reg [79:0] second;
+     reg [111:0] third;
      reg parity_next;
 -    reg [9:0] bound_next;
-     integer group;
+     integer g;
  
      always @(*) begin
-@@ -108,11 +99,6 @@
+@@ -103,11 +94,6 @@
              2'd2: parity_next = first_parity;
              default: parity_next = next_parity;
          endcase
@@ -523,15 +535,15 @@
      end
  
      // Loaded on the segment step's outcome, too late for a clock gate's enable
-@@ -120,7 +106,6 @@
+@@ -115,7 +101,6 @@
          if (current_load) begin
              control <= current_next[111:80];
              current_parity <= parity_next;
 -            bound <= bound_next;
-             copy[0] <= current_next[79:0];
-             for (group = 1; group < GROUPS; group = group + 1) begin
-                 copy[group] <= copy_next[group];
-@@ -131,11 +116,9 @@
+             for (g = 0; g < GROUPS; g = g + 1) begin
+                 copy[g] <= copy_next[g];
+             end
+@@ -152,11 +137,9 @@
      always @(posedge head_clock) begin
          head <= {control, copy[0]};
          head_parity <= current_parity;
@@ -545,7 +557,7 @@
  
 --- a/rtl/lane/pme_lane_sequencer.v
 +++ b/rtl/lane/pme_lane_sequencer.v
-@@ -15,7 +15,6 @@
+@@ -16,7 +16,6 @@
      input scan_en,
      input [COMPARE_OFFSETS - 1:0] hits,
      input [31:0] current_control,
@@ -553,7 +565,7 @@
      input [31:0] head_control,
      input parity_error,
      input [95:0] next_segment,
-@@ -202,7 +201,6 @@
+@@ -203,7 +202,6 @@
  
      // Current and next segment fields
      wire [3:0] current_length = current_control[11:8];
@@ -561,7 +573,7 @@
      wire current_last = current_control[24];
      wire chain_on = next_segment[86] && !current_last;
      wire next_anchor_end = next_segment[85];
-@@ -211,14 +209,11 @@
+@@ -212,14 +210,11 @@
  
      assign next_index = segment + 4'd1;
  

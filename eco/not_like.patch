@@ -347,7 +347,7 @@
      count = len(segments)
 --- a/rtl/lane/pme_lane_sequencer.v
 +++ b/rtl/lane/pme_lane_sequencer.v
-@@ -807,9 +807,12 @@
+@@ -812,9 +812,12 @@
          end
      end
  
