@@ -211,6 +211,15 @@ if {$top_run && [dict size $view_cells] == [llength $levels]} {
             }
         }
     }
+
+    # The sign-off tool's sdc.tcl, sourced by the top's SDC, records each port
+    # given a reference pin by its handle and refuses that handle any later
+    # input delay. The next link frees the top's ports and clears their
+    # delays, and a partition port can be allocated at a freed address, so the
+    # record is dropped along with the top.
+    if {[info exists ::clock_arrival::referenced]} {
+        set ::clock_arrival::referenced {}
+    }
 } elseif {$top_run} {
     report FAIL top.views "a view is missing, so the top is not timed"
     set top_run 0
