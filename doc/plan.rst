@@ -68,11 +68,14 @@ sequencer keeps the row's position and segment pointer.
   at every head hit in the window, 8 bytes further on each time, and keeps the
   leftmost hit that survives all of them. If none survives, the search goes on
   in the next window.
-* Group test. When the piece has three or four CHAIN segments and every start
-  that the window may still hold lies in its first 16 offsets, the column
-  groups 1 to 3 take CHAIN segments 2 to 4 in place of copies of the first.
-  Columns 0 to 7 then test the whole piece, up to 32 bytes, at eight starts in
-  one cycle, and one more cycle covers starts 8 to 15.
+* Group test. The comparator array keeps a copy of the piece's second and
+  third CHAIN segments once a chain test has reached the third. In a later
+  window whose remaining starts all lie in its first 16 offsets (its first 8
+  when a fourth CHAIN segment follows), column groups 1 and 2 take those
+  copies while group 0 takes the first CHAIN segment. Columns 0 to 7 then test
+  the head's three CHAIN segments at eight starts in one cycle, one more cycle
+  covers starts 8 to 15, and any further CHAIN segment is tested one a cycle
+  from the survivors.
 
 A row's first window starts at the 8-byte word that holds its first byte, and
 later windows follow 32 bytes apart. The row load therefore reads up to three
@@ -82,25 +85,31 @@ Its distances (bytes left, the limit and the room left in the bank) are
 counted from that word.
 
 A row of ``n`` bytes and ``s`` segments settles in at most ``ceil(n / 32) + s +
-1`` cycles. A pattern with CHAIN segments spends one extra cycle for each CHAIN
-segment that it tests in a window that holds a head hit. Once every head hit of
-a window has failed, the search goes on in the next window, or the row ends
-there if the head no longer fits. On a row of up to 64 bytes a piece with CHAIN
-segments has at most two windows of starts, since its REMAIN is at least 9. With
-one or two CHAIN segments two windows of ``1 + c`` cycles fit the bound. With
-three or four, the second window holds only the first 15 starts, so its group
-test takes at most three cycles with the head's, and with five or more the piece
-fits in one window. The group test loads its segments only when all of them
-have sound parity, so a bad segment is found exactly where the one-a-cycle
-test would find it. '%Complaints about the food%' (three CHAIN segments) on
-64-byte rows with false hits at bytes 0 and 32 takes 4 cycles in the first
-window and 2 in the second, 6 in all against a bound of 7.
+1`` cycles. A row's cycles run from its first compare to its decision, and the
+next row's first window loads in the cycle of that decision. A pattern with
+CHAIN segments spends one extra cycle for each CHAIN segment that it tests in a
+window that holds a head hit. Once every head hit of a window has failed, the
+search goes on in the next window, or the row ends there if the head no longer
+fits.
+
+On a row of up to 64 bytes a piece with ``c`` CHAIN segments has at most two
+windows of starts, since its REMAIN is at least 9, and the bound leaves ``c +
+4`` cycles for two windows. A first window that fails at CHAIN segment ``f``
+takes ``1 + f`` cycles. With ``f`` of 2 or less the second window's ``1 + c``
+fit. With ``f`` of 3 or more the copies are kept, and the second window holds
+at most the first 15 starts (the first 7 with four or more CHAIN segments), so
+its head and group test take at most three cycles, or ``c - 1`` with four or
+more. '%Complaints about the food%' (three CHAIN segments) on 64-byte rows with
+false hits at bytes 0 and 32 takes 4 cycles in the first window and 2 in the
+second, 6 in all against a bound of 7. The group test uses only segments that
+an earlier cycle has tested, so a bad segment is found exactly where the
+one-a-cycle test would find it.
 
 The listed miss against the requirement is a floating piece with CHAIN
 segments and false head hits in several windows of a row over 64 bytes. It
 takes at most ``w * (1 + c) + s + 1`` cycles, for ``w`` windows that the row
 touches and ``c`` CHAIN segments. ``'%aaaaaaaab%'`` against a 256-byte row of
-``a`` takes 17 cycles, where the bound gives 11.
+``a`` takes 16 cycles, where the bound gives 11.
 
 Offsets FIFO
 ------------
@@ -217,7 +226,7 @@ size, so chunks of one, two and three rows of 64 bytes run at about 24, 41 and
 55 bytes a cycle (record function-2).
 
 The one case that exceeds the bound is a floating piece with CHAIN segments
-and false head hits in several windows. Take ``'%Complaints%'``, which is
+and false head hits in several windows of a row over 64 bytes. Take ``'%Complaints%'``, which is
 ``Complain`` with the CHAIN segment ``ts`` (``s = 2``, ``c = 1``), against a
 128-byte row that holds ``Complained`` at bytes 4, 36 and 68 and
 ``Complaints`` at byte 100.
@@ -235,8 +244,8 @@ Cycle  Window      Test                             Outcome
 8      96 to 127   ``ts`` at 108                    passes, row matches
 =====  ==========  ===============================  ===================
 
-With the bound's extra cycle the row takes 9 cycles, where the bound gives ``4
-+ 2 + 1 = 7``. Without the three false hits it would take 6. Such rows slow
+The row takes 8 cycles, where the bound gives ``4 + 2 + 1 = 7``. Without the
+three false hits it would take 5. Such rows slow
 their lane but do not change a result, and the sustained workload has none.
 
 We check the bound row by row with ``make settle-bound``. A probe bound into
@@ -1196,8 +1205,11 @@ workload on rate   the workload run on 64-byte rows against ``'%ab%e%'``, 24
                    Then ``'%Complaints%'`` on 64-byte rows with ``Complained``
                    at bytes 4 and 36, and on the example row of the settle
                    bound. The result words, timed over whole rounds of the
-                   four lanes, must show 5 and 9 cycles a row in each lane,
-                   within 1%
+                   four lanes, must show at most 5 and 9 cycles a row in
+                   each lane, within 1%. Then the settle_chain case: 64-byte
+                   rows 8, 24 and 31 bytes into a line and on the grid, with
+                   one to four CHAIN segments and false hits in both
+                   windows, each chunk within its own bound
 reset_core,        each reset alone and both together, at the minimum length,
 reset_apb,         in mid-traffic and from a random start, with an access in the
 reset_both         first cycle after each reset ends and the case run again

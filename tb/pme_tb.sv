@@ -2111,7 +2111,7 @@ module pme_tb;
 
     // Against '%Complaints%' the lanes are the limit, so the result words
     // give their rate. The settle bound ceil(n / 32) + s + 1 is 5 cycles for
-    // the 64-byte rows, and the plan's 128-byte example row takes 9, the
+    // the 64-byte rows, and the plan's 128-byte example row may take 9, the
     // listed miss. The 1% is the workload run's allowance, here for the
     // lanes' turns between banks.
     task automatic settle_rate_test();
