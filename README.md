@@ -23,9 +23,11 @@ by `git pull` to b4131d5 before the top's flow started, then the release
 bars at every level, of which the partitions' had passed and the others
 were still running when this was recorded. It is the first layout of the four RTL mends of record
 function-2 (the offsets FIFO's depth, null rows at full rate, the resumed
-CHAIN test and the APB side's view of `rst_n`). Later commits change tests,
-patches' context and records only, so the layout of b4131d5 is the layout
-of the RTL at the head of the tree.
+CHAIN test and the APB side's view of `rst_n`). The lane's RTL has changed
+since b4131d5 (the settle mend of record settle-chain-2, from 48062a1 on),
+so release 1.2's layout is of the RTL at b4131d5, and no layout of the head
+of the tree has been built yet. Every figure below that names route-14 is
+of that earlier RTL.
 
 The lane and the manager are signed off. The top passes every check but
 the drop check, which loads each partition at one point (a fault of the
@@ -36,9 +38,9 @@ miss, faults of the sign-off command itself (that drop check, and the
 frozen check's M1 via count at the respin lane and its stop at the respin
 top), in the project's own flat timing the slew across the partition pins
 and the plan's own clock window checks, the SS run of the project's check
-of the views' clock latency, which stopped with an error, and the settle
-bound on two kinds of rows of up to 64 bytes against patterns with CHAIN
-segments.
+of the views' clock latency, which stopped with an error. The settle bound
+on rows of up to 64 bytes, which route-14's lane missed on two kinds of
+rows, is mended in the RTL but not yet laid out.
 
 | Run | Sign-off | Release bars | What is open |
 |---|---|---|---|
@@ -86,7 +88,7 @@ run.
 | Static IR drop within 3% per rail (1% a partition, 2% the top) | lane 0.83% and manager 0.82% (pass); top by the own check with each partition's current at its feed crossings 10.12 mV VDD (1.61%) and 9.30 mV VSS (1.48%); the shares add to 2.44%. The sign-off check reads 9.36% and 9.07% at the top because it loads each partition at one point (a fault of the check, listed) | [route-14](runs/route-14.rst) |
 | Spare cells at least 2%, within 20 um | routed: lane 2.19% (15.8 um), manager 2.36% (16.6 um); every spare flop on a working leaf and a chain | [route-14](runs/route-14.rst) |
 | 64 bytes per cycle on 64-byte rows | 64.0 on the workload, also with null rows among them. The rate holds on chunks of at least four rows; a chunk costs about three cycles, so chunks of one, two and three rows run at about 24, 41 and 55 bytes a cycle | [function-2](runs/function-2.rst) |
-| A row of n bytes and s segments settles in at most ceil(n/32)+s+1 cycles | held on the workload and the rate case; missed on chained pieces (listed): 64-byte rows 24 bytes into a line against `'%Complaints%'` take 5.97 cycles (bound 5), rows against `'%Complaints about the food%'` (three CHAIN segments) 8.00 (bound 7), and the plan's 128-byte example 8 (bound 7) | [settle-chain-1](runs/runs.rst) |
+| A row of n bytes and s segments settles in at most ceil(n/32)+s+1 cycles | RTL at 48062a1: every row of up to 64 bytes holds, 18,872 rows judged one by one (`make settle-bound`); the settle_chain chunks take 4.02, 4.02, 6.00, 6.00, 6.95 and 6.95 cycles a row against 5, 5, 7, 6, 7 and 8. Rows over 64 bytes with chained pieces and false head hits in several windows can exceed it (the plan's listed miss): the plan's 128-byte example takes 8 (bound 7), `'%aaaaaaaab%'` on 256 bytes 16 (bound 11). Not yet laid out | [settle-chain-2](runs/settle-chain-2.rst) |
 | Result word at most six cycles after its decision | every clean word in 5 cycles in every bench run on the RTL (scripts/latency_check.sh) | [ci-30](runs/runs.rst) |
 | Cells: lane 24,000, manager 18,000, top 9,000 (estimates) | synthesized 29,037, 20,350 and 6,430 | [route-14](runs/route-14.rst) |
 | Coverage 90% of lines and branches | lane 99.4% and 99.2%, manager 99.7% and 99.8%, top 99.5% and 99.3% | [route-14](runs/route-14.rst) |
@@ -127,14 +129,12 @@ Open, each listed in `signoff/pending` with its figure:
   a spare AOI22 on that flop's output net, which also starts this path. No
   fix has been tried; the next is to take the flop's value from the branch
   with the most slack;
-- the settle bound on chained pieces in rows of up to 64 bytes
-  (`make settle-misses`): rows that start off the 32-byte grid touch one
-  window more, and each window with a head hit spends a cycle on every
-  CHAIN segment that it tests, so 64-byte rows 24 bytes into a line take
-  5.97 cycles against `'%Complaints%'` (bound 5), and rows with three CHAIN
-  segments 8.00 (bound 7). The plan lists the same case on longer rows. A
-  mend needs a first window that starts at the row's first word and more
-  than one CHAIN segment tested in a cycle, and has not been tried;
+- the layout of the settle mend: the lane's first window now starts at the
+  row's first word and pieces of three or more CHAIN segments use a group
+  test (`runs/settle-chain-2.rst`). Its RTL passes the bench, the rate run's
+  settle_chain chunks and `make settle-bound`, and its synthesized lane
+  fills 46.7% of the frozen outline, but no level has been laid out from it
+  yet;
 - flat slew across the partition pins: 19 pins over the 320 ps limit at SS
   (7 at FF), worst 657.6 ps at a lane's input hold buffer. They sit on the
   lanes' input nets, where a pipe register's inverter in the top drives the
@@ -154,9 +154,14 @@ Open, each listed in `signoff/pending` with its figure:
   `runs/top-3.rst`). Lane 0's pin lands about 7 ps before its target,
   where the trim runs out of range;
 - the project's check of the views' clock latency: its SS run stopped with
-  an STA error in the script after the lane's insertion line, so the SS
-  comparison of view and netlist was not made in route-14; TT and FF pass
-  (`runs/route-14.rst`);
+  an STA error in route-14, so the SS comparison of view and netlist was
+  not made there; TT and FF pass (`runs/route-14.rst`). The cause is a list
+  of ports with a reference-pin input delay, kept by the sign-off's SDC
+  helper, whose stale entries survive the script's second link. The script
+  now clears that list after the top's figures (95a544c), and all three
+  corners pass on route-14's databases with it; the release build has not
+  run it yet. The clear relies on the name of a variable inside that
+  helper;
 - faults of the sign-off command, each with the smallest own check standing
   in: the drop check's point load of each partition at the top
   (`scripts/top_drop.tcl`), the frozen check's count of new M1 vias at the
