@@ -668,13 +668,18 @@ def settle_chain():
     and the fourth chunk's the last of two (bound 6). The last two chunks
     start 31 bytes into a line, so that the second window's starts reach
     past its first eight offsets: three CHAIN segments with hits at 0 and 38
-    (bound 7), and four with hits at 0 and 30 (bound 8).
+    (bound 7), and four with hits at 0 and 30 (bound 8). In the last chunk a
+    32-byte piece fails its third CHAIN segment in the first window and is
+    found by the group test 0 to 7 bytes into the second, with the next
+    piece right after it in the same window, so that the match bit depends
+    on where the group test puts the next start.
     """
     case = Case("settle_chain", 13)
     case.pattern(0, b"%Complaints%")
     case.pattern(1, b"%Complaints about the food%")
     case.pattern(2, b"%Complaints about!%")
     case.pattern(3, b"%Complaints about the food in here%")
+    case.pattern(4, b"%Complaints about the food, again%!?%")
 
     def row(literal, positions):
         data = bytearray(b"x" * 64)
@@ -689,6 +694,13 @@ def settle_chain():
     case.chunk(2, [row(b"Complaints about?", (0, 32)) for _ in range(rows)])
     case.chunk(1, [Row(b"x" * 31)] + [row(b"Complaints about the foox", (0, 38)) for _ in range(rows)])
     case.chunk(3, [Row(b"x" * 31)] + [row(b"Complaints about the food in herx", (0, 30)) for _ in range(rows)])
+
+    again = []
+    for index in range(rows):
+        gap = index % 8
+        data = b"Complaints about the food, agaiX" + b"x" * gap + b"Complaints about the food, again!?"
+        again.append(Row(data + b"x" * (-len(data) % 8), expect=True))
+    case.chunk(4, again)
     return case
 
 
