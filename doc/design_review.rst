@@ -307,3 +307,61 @@ figures with small netlists of its own.
      - Chains are built per clock domain (plan, Scan), so no chain crosses
        between the clocks. No change.
      - scan shift simulation; sign-off's shift mode
+
+The lane's settle mend (first window at the row's first word and the group
+test) changed the sequencer and the plan's settle argument, and was reviewed
+in the same way. The review worked rows of 1 to 64 bytes at every place in a
+line against patterns of one to five CHAIN segments, several pieces, prefixes
+and suffixes, wildcards, folding and rows across banks, on the plan and on
+copies of the RTL.
+
+.. list-table:: Findings of the settle mend's review
+   :header-rows: 1
+   :widths: 5 34 8 33 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A 136-byte row decided after 4 cycles, then a 64-byte row 5 bytes into
+       its line against '%aaaaaaaaaaaaaaaaaaaaaaaab%': the fetcher reads the
+       short row's third half-line only after the early decision, so the row
+       waits a cycle and takes 8 cycles against a bound of 7. The row-by-row
+       check left ring waits out and passed it.
+     - serious
+     - The check now counts the lane's own waits. The lane itself is not
+       mended; the miss is listed.
+     - ``make settle-bound`` (settle_after case)
+   * - S2
+     - A false head hit in one window of a row over 64 bytes already exceeds
+       the bound ('%Complaints about the food in here%', 105 bytes, 11
+       cycles against 10), where the plan's listed miss named false hits in
+       several windows.
+     - minor
+     - The listed miss names a false head hit in a row over 64 bytes, with
+       this example.
+     - step model of the second stepping
+   * - S3
+     - The mend grew the lane's synthesis by 150 um² in the frozen outline,
+       to 47.9% by the plan's own sum against the specification's 46%.
+     - minor
+     - The plan gives the figure and what keeping 46% would cost (a die over
+       its limit). The floorplan check's band of two points holds.
+     - floorplan check
+   * - S4
+     - The rate run allowed 5 and 9 cycles a row, where the lane takes 4 and
+       8, so a lane that lost a cycle a row would still pass.
+     - minor
+     - The run holds the lanes to 4 and 8 cycles within 1%.
+     - run ``workload +case=rate``
+   * - S5
+     - "Later windows follow 32 bytes apart" does not hold once a chain test
+       has moved the window ('%abcdefghi%z%' on a 64-byte row searches
+       windows at bytes 0, 8 and 40).
+     - none
+     - The plan says that each CHAIN test moves the window a word and the
+       next piece carries on from there, and the miss's ``w`` counts the
+       windows searched.
+     - none needed

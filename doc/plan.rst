@@ -77,10 +77,12 @@ sequencer keeps the row's position and segment pointer.
   covers starts 8 to 15, and any further CHAIN segment is tested one a cycle
   from the survivors.
 
-A row's first window starts at the 8-byte word that holds its first byte, and
-later windows follow 32 bytes apart. The row load therefore reads up to three
-half-lines of the ring, shifted by zero to three words. A row of ``n`` bytes
-that starts ``o`` bytes into its word touches ``ceil((n + o) / 32)`` windows.
+A row's first window starts at the 8-byte word that holds its first byte. The
+window moves 32 bytes on after a search, and one word for each CHAIN segment
+tested, and the next piece carries on from where the last one left it. The
+row load reads up to three half-lines of the ring, shifted by zero to three
+words. A row of ``n`` bytes that starts ``o`` bytes into its word spans
+``ceil((n + o) / 32)`` windows before any chain test moves the window.
 Its distances (bytes left, the limit and the room left in the bank) are
 counted from that word.
 
@@ -106,9 +108,11 @@ an earlier cycle has tested, so a bad segment is found exactly where the
 one-a-cycle test would find it.
 
 The listed miss against the requirement is a floating piece with CHAIN
-segments and false head hits in several windows of a row over 64 bytes. It
-takes at most ``w * (1 + c) + s + 1`` cycles, for ``w`` windows that the row
-touches and ``c`` CHAIN segments. ``'%aaaaaaaab%'`` against a 256-byte row of
+segments and a false head hit in a row over 64 bytes. It takes at most ``w *
+(1 + c) + s + 1`` cycles, for ``w`` windows searched and ``c`` CHAIN
+segments. '%Complaints about the food in here%' (four CHAIN segments) on a
+105-byte row with a false hit at byte 0 and the phrase at byte 64 takes 11
+cycles against a bound of 10. ``'%aaaaaaaab%'`` against a 256-byte row of
 ``a`` takes 16 cycles, where the bound gives 11.
 
 Offsets FIFO
@@ -867,6 +871,15 @@ The die area at RTL freeze is therefore 229.392 x 458.730 um, 105,229 um².
 Sign-off's utilization, with the macros counted, is 63.5% in a lane and 71.4%
 in the manager at synthesis.
 
+The outlines stay at these figures after the freeze, since the die area is a
+limit. The settle mend (first window at the row's first word, group test)
+brought the lane's synthesis to 4,337.5 um² (30,076 cells), which by the sum
+of step 1 fills the frozen core to (4,337.5 + 89.4) / 9,245.6 = 47.9%, and
+the floorplan stage, which counts the halos a little differently, reports
+46.7% before taps. The plan's band of two points around 46% holds. Keeping
+46% would take a lane core 77.76 um tall, a die of 17,988 um² against the
+limit of 17,563, and an APB band of 1.35 um against its 8 um.
+
 Latency and port budgets
 ------------------------
 
@@ -1205,8 +1218,8 @@ workload on rate   the workload run on 64-byte rows against ``'%ab%e%'``, 24
                    Then ``'%Complaints%'`` on 64-byte rows with ``Complained``
                    at bytes 4 and 36, and on the example row of the settle
                    bound. The result words, timed over whole rounds of the
-                   four lanes, must show at most 5 and 9 cycles a row in
-                   each lane, within 1%. Then the settle_chain case: 64-byte
+                   four lanes, must show 4 and 8 cycles a row in each lane,
+                   within 1%, against bounds of 5 and 7. Then the settle_chain case: 64-byte
                    rows 8, 24 and 31 bytes into a line and on the grid, with
                    one to four CHAIN segments and false hits in both
                    windows, each chunk within its own bound

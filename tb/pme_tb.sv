@@ -2110,10 +2110,10 @@ module pme_tb;
     endtask
 
     // Against '%Complaints%' the lanes are the limit, so the result words
-    // give their rate. The settle bound ceil(n / 32) + s + 1 is 5 cycles for
-    // the 64-byte rows, and the plan's 128-byte example row may take 9, the
-    // listed miss. The 1% is the workload run's allowance, here for the
-    // lanes' turns between banks.
+    // give their rate. The 64-byte rows take 4 cycles, within the settle
+    // bound of 5, and the plan's 128-byte example row 8, over its bound of 7
+    // (the listed miss). The 1% is the workload run's allowance, here for
+    // the lanes' turns between banks.
     task automatic settle_rate_test();
         int settle_cycles [0:1];
         int first_word;
@@ -2123,7 +2123,7 @@ module pme_tb;
         real rate;
         real lane_cycles;
 
-        settle_cycles = '{5, 9};
+        settle_cycles = '{4, 8};
         $display("%0.1f ns: lane rate against a chained floating piece", $realtime);
         load_next_case("settle");
         rates_random = 1'b0;
@@ -2139,10 +2139,10 @@ module pme_tb;
             chunk_lane_rate(c, first_word, rows, cycles);
             rate = 1.0 * rows / cycles;
             lane_cycles = 4.0 / rate;
-            $display("chunk %0d: %0d rows over %0d cycles, %0.3f rows per cycle, %0.2f cycles a row in each lane (bound %0d)",
+            $display("chunk %0d: %0d rows over %0d cycles, %0.3f rows per cycle, %0.2f cycles a row in each lane (limit %0d)",
                      c, rows, cycles, rate, lane_cycles, settle_cycles[c]);
             if (lane_cycles > 1.01 * settle_cycles[c])
-                report_error($sformatf("rows of %0d bytes against '%%Complaints%%' took %0.2f cycles each in a lane (%0.3f rows per cycle for four), the settle bound gives %0d (%0.3f)",
+                report_error($sformatf("rows of %0d bytes against '%%Complaints%%' took %0.2f cycles each in a lane (%0.3f rows per cycle for four), the lane's limit is %0d (%0.3f)",
                                        64 * lines / chunk_rows[c], lane_cycles, rate,
                                        settle_cycles[c], 4.0 / settle_cycles[c]));
             first_word += (chunk_rows[c] + 63) / 64;
