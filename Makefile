@@ -62,8 +62,10 @@ release:
 # The settle bound row by row. The bench is built as sign-off's RTL runs
 # build it, with a probe bound into every lane, and runs each case below at
 # full rate. Every row of up to 64 bytes that a lane starts must then settle
-# within ceil(n / 32) + s + 1 cycles of its own, stalls left out. The probe
-# reaches inside the lanes, so it stays out of the sign-off bench.
+# within ceil(n / 32) + s + 1 cycles of the lane's decision before it, gaps
+# and the lane's own waits for ring data included. Only waits for result
+# space and for a batch that has not closed are left out. The probe reaches
+# inside the lanes, so it stays out of the sign-off bench.
 BOUND_DIR := build/settle_bound
 BOUND_CASES := settle settle_chain settle_random rate patterns random
 settle-bound:

@@ -15,9 +15,10 @@ import pme_model as model
 JUDGED_BYTES = 64
 WORST_ROWS = 12
 
-ROW = re.compile(r"SETTLE row (\S+) start (\d+) n (-?\d+) offset (\d+) s (\d+) cycles (\d+) ring (\d+) space (\d+)$")
+ROW_FIELDS = ("begin", "start", "finish", "decision", "closed", "batch", "n", "offset", "s", "own", "input", "space")
+ROW = re.compile(r"SETTLE row (\S+) " + " ".join(r"%s (-?\d+)" % field for field in ROW_FIELDS) + "$")
 PATTERN = re.compile(r"SETTLE pattern (\S+) ([0-9a-f]{24}(?:,[0-9a-f]{24})*)$")
-LANE = re.compile(r"SETTLE lane (\S+) started (\d+) finished (\d+) immediate (\d+) orphans (\d+) open (\d+)$")
+LANE = re.compile(r"SETTLE lane (\S+) started (\d+) finished (\d+) immediate (\d+) orphans (\d+) open (\d+) closed (\d+)$")
 
 
 class Problem(Exception):
@@ -145,8 +146,7 @@ def read_log(path, case):
             if lane not in patterns:
                 problems.append("%s started a row before any pattern" % lane)
             fields = [int(value) for value in found.groups()[1:]]
-            rows.append(dict(zip(("start", "n", "offset", "s", "cycles", "ring", "space"), fields),
-                             lane=lane, slot=patterns.get(lane)))
+            rows.append(dict(zip(ROW_FIELDS, fields), lane=lane, slot=patterns.get(lane)))
             continue
         found = LANE.match(line)
         if found:
@@ -164,11 +164,13 @@ def check_counts(case, rows, lanes):
         return ["no lane closed its probe counts, so the probe was not built in or the run ended early"]
     per_lane = collections.Counter(row["lane"] for row in rows)
     immediate = 0
-    for lane, (started, finished, immediates, orphans, still_open) in sorted(lanes.items()):
+    for lane, (started, finished, immediates, orphans, still_open, closed) in sorted(lanes.items()):
         immediate += immediates
         if started != finished or finished != per_lane[lane] or orphans or still_open:
             problems.append("%s started %d rows, decided %d of them (%d printed), %d decisions without a row, %d open"
                             % (lane, started, finished, per_lane[lane], orphans, still_open))
+        if closed != finished + immediates:
+            problems.append("%s decided %d rows, its closed batches held %d" % (lane, finished + immediates, closed))
     if len(rows) + immediate != case.rows:
         problems.append("%d rows started and %d immediate, the case has %d" % (len(rows), immediate, case.rows))
 
@@ -187,29 +189,105 @@ def check_counts(case, rows, lanes):
     return problems
 
 
+def check_times(rows):
+    """Each row's begin, start, decision and waits against each other and
+    against the rows before it in its lane."""
+    problems = []
+    last = {}
+    for row in rows:
+        lane = row["lane"]
+        earlier = last.get(lane)
+        waits = row["own"] + row["input"] + row["space"]
+        if row["begin"] not in (row["decision"], row["start"]) or not row["begin"] <= row["start"] < row["finish"]:
+            problems.append("%s: a row begins at %d, starts at %d and is decided at %d after a decision at %d"
+                            % (lane, row["begin"], row["start"], row["finish"], row["decision"]))
+        elif row["begin"] < row["start"] and row["closed"] > row["begin"]:
+            problems.append("%s: a row begins at %d, before its batch closed at %d" % (lane, row["begin"], row["closed"]))
+        elif min(row["own"], row["input"], row["space"]) < 0 or waits >= row["finish"] - row["start"]:
+            problems.append("%s: a row waits %d of the %d cycles from its start to its decision"
+                            % (lane, waits, row["finish"] - row["start"]))
+        elif row["decision"] > row["start"] or (earlier and row["decision"] < earlier["finish"]):
+            problems.append("%s: a row started at %d follows a decision at %d, and the lane's row before it at %d"
+                            % (lane, row["start"], row["decision"], earlier["finish"] if earlier else -1))
+        row["after"] = earlier if earlier and earlier["finish"] == row["decision"] else None
+        last[lane] = row
+    if len(problems) > 4:
+        problems[4:] = ["%d more rows with times that disagree" % (len(problems) - 4)]
+    return problems
+
+
+def kind_of(row):
+    """What puts a missing row over its bound."""
+    if row["in_row"] > row["bound"]:
+        return "steps in the row"
+    if row["gap"] == 0:
+        return "ring waits in the row"
+    if row["own"] == 0:
+        return "gap before the row load"
+    return "gap and ring waits"
+
+
+def before_of(row):
+    """The decision that the row is timed from."""
+    if row["begin"] != row["decision"]:
+        return "its own start"
+    after = row["after"]
+    if after is None:
+        return "an immediate row"
+    if after["batch"] != row["batch"]:
+        return "a row of the batch before"
+    if after["n"] > JUDGED_BYTES:
+        return "a row over %d bytes" % JUDGED_BYTES
+    return "a row of up to %d bytes" % JUDGED_BYTES
+
+
+def previous_text(row):
+    after = row["after"]
+    if row["begin"] != row["decision"]:
+        return "own start"
+    if after is None:
+        return "immediate"
+    text = "%d bytes in %d" % (after["n"], after["finish"] - after["start"])
+    if after["batch"] != row["batch"]:
+        text += ", batch closed %d before" % (row["begin"] - row["closed"])
+    return text
+
+
 def judge(name, case, rows, out):
     """Prints the case's summary and returns its misses."""
     judged = [row for row in rows if row["n"] <= JUDGED_BYTES]
     for row in judged:
         row["bound"] = -(-row["n"] // model.COMPARE_OFFSETS) + row["s"] + 1
-        row["steps"] = row["cycles"] - row["ring"] - row["space"]
+        row["cycles"] = row["finish"] - row["begin"]
+        row["gap"] = row["start"] - row["begin"]
+        row["steps"] = row["cycles"] - row["input"] - row["space"]
+        row["in_row"] = row["finish"] - row["start"] - row["own"] - row["input"] - row["space"]
     misses = [row for row in judged if row["steps"] > row["bound"]]
     over = [row for row in judged if row["cycles"] > row["bound"]]
-    ring = [row["ring"] for row in judged if row["ring"]]
-    space = [row["space"] for row in judged if row["space"]]
 
-    print("%s: %d rows started, %d judged (n <= %d), %d misses of the bound, %d over it with stalls"
+    print("%s: %d rows started, %d judged (n <= %d), %d misses of the bound, %d over it with every wait counted"
           % (name, len(rows), len(judged), JUDGED_BYTES, len(misses), len(over)))
-    print("  stalls: %d rows waited %d cycles for ring data, %d rows %d cycles for result space"
-          % (len(ring), sum(ring), len(space), sum(space)))
+    timed_after = [row for row in judged if row["begin"] == row["decision"]]
+    print("  %d rows timed from the lane's decision before them, %d from their own start"
+          % (len(timed_after), len(judged) - len(timed_after)))
+    for label, key in (("gaps before the row load", "gap"), ("own ring waits", "own"),
+                       ("waits for a batch not yet closed", "input"), ("waits for result space", "space")):
+        waiting = [row[key] for row in judged if row[key]]
+        print("  %s: %d rows, %d cycles%s" % (label, len(waiting), sum(waiting),
+                                            ", counted" if key in ("gap", "own") else ", left out"))
 
-    print("  cycles less bound   rows   with stalls")
+    print("  cycles less bound   rows   with all waits")
     steps = collections.Counter(row["steps"] - row["bound"] for row in judged)
     totals = collections.Counter(row["cycles"] - row["bound"] for row in judged)
     for excess in sorted(set(steps) | set(totals)):
-        print("  %17d %6d %13d" % (excess, steps[excess], totals[excess]))
+        print("  %17d %6d %16d" % (excess, steps[excess], totals[excess]))
 
     if misses:
+        print("  misses by kind")
+        kinds = collections.Counter((kind_of(row), before_of(row)) for row in misses)
+        for (kind, before), count in kinds.most_common():
+            print("  %7d  %s, timed from %s" % (count, kind, before))
+
         print("  misses by slot")
         print("  slot  s  chains  judged  misses  worst  off grid  pattern")
         by_slot = collections.defaultdict(list)
@@ -227,19 +305,21 @@ def judge(name, case, rows, out):
                 sum(row["offset"] % model.COMPARE_OFFSETS != 0 for row in slot_misses), pattern_text(segments)))
 
         print("  worst rows")
-        print("    n  offset   s  slot  cycles  stalls  bound  rows like it")
+        print("    n  offset   s  slot  cycles  gap  own  bound  rows like it  after")
         kinds = collections.Counter((row["steps"] - row["bound"], row["n"], row["offset"], row["s"], row["slot"],
-                                     row["cycles"], row["ring"] + row["space"], row["bound"]) for row in misses)
+                                     row["steps"], row["gap"], row["own"], row["bound"], previous_text(row))
+                                    for row in misses)
         worst = sorted(kinds.items(), key=lambda item: (-item[0][0], -item[1], item[0][1:]))
-        for (excess, length, offset, segments, slot, cycles, stalls, bound), count in worst[:WORST_ROWS]:
-            print("  %3d %7d %3d %5d %7d %7d %6d  %d" % (length, offset, segments, slot, cycles, stalls, bound, count))
+        for (excess, length, offset, segments, slot, cycles, gap, own, bound, previous), count in worst[:WORST_ROWS]:
+            print("  %3d %7d %3d %5d %7d %4d %4d %6d %13d  %s" % (length, offset, segments, slot, cycles, gap, own,
+                                                                 bound, count, previous))
 
     with open(os.path.join(out, name + ".misses"), "w") as handle:
-        handle.write("lane\tstart\tn\toffset\ts\tslot\tcycles\tring\tspace\tbound\n")
+        keys = ("lane", "begin", "start", "finish", "n", "offset", "s", "slot", "steps", "gap", "own", "input",
+                "space", "bound")
+        handle.write("\t".join(keys) + "\tkind\n")
         for row in misses:
-            handle.write("\t".join(str(row[key]) for key in
-                                   ("lane", "start", "n", "offset", "s", "slot", "cycles", "ring", "space", "bound"))
-                         + "\n")
+            handle.write("\t".join(str(row[key]) for key in keys) + "\t" + kind_of(row) + "\n")
     return judged, misses
 
 
@@ -263,6 +343,7 @@ def main():
             if status != "0":
                 problems.append("the bench exited with status %s" % status)
             problems += check_counts(case, rows, lanes)
+            problems += check_times(rows)
             judged, misses = judge(name, case, rows, arguments.logs)
         except (Problem, OSError, model.PatternError) as error:
             problems.append(str(error))
