@@ -67,7 +67,7 @@ release:
 # space and for a batch that has not closed are left out. The probe reaches
 # inside the lanes, so it stays out of the sign-off bench.
 BOUND_DIR := build/settle_bound
-BOUND_CASES := settle settle_chain settle_random rate patterns random
+BOUND_CASES := settle settle_chain settle_random settle_after rate patterns random
 settle-bound:
 	rm -rf $(BOUND_DIR)
 	mkdir -p $(BOUND_DIR)

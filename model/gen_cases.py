@@ -816,6 +816,41 @@ def settle_random():
     return case
 
 
+def settle_after():
+    """Rows of up to 64 bytes right after a long row that is decided early.
+
+    The 136-byte row holds the piece at byte 0, so its lane decides it in
+    the first window while the fetcher is still reading its half-lines, and
+    the next row's half-lines are read only after that decision. The next
+    row starts at every offset of a line, mostly across three half-lines.
+    Against the first slot it is 64 bytes of 'a', with a head hit at every
+    offset whose last CHAIN segment, the 'b', fails, and off the word grid its
+    steps take the whole bound of 7. The second slot puts a one-byte piece
+    in front, and its 62-byte row takes the whole bound of 8 when it starts
+    5 to 7 bytes into a word.
+    """
+    case = Case("settle_after", 15)
+    piece = b"a" * 24 + b"b"
+    case.pattern(0, b"%" + piece + b"%")
+    case.pattern(1, b"%a%" + piece + b"%")
+    decided_early = [piece + b"x" * 111, b"a" + piece + b"x" * 110]
+    following = [b"a" * 64, b"b" + b"a" * 24 + b"bb" + b"a" * 24 + b"b" + b"a" * 10]
+
+    for slot in range(2):
+        for target in range(model.LINE_BYTES):
+            rows = []
+            position = 0
+            for _ in range(8):
+                gap = (target - len(decided_early[slot]) - position) % model.LINE_BYTES
+                if gap:
+                    rows.append(Row(b"x" * gap))
+                rows.append(Row(decided_early[slot], expect=True))
+                rows.append(Row(following[slot]))
+                position = target + len(following[slot])
+            case.chunk(slot, rows)
+    return case
+
+
 def nulls():
     """The workload's 64-byte rows with null rows among them.
 
@@ -998,9 +1033,9 @@ def write_case(case, root):
 
 
 # The respin's patches carry the two lists above as context, so the settle
-# bound's case joins them here and leaves those lines as they are
-CASES.append(settle_random)
-CASE_NAMES += ("settle_random",)
+# bound's cases join them here and leave those lines as they are
+CASES += [settle_random, settle_after]
+CASE_NAMES += ("settle_random", "settle_after")
 
 
 def main():
