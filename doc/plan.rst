@@ -249,19 +249,27 @@ three false hits it would take 5. Such rows slow
 their lane but do not change a result, and the sustained workload has none.
 
 We check the bound row by row with ``make settle-bound``. A probe bound into
-each lane notes the cycle in which the sequencer takes a row and loads its
-first window, and the cycle of the row's decision. The difference is the
-row's time in the lane, since the next row is taken in the decision cycle
-when it is ready. Cycles in which the sequencer cannot step, for want of ring
-data or of room in the result buffer, are counted apart and left out. Every
-row of up to 64 bytes must then keep the bound, wherever it starts in its
-line and whatever the pattern. The bench runs the settle, settle_chain,
-settle_random, rate, patterns and random cases once each at full rate
-(``+test=full_rate``) and checks every match bit as usual. Rows over 64 bytes
-and rows decided without a window are counted but not judged. The
+each lane times every row from the lane's decision before it to the row's own
+decision, and that earlier decision may be one of a row decided without a
+window. When the row is taken in that decision cycle, this is the count given
+above, from the first compare on. Any cycle that the lane spends before it
+loads the row's first window is the row's, and so is a cycle inside the row in
+which the sequencer waits for ring data once every batch that holds the row's
+bytes is closed in the lane. Waits for a batch that has not closed yet and for
+room in the result buffer are counted apart and left out. A row is timed from
+its own start instead when the lane has been idle without an undecided row in
+a closed batch since its last row with a window, or when the row's batch
+closed after the decision before it, because the lane was then waiting for its
+input. Every row of up to 64 bytes must keep the bound, wherever it starts in
+its line and whatever the pattern. The bench runs the settle, settle_chain,
+settle_random, settle_after, rate, patterns and random cases once each at full
+rate (``+test=full_rate``) and checks every match bit as usual. Rows over 64
+bytes and rows decided without a window are counted but not judged. The
 settle_random case puts rows of 1 to 64 bytes at every offset of a line
 against floating pieces with up to five CHAIN segments, dense with head hits
-whose last CHAIN test fails.
+whose last CHAIN test fails. In the settle_after case a row of up to 64 bytes
+follows a 136-byte row that is decided in its first window, at every offset of
+a line, so the fetcher reads the row's half-lines only after that decision.
 
 Collector order and result buffering
 ------------------------------------
