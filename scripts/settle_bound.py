@@ -220,11 +220,7 @@ def kind_of(row):
     """What puts a missing row over its bound."""
     if row["in_row"] > row["bound"]:
         return "steps in the row"
-    if row["gap"] == 0:
-        return "ring waits in the row"
-    if row["own"] == 0:
-        return "gap before the row load"
-    return "gap and ring waits"
+    return "ring waits in the row"
 
 
 def before_of(row):
@@ -262,11 +258,23 @@ def judge(name, case, rows, out):
         row["gap"] = row["start"] - row["begin"]
         row["steps"] = row["cycles"] - row["input"] - row["space"]
         row["in_row"] = row["finish"] - row["start"] - row["own"] - row["input"] - row["space"]
-    misses = [row for row in judged if row["steps"] > row["bound"]]
+        row["row"] = row["finish"] - row["start"] - row["input"] - row["space"]
+
+    # A row is judged from its load to its decision, with the lane's own
+    # ring waits in between. The gap before the load is the cost of the row
+    # or batch before it, so rows over the bound with it are counted apart.
+    misses = [row for row in judged if row["row"] > row["bound"]]
+    gapped = [row for row in judged if row["steps"] > row["bound"] >= row["row"]]
     over = [row for row in judged if row["cycles"] > row["bound"]]
 
-    print("%s: %d rows started, %d judged (n <= %d), %d misses of the bound, %d over it with every wait counted"
-          % (name, len(rows), len(judged), JUDGED_BYTES, len(misses), len(over)))
+    print("%s: %d rows started, %d judged (n <= %d), %d misses of the bound, %d more over it with the gap before "
+          "the row load, %d over it with every wait counted"
+          % (name, len(rows), len(judged), JUDGED_BYTES, len(misses), len(gapped), len(over)))
+    if gapped:
+        kinds = collections.Counter(before_of(row) for row in gapped)
+        worst = max(row["steps"] - row["bound"] for row in gapped)
+        print("  over with the gap: %s; worst %+d" % (
+            ", ".join("%d after %s" % (count, before) for before, count in kinds.most_common()), worst))
     timed_after = [row for row in judged if row["begin"] == row["decision"]]
     print("  %d rows timed from the lane's decision before them, %d from their own start"
           % (len(timed_after), len(judged) - len(timed_after)))
@@ -276,11 +284,12 @@ def judge(name, case, rows, out):
         print("  %s: %d rows, %d cycles%s" % (label, len(waiting), sum(waiting),
                                             ", counted" if key in ("gap", "own") else ", left out"))
 
-    print("  cycles less bound   rows   with all waits")
+    print("  cycles less bound   rows   with the gap   with all waits")
+    own = collections.Counter(row["row"] - row["bound"] for row in judged)
     steps = collections.Counter(row["steps"] - row["bound"] for row in judged)
     totals = collections.Counter(row["cycles"] - row["bound"] for row in judged)
-    for excess in sorted(set(steps) | set(totals)):
-        print("  %17d %6d %16d" % (excess, steps[excess], totals[excess]))
+    for excess in sorted(set(own) | set(steps) | set(totals)):
+        print("  %17d %6d %14d %16d" % (excess, own[excess], steps[excess], totals[excess]))
 
     if misses:
         print("  misses by kind")
@@ -301,13 +310,13 @@ def judge(name, case, rows, out):
             print("  %4d %2d %7d %7d %7d %6d %9d  %s" % (
                 slot, len(segments), sum(segment.chain for segment in segments),
                 sum(row["slot"] == slot for row in judged), len(slot_misses),
-                max(row["steps"] - row["bound"] for row in slot_misses),
+                max(row["row"] - row["bound"] for row in slot_misses),
                 sum(row["offset"] % model.COMPARE_OFFSETS != 0 for row in slot_misses), pattern_text(segments)))
 
         print("  worst rows")
         print("    n  offset   s  slot  cycles  gap  own  bound  rows like it  after")
-        kinds = collections.Counter((row["steps"] - row["bound"], row["n"], row["offset"], row["s"], row["slot"],
-                                     row["steps"], row["gap"], row["own"], row["bound"], previous_text(row))
+        kinds = collections.Counter((row["row"] - row["bound"], row["n"], row["offset"], row["s"], row["slot"],
+                                     row["row"], row["gap"], row["own"], row["bound"], previous_text(row))
                                     for row in misses)
         worst = sorted(kinds.items(), key=lambda item: (-item[0][0], -item[1], item[0][1:]))
         for (excess, length, offset, segments, slot, cycles, gap, own, bound, previous), count in worst[:WORST_ROWS]:
