@@ -59,10 +59,15 @@ Chunk                                  Bound  b4131d5     48062a1
 =====================================  =====  ==========  ========
 
 On the lane of b4131d5 the run fails on four chunks. ``make settle-bound``
-times every row that a lane starts; on 48062a1 it judges 18,872 rows of up
-to 64 bytes over six cases and finds none over its bound. On the lane of
-main before the mend it found 3,406 rows over, in settle_chain and
-settle_random, from 1 to 3 cycles.
+times every row that a lane starts; on 48062a1 it judged 18,872 rows of up
+to 64 bytes over six cases from the row's load to its decision, all waits
+left out, and found none over its bound. On the lane of main before the
+mend it found 3,406 rows over, in settle_chain and settle_random, from 1 to
+3 cycles. A review of the mend then found rows that wait inside the row for
+their third half-line after a row decided early (design review, S1). From
+5605347 on the check counts such waits and has a case for them,
+settle_after, in which 160 rows of 1,997 are over by 1 or 2 cycles (listed
+in the pending list); the six other cases hold.
 
 The second stepping's step model (``lane_steps`` in the early exit's patch)
 follows the new windows and the group test. It gives the lanes' own step

@@ -88,7 +88,7 @@ run.
 | Static IR drop within 3% per rail (1% a partition, 2% the top) | lane 0.83% and manager 0.82% (pass); top by the own check with each partition's current at its feed crossings 10.12 mV VDD (1.61%) and 9.30 mV VSS (1.48%); the shares add to 2.44%. The sign-off check reads 9.36% and 9.07% at the top because it loads each partition at one point (a fault of the check, listed) | [route-14](runs/route-14.rst) |
 | Spare cells at least 2%, within 20 um | routed: lane 2.19% (15.8 um), manager 2.36% (16.6 um); every spare flop on a working leaf and a chain | [route-14](runs/route-14.rst) |
 | 64 bytes per cycle on 64-byte rows | 64.0 on the workload, also with null rows among them. The rate holds on chunks of at least four rows; a chunk costs about three cycles, so chunks of one, two and three rows run at about 24, 41 and 55 bytes a cycle | [function-2](runs/function-2.rst) |
-| A row of n bytes and s segments settles in at most ceil(n/32)+s+1 cycles | RTL at 5605347, `make settle-bound`, each row from its load to its decision with its own ring waits: 160 of 20,869 rows over by 1 or 2 cycles, all rows of up to 64 bytes that follow a row decided early and wait inside the row for their third half-line (listed); 917 more only with the gap before their load counted. The rate run's settle_chain chunks take 4.02, 4.02, 6.00, 6.00, 6.95 and 6.95 cycles a row against 5, 5, 7, 6, 7 and 8. Rows over 64 bytes with chained pieces and false head hits in several windows can exceed it (the plan's listed miss): the plan's 128-byte example takes 8 (bound 7), `'%aaaaaaaab%'` on 256 bytes 16 (bound 11). Not yet laid out | [settle-chain-2](runs/settle-chain-2.rst) |
+| A row of n bytes and s segments settles in at most ceil(n/32)+s+1 cycles | RTL at 5605347, `make settle-bound`, each row from its load to its decision with its own ring waits: 160 of 20,869 rows over by 1 or 2 cycles, all rows of up to 64 bytes that follow a row decided early and wait inside the row for their third half-line (listed); 917 more only with the gap before their load counted. The rate run's settle_chain chunks take 4.02, 4.02, 6.00, 6.00, 6.95 and 6.95 cycles a row against 5, 5, 7, 6, 7 and 8. Rows over 64 bytes with a chained piece and a false head hit can exceed it (the plan's listed miss): the plan's 128-byte example takes 8 (bound 7), `'%aaaaaaaab%'` on 256 bytes 16 (bound 11). Not yet laid out | [settle-chain-2](runs/settle-chain-2.rst) |
 | Result word at most six cycles after its decision | every clean word in 5 cycles in every bench run on the RTL (scripts/latency_check.sh) | [ci-30](runs/runs.rst) |
 | Cells: lane 24,000, manager 18,000, top 9,000 (estimates) | synthesized 29,037, 20,350 and 6,430 | [route-14](runs/route-14.rst) |
 | Coverage 90% of lines and branches | lane 99.4% and 99.2%, manager 99.7% and 99.8%, top 99.5% and 99.3% | [route-14](runs/route-14.rst) |
@@ -136,7 +136,7 @@ Open, each listed in `signoff/pending` with its figure:
 - the layout of the settle mend: the lane's first window now starts at the
   row's first word and pieces of three or more CHAIN segments use a group
   test (`runs/settle-chain-2.rst`). Its RTL passes the bench, the rate run's
-  settle_chain chunks and `make settle-bound`, and its synthesized lane
+  settle_chain chunks and the cases of `make settle-bound` but settle_after, and its synthesized lane
   fills 46.7% of the frozen outline, but no level has been laid out from it
   yet;
 - flat slew across the partition pins: 19 pins over the 320 ps limit at SS
