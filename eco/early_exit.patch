@@ -12,7 +12,7 @@
  * Prefix and suffix checks test their piece at one offset, one segment a
    cycle.
  * A floating piece with CHAIN segments tests each CHAIN segment, one a cycle,
-@@ -1122,7 +1127,10 @@
+@@ -1144,7 +1149,10 @@
  
  * Early exit. The sequencer gives up on a row once the position passes ``n``
    minus REMAIN of the current segment, in place of ``n`` minus its LEN. Only
@@ -24,7 +24,7 @@
  * NOT LIKE. NOT, bit 25 of segment 0's control word, inverts the match bit of
    a valid row. Null rows, long rows and rows with a parity error stay 0.
  
-@@ -1146,14 +1154,26 @@
+@@ -1168,14 +1176,26 @@
  to the patched RTL and signed off again with the same limits. The manager does
  not change, and its base sign-off stands for both revisions.
  
@@ -83,7 +83,7 @@
  
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -848,6 +848,50 @@
+@@ -883,6 +883,50 @@
      return case
  
  
@@ -134,7 +134,7 @@
  def random_case():
      case = Case("random", 6)
      rng = case.rng
-@@ -918,11 +962,11 @@
+@@ -953,11 +997,11 @@
  
  
  CASES = [basic, patterns, long_rows, sparse, workload, random_case, rate, depth, settle, nulls,
@@ -148,7 +148,7 @@
  
  
  # Writer
-@@ -953,12 +997,18 @@
+@@ -988,12 +1032,18 @@
      values_lines = []
      result_lines = []
      chunk_lines = []
@@ -168,7 +168,7 @@
              decision = model.match_row(decoded[chunk.slot], row.data, row.valid)
              if row.expect is not None and row.expect != decision.match:
                  raise ValueError("%s chunk %d row %d: expected %d" % (
-@@ -990,10 +1040,11 @@
+@@ -1025,10 +1075,11 @@
      size = os.path.getsize(os.path.join(folder, "values.hex"))
      segments = sum(len(decoded[slot]) for slot in decoded)
      print("%-12s chunks %4d  rows %6d  matches %5d  offsets %5d  values %6d  words %5d  "

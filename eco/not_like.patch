@@ -69,7 +69,7 @@
  Example: ``'www.%.com'`` against ``www.com`` has ``P = 4``, ``Q = 4`` and
  ``n = 7``, so rule 2 fails and the row gives 0. ``'abcdefghij'`` against
  ``abcdefghxxij`` fails rule 1 because ``n`` is 12 and REMAIN is 10.
-@@ -179,8 +184,8 @@
+@@ -183,8 +188,8 @@
  The table shows the segments that software writes for a few patterns. The
  pattern field is the PAT_HI and PAT_LO pair with byte 0 in the low bits. Bytes
  past LEN are written as zero, and so is a byte under a WILD bit. In the flags
@@ -80,7 +80,7 @@
  
  ===========================  ===  =========  =====================  ====  ===  ======  =====  ======  ============
  Pattern                      Seg  Bytes      Pattern field          WILD  LEN  REMAIN  Flags  PARITY  Control word
-@@ -197,6 +202,7 @@
+@@ -201,6 +206,7 @@
  \                            1    Complain   0x6E69_616C_706D_6F43  0x00  8    10      none   0       0x0000_A800
  \                            2    ts         0x0000_0000_0000_7374  0x00  2    2       C L    1       0x8140_2200
  ``'A_c%'`` folded            0    a, any, c  0x0000_0000_0063_0061  0x02  3    3       S F L  1       0x8190_3302
@@ -88,7 +88,7 @@
  ===========================  ===  =========  =====================  ====  ===  ======  =====  ======  ============
  
  ``'%'`` is one floating segment of length 0. It hits at the position, so every
-@@ -208,7 +214,8 @@
+@@ -212,7 +218,8 @@
  ``'%Customer%Complaints%'`` the second piece is longer than 8 bytes and is
  split into ``Complain`` and a CHAIN segment ``ts``. The last row shows a
  case-insensitive ``'A_c%'``, whose letters are stored in lower case and whose
@@ -98,7 +98,7 @@
  
  PARITY is chosen so that the 96 bits of the segment hold an even number of
  ones. For ``'abc%'`` the bytes hold 10 ones (0x61, 0x62 and 0x63 have 3, 3 and
-@@ -1132,7 +1139,9 @@
+@@ -1154,7 +1161,9 @@
    window width for every head, so the registered bound of the first stepping
    has no reader left.
  * NOT LIKE. NOT, bit 25 of segment 0's control word, inverts the match bit of
@@ -109,7 +109,7 @@
  
  Changes this small are possible only if the base lane already holds, as
  working logic, each flop and net that they connect to, since synthesis removes
-@@ -1241,6 +1250,13 @@
+@@ -1263,6 +1272,13 @@
                     ``pclk`` edge, and no access may act after the release
  =================  ==============================================================
  
@@ -198,7 +198,7 @@
  
      def chunk(self, slot, rows, base=0):
          if slot not in self.slots:
-@@ -892,6 +892,94 @@
+@@ -927,6 +927,94 @@
      return case
  
  
@@ -293,7 +293,7 @@
  def random_case():
      case = Case("random", 6)
      rng = case.rng
-@@ -962,11 +1050,11 @@
+@@ -997,11 +1085,11 @@
  
  
  CASES = [basic, patterns, long_rows, sparse, workload, random_case, rate, depth, settle, nulls,
@@ -307,7 +307,7 @@
  
  
  # Writer
-@@ -985,8 +1073,8 @@
+@@ -1020,8 +1108,8 @@
  
      words = [(0, 0)] * (model.SLOTS * model.SEGMENTS)
      decoded = {}
