@@ -267,6 +267,9 @@ mutant-proofs-1     bf7dfb0       ``scripts/mutant_proof.py``: 7 cases, 0 missed
 respin-compare-1    7b9957d       ``make -f eco/eco.mk`` and ``compare`` in a fresh clone: model checks
                                   pass; not_like, NOT with parity and early_exit fail on the frozen RTL
                                   and pass on the patched one (respin-1)
+ci-32               0429360       ``make ci`` in a fresh clone with an empty HOME: 13 passed, 0 failed,
+                                  beside the lane's flow of route-15
+ci-33               ee34e97       ``make ci`` in a fresh clone with an empty HOME: 13 passed, 0 failed
 settle-chain-2      48062a1       rate run's settle_chain chunks 4.02 to 6.95 cycles a row against
                                   bounds of 5 to 8 (5.97 to 9.91 before the mend); ``make settle-bound``
                                   0 of 18,872 rows over; synthesized lane 4,340 um2, 46.7% at
