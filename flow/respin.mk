@@ -17,6 +17,7 @@ PYTHON_EXE ?= python3
 # Changes in the order they are made
 CHANGES ?= early_exit not_like
 START ?= $(BASE)/final.odb
+START_SPEF ?= $(START:.odb=.spef)
 
 SETTINGS := flow/platform.tcl flow/load.tcl flow/pme_lane.tcl flow/pme_lane.route.tcl
 SDC := $(wildcard constraints/pme_lane.*sdc)
@@ -40,9 +41,9 @@ synth:
 # Spares wired in, the rerouted nets' global routes and their access points.
 # The router keeps its access points for the session that found them, so
 # the edited points are routed in a second session.
-RESPIN_RUN := env RESPIN_BASE=$(START) RESPIN_DIR=$(LANE) RESPIN_CHANGES="$(CHANGES)"
+RESPIN_RUN := env RESPIN_BASE=$(START) RESPIN_BASE_SPEF=$(START_SPEF) RESPIN_DIR=$(LANE) RESPIN_CHANGES="$(CHANGES)"
 edit:
-	$(STAGE) $(LANE)/edit.odb $(LANE)/logs/edit.log flow/respin.tcl $(SETTINGS) $(SDC) $(START) \
+	$(STAGE) $(LANE)/edit.odb $(LANE)/logs/edit.log flow/respin.tcl $(SETTINGS) $(SDC) $(START) $(START_SPEF) \
 		$(wildcard $(LANE)/reroute_pins.txt) \
 		-- $(RESPIN_RUN) RESPIN_STEP=edit $(OPENROAD) flow/respin.tcl
 

@@ -5,6 +5,7 @@
 source flow/load.tcl
 set ::clock_tree_built 1
 set base_odb $::env(RESPIN_BASE)
+set base_spef $::env(RESPIN_BASE_SPEF)
 set out_dir $::env(RESPIN_DIR)
 set changes [expr {[info exists ::env(RESPIN_CHANGES)] ? $::env(RESPIN_CHANGES) : {early_exit not_like}}]
 set step $::env(RESPIN_STEP)
@@ -12,6 +13,9 @@ if {$step ni {edit route}} {
     error "RESPIN_STEP must be edit or route, not '$step'"
 }
 set max_spares 30
+# A branch that keeps this much setup slack takes a new pin without help.
+# Two pins and 3 um of wire cost the net of info_head[1] 15 ps in route-14.
+set tap_slack 50
 # Pins at which an earlier route of this respin stopped on DRT-1231, or
 # where it left a new M1 pad outside the pin, as flow/respin.mk collects them
 set reroute_pins {}
@@ -268,6 +272,117 @@ proc touch {net} {
     dict set ::touched [$net getId] $net
 }
 
+# Setup timing of the edit
+
+proc load_iterms {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+proc pin_path {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Worst setup slack through a pin in ps, Inf where no constrained path runs
+proc pin_slack {pin} {
+    set found [get_pins -quiet $pin]
+    if {$found eq ""} {
+        return Inf
+    }
+    expr {min([get_property $found slack_max_rise], [get_property $found slack_max_fall])}
+}
+
+proc net_slack {net} {
+    set worst Inf
+    foreach iterm [load_iterms $net] {
+        set worst [expr {min($worst, [pin_slack [pin_path $iterm]])}]
+    }
+    return $worst
+}
+
+# Placement estimates for nets whose pins changed, since their extracted
+# parasitics are gone
+proc estimate_nets {nets} {
+    foreach net $nets {
+        if {[driver $net] eq "NULL" || [llength [load_iterms $net]] == 0} continue
+        est::estimate_parasitic_net [get_nets [$net getName]]
+    }
+    sta::delays_invalid
+}
+
+# Existing nets are noted before the edit first changes them: the slack of
+# each load pin on the extracted parasitics and its offset from the slack
+# on the estimate, which reads a few ps low on these short nets. The check
+# after each change adds the offset back to the estimate.
+proc watch {nets} {
+    set fresh {}
+    foreach net $nets {
+        if {$net eq "NULL" || [string match respin_* [$net getName]]} continue
+        if {[dict exists $::watched [$net getId]]} continue
+        dict set ::watched [$net getId] [plain_name $net]
+        lappend fresh $net
+    }
+    set before {}
+    set timed {}
+    foreach net $fresh {
+        foreach iterm [load_iterms $net] {
+            set pin [pin_path $iterm]
+            set slack [pin_slack $pin]
+            if {$slack != Inf} {
+                lappend before $pin [plain_name $net] $slack
+                lappend timed $net
+            }
+        }
+    }
+    if {[llength $timed] == 0} return
+    estimate_nets [lsort -unique $timed]
+    foreach {pin name slack} $before {
+        dict set ::slack_watch $pin [list $::change_now $name $slack [expr {$slack - [pin_slack $pin]}]]
+    }
+}
+
+# After a change, every pin noted above must keep a slack of at least zero,
+# or what it had where that was less, and every new net's paths must meet.
+# All changes so far are checked, and this change's nets are logged.
+proc check_slack {change} {
+    estimate_nets [dict values $::touched]
+    set worst [dict create]
+    dict for {pin entry} $::slack_watch {
+        lassign $entry owner name before offset
+        set after [expr {[pin_slack $pin] + $offset}]
+        dict set ::slack_watch $pin [list $owner $name $before $offset $after]
+        if {![dict exists $worst $name] || $after < [lindex [dict get $worst $name] 2]} {
+            dict set worst $name [list $owner $before $after $pin]
+        }
+    }
+    set failed 0
+    dict for {name entry} $worst {
+        lassign $entry owner before after pin
+        if {$after == Inf} continue
+        set short [expr {$after < min($before, 0.0)}]
+        if {$owner eq $change || $short} {
+            note [format "%s: existing paths on %s: %.1f ps before, %.1f ps after (%s)%s" \
+                $change $name $before $after $pin [expr {$short ? ", short" : ""}]]
+        }
+        incr failed $short
+    }
+    foreach net [dict values $::touched] {
+        if {![string match respin_* [$net getName]]} continue
+        set slack [net_slack $net]
+        if {$slack == Inf || ($slack >= 0 && ![string match respin_${change}_* [$net getName]])} continue
+        note [format "%s: new net %s: %.1f ps" $change [plain_name $net] $slack]
+        incr failed [expr {$slack < 0}]
+    }
+    if {$failed} {
+        error "$change: $failed nets miss setup after the change"
+    }
+}
+
 # Nearest free spare of a type to a point, taken for a change
 proc take_spare {change type point label} {
     set best NULL
@@ -297,6 +412,7 @@ proc take_spare {change type point label} {
 proc move_pin {change iterm net} {
     set inst [$iterm getInst]
     set old [$iterm getNet]
+    watch [list $old $net]
     set pin "[plain_name $inst]/[[$iterm getMTerm] getName]"
     set from [expr {$old eq "NULL" ? "open" : [plain_name $old]}]
     set marked [list $inst [$inst isDoNotTouch] $net [$net isDoNotTouch]]
@@ -331,15 +447,26 @@ proc new_net {change label} {
 # Builds one gate from a spare: connections is a list of pin and net, the
 # output last. The spare is the one nearest to the cells that drive the
 # existing nets it joins, or to the anchor where it joins only new nets.
+# Where one of those nets is short of tap_slack, the spare goes next to its
+# driver instead, so that the wire it adds to that net stays short.
 proc spare_gate {change type label connections anchor} {
     set cells {}
+    set tightest ""
     foreach {pin net} $connections {
         set source [driver $net]
-        if {$source ne "NULL" && ![$source isDoNotTouch] && ![string match respin_* [$net getName]]} {
-            lappend cells $source
+        if {$source eq "NULL" || [$source isDoNotTouch] || [string match respin_* [$net getName]]} continue
+        lappend cells $source
+        set slack [net_slack $net]
+        if {$slack < $::tap_slack && ($tightest eq "" || $slack < [lindex $tightest 1])} {
+            set tightest [list $source $slack]
         }
     }
-    set point [expr {[llength $cells] ? [centre $cells] : $anchor}]
+    watch [dict values $connections]
+    if {$tightest ne ""} {
+        set point [location [lindex $tightest 0]]
+    } else {
+        set point [expr {[llength $cells] ? [centre $cells] : $anchor}]
+    }
     set inst [take_spare $change $type $point $label]
     foreach {pin net} $connections {
         move_pin $change [$inst findITerm $pin] $net
@@ -347,16 +474,60 @@ proc spare_gate {change type label connections anchor} {
     return $inst
 }
 
-# A register's value or its complement, with a spare inverter where the
-# register gives only the other one
-proc value_of {change inst inverted} {
+# Nets that carry a register's value: its output and the outputs of the
+# buffers and inverters behind it, each with its polarity (1 for Q inverted)
+proc branches {inst} {
     set out [output_iterm $inst]
-    if {([[$out getMTerm] getName] eq "QN") == $inverted} {
-        return [$out getNet]
+    set found {}
+    set stack [list [list [$out getNet] [expr {[[$out getMTerm] getName] eq "QN"}]]]
+    while {[llength $stack]} {
+        lassign [lindex $stack end] net inverted
+        set stack [lrange $stack 0 end-1]
+        lappend found [list $net $inverted]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set cell [$iterm getInst]
+            if {[is_register $cell] || [$cell isDoNotTouch]} continue
+            if {![is_buffer $cell] && ![is_inverter $cell]} continue
+            set next [output_net $cell]
+            if {$next ne "NULL"} {
+                lappend stack [list $next [expr {$inverted ^ [is_inverter $cell]}]]
+            }
+        }
+    }
+    return $found
+}
+
+# A register's value or its complement. Every branch of the register's
+# output carries it, and the one with the most setup slack takes the new
+# load, fewer loads breaking a tie. A branch of the right polarity is taken
+# as it is where it keeps tap_slack; otherwise the best branch of either
+# polarity is taken, with a spare inverter where its polarity is the other.
+proc value_of {change inst inverted} {
+    set ranked {}
+    foreach branch [branches $inst] {
+        lassign $branch net polarity
+        set slack [net_slack $net]
+        set rounded [expr {$slack == Inf ? 1000000000 : round($slack)}]
+        lappend ranked [list $net $polarity $rounded [llength [load_iterms $net]] $slack]
+    }
+    set ranked [lsort -integer -decreasing -index 2 [lsort -integer -index 3 $ranked]]
+    set direct [lsearch -inline -index 1 $ranked $inverted]
+    if {$direct ne "" && [lindex $direct 4] >= $::tap_slack} {
+        set chosen $direct
+    } else {
+        set chosen [lindex $ranked 0]
+    }
+    lassign $chosen source polarity - loads slack
+    set value "[plain_name $inst] [expr {$inverted ? "inverted" : "true"}]"
+    note [format "%s: %s from net %s (%s of %d branches, %.1f ps, %d loads)" $change $value \
+        [plain_name $source] [expr {$polarity == $inverted ? "taken as it is" : "inverted"}] \
+        [llength $ranked] $slack $loads]
+    if {$polarity == $inverted} {
+        return $source
     }
     set net [new_net $change [regsub -all {[^A-Za-z0-9]+} [plain_name $inst] _][expr {$inverted ? "_n" : ""}]]
-    spare_gate $change INVx1 "[plain_name $inst] [expr {$inverted ? "inverted" : "true"}]" \
-        [list A [$out getNet] Y $net] {}
+    spare_gate $change INVx1 $value [list A $source Y $net] {}
     return $net
 }
 
@@ -417,6 +588,7 @@ proc early_exit {} {
         error "$change: done term not found ([llength $loads] loads, $hold_paths hold paths)"
     }
 
+    watch [lmap load $loads {[lindex $load 1] getNet}]
     set cells [lmap load $loads {[lindex $load 1] getInst}]
     set point [centre $cells]
     set tie [nearest_tie $point]
@@ -679,6 +851,15 @@ if {$step eq "edit"} {
     set dbu [$block getDbUnitsPerMicron]
     set change_log [open $out_dir/edit_changes.txt w]
 
+    # Extracted parasitics of the base for the choice of taps and the slack
+    # check. The estimate of a single net needs the estimator set up by a
+    # whole estimate, whose figures the SPEF then replaces.
+    estimate_parasitics -placement
+    read_spef $base_spef
+    set watched [dict create]
+    set slack_watch [dict create]
+    report_worst_slack -max
+
     # Base placement, to prove afterwards that no instance was added, moved or resized
     set base_cells [dict create]
     foreach inst [$block getInsts] {
@@ -724,7 +905,9 @@ if {$step eq "edit"} {
     set spares_of [dict create]
     foreach change $changes {
         note "Change $change"
+        set change_now $change
         $change
+        check_slack $change
         set used [llength [dict get $spares_of $change]]
         note "$change: $used spare cells"
         if {$used > $max_spares} {
@@ -842,6 +1025,7 @@ if {$step eq "edit"} {
     puts $state [list set cells_changed [dict map {change cells} $cells_changed {dict keys $cells}]]
     puts $state [list set kit_masters [dict map {name master} $kit_masters {$master getName}]]
     puts $state [list set copies [lmap copy [dict values $copies] {$copy getName}]]
+    puts $state [list set slack_watch $slack_watch]
     close $state
     close $change_log
     save_checkpoint $out_dir/edit.odb
@@ -988,6 +1172,25 @@ write_spef $out_dir/final.spef
 read_spef $out_dir/final.spef
 report_worst_slack -max
 report_worst_slack -min
+
+# Existing paths of the nets that the edit changed: before the edit, as the
+# edit step predicted them, and on the route
+set change_log [open $out_dir/changes.txt a]
+set worst [dict create]
+dict for {pin entry} $slack_watch {
+    lassign $entry - name before offset predicted
+    set routed [pin_slack $pin]
+    if {![dict exists $worst $name] || $routed < [lindex [dict get $worst $name] 2]} {
+        dict set worst $name [list $before $predicted $routed $pin]
+    }
+}
+dict for {name entry} $worst {
+    lassign $entry before predicted routed pin
+    if {$routed == Inf} continue
+    note [format "Existing paths on %s: %.1f ps before, %.1f ps predicted, %.1f ps routed (%s)" \
+        $name $before $predicted $routed $pin]
+}
+close $change_log
 
 # Timing through the changed logic, the outputs of every cell a change rewired
 foreach change $changes {
