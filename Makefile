@@ -121,7 +121,7 @@ signoff:
 	[ $$status -eq 0 ] || exit 1; \
 	FEED_DIR=build/feed openroad -exit -no_init scripts/feed_points.tcl > build/feed/feed_points.log 2>&1 || exit 1; \
 	for level in $(LEVELS); do diff build/feed/$$level.feed.toml signoff/$$level.feed.toml || exit 1; done; \
-	$(MAKE) -f flow/respin.mk top_gds > build/release/flow_respin.log 2>&1 & respin=$$!; \
+	$(MAKE) -f flow/respin.mk top_gds timing > build/release/flow_respin.log 2>&1 & respin=$$!; \
 	signoff run signoff/pme_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/release/signoff_pme_top.log 2>&1; \
 	for level in $(LEVELS); do tail -n 1 build/release/signoff_$$level.log; \
 		grep -q '^SIGNOFF PASS' build/release/signoff_$$level.log || status=1; done; \

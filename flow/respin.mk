@@ -1,5 +1,5 @@
 # Second stepping of the match lane, as metal-only changes on the base
-# build's routed lane: make -f flow/respin.mk [synth edit route gds views top top_gds xor xor_bad]
+# build's routed lane: make -f flow/respin.mk [synth edit route timing gds views top top_gds xor xor_bad]
 
 BASE := build/pme_lane
 BASE_TOP := build/pme_top
@@ -30,9 +30,9 @@ GDS := $(PYTHON_EXE) flow/gds.py
 XOR := $(PYTHON_EXE) scripts/gds_xor.py --lyp $(KIT)/KLayout/asap7.lyp --lyt $(KIT)/KLayout/asap7.lyt \
 	--threads $(THREADS)
 
-.PHONY: all synth edit route_once route gds views top top_gds xor xor_bad
+.PHONY: all synth edit route_once route timing gds views top top_gds xor xor_bad
 
-all: synth gds views top_gds xor xor_bad
+all: synth timing gds views top_gds xor xor_bad
 
 # Patched RTL, synthesized by the base flow's own script in eco/eco.mk
 synth:
@@ -82,6 +82,14 @@ route:
 		echo "route attempt $$attempt: $$reason at $$pins, whose nets are routed again next"; \
 		printf '%s\n' $$pins >> $(LANE)/reroute_pins.txt; \
 	done
+
+# Setup of the existing paths that the edit touched, before the edit, as
+# the edit predicted it and on the route, and the paths through the changed
+# cells (the log)
+timing: route
+	$(STAGE) $(LANE)/timing.txt $(LANE)/logs/timing.log flow/respin.tcl $(SETTINGS) $(SDC) $(LANE)/final.odb \
+		$(LANE)/final.spef $(LANE)/edit_state.tcl \
+		-- $(RESPIN_RUN) RESPIN_STEP=timing $(OPENROAD) flow/respin.tcl
 
 gds: route
 	$(STAGE) $(LANE)/final.gds $(LANE)/logs/gds.log flow/gds.py $(LANE)/final.def \

@@ -1,7 +1,8 @@
 # Second stepping of the match lane: early exit and NOT LIKE as a metal-only
-# change on the routed lane, built from its spare cells. Run twice: the
-# edit step writes the edited database with its access points, and the
-# route step routes it (RESPIN_STEP edit or route).
+# change on the routed lane, built from its spare cells. Run three times:
+# the edit step writes the edited database with its access points, the
+# route step routes it, and the timing step times the final database
+# (RESPIN_STEP edit, route or timing).
 source flow/load.tcl
 set ::clock_tree_built 1
 set base_odb $::env(RESPIN_BASE)
@@ -9,8 +10,8 @@ set base_spef $::env(RESPIN_BASE_SPEF)
 set out_dir $::env(RESPIN_DIR)
 set changes [expr {[info exists ::env(RESPIN_CHANGES)] ? $::env(RESPIN_CHANGES) : {early_exit not_like}}]
 set step $::env(RESPIN_STEP)
-if {$step ni {edit route}} {
-    error "RESPIN_STEP must be edit or route, not '$step'"
+if {$step ni {edit route timing}} {
+    error "RESPIN_STEP must be edit, route or timing, not '$step'"
 }
 set max_spares 30
 # A branch that keeps this much setup slack takes a new pin without help.
@@ -1032,6 +1033,54 @@ if {$step eq "edit"} {
     exit
 }
 
+# Timing of the final database in a session of its own. In the route
+# session the cells that had taken master copies showed no path through
+# them, and the worst slack read 1.9 ps high.
+if {$step eq "timing"} {
+    open_checkpoint $out_dir/final.odb
+    read_spef $out_dir/final.spef
+    set block [ord::get_db_block]
+    source $out_dir/edit_state.tcl
+    set change_log [open $out_dir/timing.tmp w]
+    report_worst_slack -max
+    report_worst_slack -min
+
+    # Existing paths of the nets that the edit changed: before the edit, as the
+    # edit step predicted them, and on the route
+    set worst [dict create]
+    dict for {pin entry} $slack_watch {
+        lassign $entry - name before offset predicted
+        set routed [pin_slack $pin]
+        if {![dict exists $worst $name] || $routed < [lindex [dict get $worst $name] 2]} {
+            dict set worst $name [list $before $predicted $routed $pin]
+        }
+    }
+    dict for {name entry} $worst {
+        lassign $entry before predicted routed pin
+        if {$routed == Inf} continue
+        note [format "Existing paths on %s: %.1f ps before, %.1f ps predicted, %.1f ps routed (%s)" \
+            $name $before $predicted $routed $pin]
+    }
+
+    # Timing through the changed logic, the outputs of every cell a change rewired
+    foreach change $changes {
+        set through {}
+        foreach name [dict get $cells_changed $change] {
+            set inst [$block findInst $name]
+            set out [output_iterm $inst]
+            if {$out eq "NULL" || [string match TIELO* [[$inst getMaster] getName]]} continue
+            lappend through [get_pins "[$inst getName]/[[$out getMTerm] getName]"]
+        }
+        foreach {delay corner} {max ss min ss max ff min ff} {
+            puts "$change: worst $delay path at $corner through [llength $through] changed cells"
+            report_checks -through $through -path_delay $delay -corner $corner -format end
+        }
+    }
+    close $change_log
+    file rename -force $out_dir/timing.tmp $out_dir/timing.txt
+    exit
+}
+
 open_checkpoint $out_dir/edit.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -1169,40 +1218,3 @@ save_checkpoint $out_dir/final.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $out_dir/final.spef
-read_spef $out_dir/final.spef
-report_worst_slack -max
-report_worst_slack -min
-
-# Existing paths of the nets that the edit changed: before the edit, as the
-# edit step predicted them, and on the route
-set change_log [open $out_dir/changes.txt a]
-set worst [dict create]
-dict for {pin entry} $slack_watch {
-    lassign $entry - name before offset predicted
-    set routed [pin_slack $pin]
-    if {![dict exists $worst $name] || $routed < [lindex [dict get $worst $name] 2]} {
-        dict set worst $name [list $before $predicted $routed $pin]
-    }
-}
-dict for {name entry} $worst {
-    lassign $entry before predicted routed pin
-    if {$routed == Inf} continue
-    note [format "Existing paths on %s: %.1f ps before, %.1f ps predicted, %.1f ps routed (%s)" \
-        $name $before $predicted $routed $pin]
-}
-close $change_log
-
-# Timing through the changed logic, the outputs of every cell a change rewired
-foreach change $changes {
-    set through {}
-    foreach name [dict get $cells_changed $change] {
-        set inst [$block findInst $name]
-        set out [output_iterm $inst]
-        if {$out eq "NULL" || [string match TIELO* [[$inst getMaster] getName]]} continue
-        lappend through [get_pins "[$inst getName]/[[$out getMTerm] getName]"]
-    }
-    foreach {delay corner} {max ss min ss max ff min ff} {
-        puts "$change: worst $delay path at $corner through [llength $through] changed cells"
-        report_checks -through $through -path_delay $delay -corner $corner -format end
-    }
-}
