@@ -318,8 +318,8 @@ proc estimate_nets {nets} {
 
 # Existing nets are noted before the edit first changes them: the slack of
 # each load pin on the extracted parasitics and its offset from the slack
-# on the estimate, which reads a few ps low on these short nets. The check
-# after each change adds the offset back to the estimate.
+# on the estimate, which was up to 9 ps off either way on route-14's lane.
+# The check after each change adds the offset back to the estimate.
 proc watch {nets} {
     set fresh {}
     foreach net $nets {
