@@ -95,6 +95,7 @@ route-14                 b4131d5       pme_lane        GDS     +5.0    0        
 route-14                 b4131d5       pme_manager     GDS     +16.7   0         +8.0      0      3,751
 route-14                 b4131d5       pme_top         GDS     +81.8   0         +8.2      0      1,387
 route-14                 b4131d5       lane respin     GDS     -7.8    -9.8      +0.1      0      5,543
+respin-5 [#]_            a425123       lane respin     GDS     +4.7    0         +0.1      0      5,543
 =======================  ============  ==============  ======  ======  ========  ========  =====  ========
 
 .. [#] The flow scripts of this commit, before the spare mix and routing-layer
@@ -271,6 +272,12 @@ respin-compare-1    7b9957d       ``make -f eco/eco.mk`` and ``compare`` in a fr
 
 .. [#] From here on the area is sign-off's cell area of the final database.
    Route-13's top failed sign-off on slew and a well (record route-13).
+
+.. [#] The respin's metal-only flow alone on copies of route-14's lane, top
+   and manager databases, 2 threads, and ``signoff run
+   signoff/pme_lane_respin.toml`` on its final database (respin-5). It fails
+   only on the pending row of route-14's setup miss, which no path meets any
+   more.
 
 .. [#] With the testbench as it stood at that time, which is committed with it.
 
