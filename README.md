@@ -123,12 +123,13 @@ describes them. Every ECO script and patch in the tree is part of the
 build; none was retired with this layout.
 
 Open, each listed in `signoff/pending` with its figure:
-- the second stepping's lane misses setup by 7.8 ps at SS, from the
-  fetcher's `info_head[1]` to the window's saved copy, an endpoint at
-  +6.8 ps in the base lane. The NOT LIKE change hangs a spare inverter and
-  a spare AOI22 on that flop's output net, which also starts this path. No
-  fix has been tried; the next is to take the flop's value from the branch
-  with the most slack;
+- the second stepping's lane missed setup by 7.8 ps at SS in route-14,
+  because the NOT LIKE change hung a spare inverter and a spare AOI22 on the
+  output net of the fetcher's `info_head[1]`, which also starts a window
+  path. The respin script now takes each value from the branch of its
+  register with the most setup slack and checks the touched paths after
+  each change; on route-14's lane that gives +4.7 ps (record respin-5). The
+  new layout has not been through it yet;
 - rows of up to 64 bytes right after a row decided early (`make
   settle-bound`, case settle_after): the fetcher reads their half-lines
   only after that decision, and 160 rows wait inside the row for their
