@@ -20,13 +20,14 @@ module pme_lane_fetch (
     output [5:0] low_line,
     output [1:0] high_read,
     output [5:0] high_line,
-    output reg even_write,
-    output reg even_slot,
-    output reg even_bank,
-    output reg odd_write,
-    output reg odd_slot,
-    output reg odd_bank,
+    output even_write,
+    output even_slot,
+    output even_bank,
+    output odd_write,
+    output odd_slot,
+    output odd_bank,
     output [3:0] slot_valid,
+    output [3:0] slot_arriving,
     output [3:0] slot_lap,
     output [2:0] write_pointer,
     input [2:0] release_pointer,
@@ -135,19 +136,41 @@ module pme_lane_fetch (
     wire at_end = (half == bank_half_lines);
     wire [2:0] occupied = write_ptr - free_ptr;
     wire [2:0] room = 3'd4 - occupied;
-    wire issue_one = fetching && !at_end && (room != 3'd0);
+
+    // Early read. With the ring full, the next half-line is read all the
+    // same, into the oldest slot, and is kept only if that slot is freed in
+    // the next cycle. A row decided early thus has the next row's third
+    // half-line in the ring a cycle sooner. The fetch state cannot change
+    // between the two cycles, since the fetcher neither issues nor switches
+    // rows while the ring is full, and an abort stops the fetch.
+    wire early_read = fetching && !at_end && (room == 3'd0);
+    reg early_read_q;
+    wire early_keep = early_read_q && fetching && (room != 3'd0);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            early_read_q <= 1'b0;
+        end else begin
+            early_read_q <= early_read;
+        end
+    end
+
+    wire issue_one = fetching && !at_end && (room != 3'd0) && !early_keep;
     wire issue_two = issue_one && (left >= 15'd2) && (room >= 3'd2) && (half + 8'd1 < bank_half_lines);
-    wire [1:0] issued = issue_two ? 2'd2 : {1'b0, issue_one};
-    wire last_issue = issue_one && (left == {13'd0, issued});
+    wire taken = issue_one || early_keep;
+    wire [1:0] issued = issue_two ? 2'd2 : {1'b0, taken};
+    wire last_issue = taken && (left == {13'd0, issued});
     wire move_bank = fetching && at_end && other_ready;
 
     // SRAM reads
     wire half_odd = half[0];
     wire low_now = issue_one && (!half_odd || issue_two);
     wire high_now = issue_one && (half_odd || issue_two);
+    wire low_early = early_read && !half_odd;
+    wire high_early = early_read && half_odd;
 
-    assign low_read = {low_now && bank, low_now && !bank};
-    assign high_read = {high_now && bank, high_now && !bank};
+    assign low_read = {(low_now || low_early) && bank, (low_now || low_early) && !bank};
+    assign high_read = {(high_now || high_early) && bank, (high_now || high_early) && !bank};
     assign low_line = half_odd ? (half[6:1] + 6'd1) : half[6:1];
     assign high_line = half[6:1];
 
@@ -168,7 +191,7 @@ module pme_lane_fetch (
     wire [1:0] recent_batch = last_batch;
 
     always @(posedge clk) begin
-        if (issue_one) begin
+        if (taken) begin
             last_half <= issued_last[6:0];
             last_batch <= fetch_batch;
         end
@@ -179,7 +202,7 @@ module pme_lane_fetch (
             last_shareable <= 1'b0;
         end else if (switch_row && prepared_immediate) begin
             last_shareable <= 1'b0;
-        end else if (issue_one) begin
+        end else if (taken) begin
             last_shareable <= 1'b1;
         end
     end
@@ -226,7 +249,7 @@ module pme_lane_fetch (
         end else if (move_bank) begin
             fetch_batch <= fetch_batch + 2'd1;
             half <= 8'd0;
-        end else if (issue_one) begin
+        end else if (taken) begin
             half <= half + {6'd0, issued};
             left <= left - {13'd0, issued};
         end
@@ -249,16 +272,33 @@ module pme_lane_fetch (
         end
     end
 
+    // Ring writes: the reads of the cycle before, or an early read kept
+    reg even_issued;
+    reg odd_issued;
+    reg even_slot_q;
+    reg odd_slot_q;
+    reg even_bank_q;
+    reg odd_bank_q;
+    wire keep_even = early_keep && !half_odd;
+    wire keep_odd = early_keep && half_odd;
+
+    assign even_write = even_issued || keep_even;
+    assign odd_write = odd_issued || keep_odd;
+    assign even_slot = keep_even ? write_ptr[1] : even_slot_q;
+    assign odd_slot = keep_odd ? write_ptr[1] : odd_slot_q;
+    assign even_bank = keep_even ? bank : even_bank_q;
+    assign odd_bank = keep_odd ? bank : odd_bank_q;
+
     always @(posedge clk) begin
         if (!rst_n) begin
-            even_write <= 1'b0;
-            odd_write <= 1'b0;
+            even_issued <= 1'b0;
+            odd_issued <= 1'b0;
             in_use <= 4'd0;
             valid <= 4'd0;
             lap <= 4'd0;
         end else begin
-            even_write <= low_now;
-            odd_write <= high_now;
+            even_issued <= low_now;
+            odd_issued <= high_now;
             for (s = 0; s < 4; s = s + 1) begin
                 if (even_write && (s == {30'd0, even_slot, 1'b0}) && in_use[s]) begin
                     valid[s] <= 1'b1;
@@ -280,18 +320,36 @@ module pme_lane_fetch (
                     valid[s] <= 1'b0;
                     lap[s] <= high_slot[2];
                 end
+                if (early_keep && (s == {29'd0, write_ptr[1:0]})) begin
+                    in_use[s] <= 1'b1;
+                    valid[s] <= 1'b1;
+                    lap[s] <= write_ptr[2];
+                end
             end
         end
     end
 
     always @(posedge clk) begin
-        even_slot <= low_slot[1];
-        even_bank <= bank;
-        odd_slot <= high_slot[1];
-        odd_bank <= bank;
+        even_slot_q <= low_slot[1];
+        even_bank_q <= bank;
+        odd_slot_q <= high_slot[1];
+        odd_bank_q <= bank;
+    end
+
+    // Slots whose half-line is written this cycle, valid from the next
+    reg [3:0] arriving;
+
+    always @(*) begin
+        for (s = 0; s < 4; s = s + 1) begin
+            arriving[s] = (in_use[s] && !freed[s] &&
+                           ((even_issued && (s == {30'd0, even_slot_q, 1'b0})) ||
+                            (odd_issued && (s == {30'd0, odd_slot_q, 1'b1})))) ||
+                          (early_keep && (s == {29'd0, write_ptr[1:0]}));
+        end
     end
 
     assign slot_valid = valid;
+    assign slot_arriving = arriving;
     assign slot_lap = lap;
     assign write_pointer = write_ptr;
     assign busy = fetching;

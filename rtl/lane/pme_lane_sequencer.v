@@ -88,6 +88,7 @@ module pme_lane_sequencer #(
     wire row_read;
     wire row_read_bank;
     wire [3:0] slot_valid;
+    wire [3:0] slot_arriving;
     wire [3:0] slot_lap;
     wire [2:0] release_pointer;
     wire [2:0] fetch_write_pointer;
@@ -142,6 +143,7 @@ module pme_lane_sequencer #(
         .odd_slot(odd_slot),
         .odd_bank(odd_bank),
         .slot_valid(slot_valid),
+        .slot_arriving(slot_arriving),
         .slot_lap(slot_lap),
         .write_pointer(fetch_write_pointer),
         .release_pointer(release_pointer),
@@ -326,17 +328,19 @@ module pme_lane_sequencer #(
                          (slot_ready && (({1'b0, read_off} + STEP <= 4) || lines_one || slot_after_ready));
 
     // A row that starts past its first half-line's first word loads from
-    // three half-lines
+    // three half-lines. Readiness is registered, so a half-line written in
+    // this cycle already counts.
+    wire [3:0] slot_soon = slot_valid | slot_arriving;
     wire [2:0] second_start = row_second[2:0];
     wire [14:0] second_count = row_second[17:3];
     wire [1:0] second_word = row_second[20:19];
-    wire head_ready = row_valid && !next_immediate && filled(next_start, slot_valid, slot_lap) &&
-                      ((next_count < 15'd2) || filled(next_start + 3'd1, slot_valid, slot_lap)) &&
-                      ((next_count < 15'd3) || (next_word == 2'd0) || filled(next_start + 3'd2, slot_valid, slot_lap));
-    wire second_ready = row_second_valid && !row_second[18] && filled(second_start, slot_valid, slot_lap) &&
-                        ((second_count < 15'd2) || filled(second_start + 3'd1, slot_valid, slot_lap)) &&
+    wire head_ready = row_valid && !next_immediate && filled(next_start, slot_soon, slot_lap) &&
+                      ((next_count < 15'd2) || filled(next_start + 3'd1, slot_soon, slot_lap)) &&
+                      ((next_count < 15'd3) || (next_word == 2'd0) || filled(next_start + 3'd2, slot_soon, slot_lap));
+    wire second_ready = row_second_valid && !row_second[18] && filled(second_start, slot_soon, slot_lap) &&
+                        ((second_count < 15'd2) || filled(second_start + 3'd1, slot_soon, slot_lap)) &&
                         ((second_count < 15'd3) || (second_word == 2'd0) ||
-                         filled(second_start + 3'd2, slot_valid, slot_lap));
+                         filled(second_start + 3'd2, slot_soon, slot_lap));
     reg row_ready;
     wire quick = row_ready && (lines_done || ((read_ptr == next_start) && (read_off == next_word)));
     wire chain_like = (mode == MODE_CHAIN) || in_group;
@@ -698,6 +702,7 @@ module pme_lane_sequencer #(
                 {read_ptr, read_off, lines_left} <= after_start;
                 {lines_done, lines_one} <= ends(after_start[14:0]);
             end else if (finish) begin
+                read_ptr <= row_valid ? next_start : fetch_write_pointer;
                 lines_left <= 15'd0;
                 {lines_done, lines_one} <= 2'b10;
             end else if (!active) begin
