@@ -883,6 +883,59 @@ def nulls():
     return case
 
 
+def chunk_rate():
+    """Runs of short and offset chunks of 64-byte rows against '%needle%'.
+
+    Rows are 64 random lower-case bytes, 30% with 'needle' at a random
+    place. The case comes in parts, and each part's chunks start their
+    offsets at its number times 2**20, which marks the part for the bench.
+    Every part has an even number of chunks, and its second half is made of
+    whole repeats of its group of chunks. Parts 1 to 4 are two chunks of 512
+    rows each, aligned or after a first row of 8, 24 or 56 bytes. Parts 5 to
+    10 are chunks of 65, 68 and 72 rows, 64 and 4 rows in turn, 4, 4, 4 and
+    65 rows in turn, and an 8-byte row with 64 rows after it. In parts 11 to
+    15 each chunk ends on a null row off the line grid, with a 24-byte first
+    row before 4, 8 or 16 rows, or an 8-byte one before 4 or 16. A lead-in
+    chunk of 256 rows comes first, in which the bench fills the values
+    staging, and a tail chunk as long comes last, which keeps the staging
+    full while the last part is cut. All chunks use slot 0, since a lane
+    loads the slot again when it changes.
+    """
+    case = Case("chunk_rate", 16)
+    rng = case.rng
+    lower = stimulus.LOWER
+    case.pattern(0, b"%needle%")
+
+    def row(valid=True):
+        data = case.text(64, lower)
+        if rng.random() < 0.3:
+            place(data, rng.randint(0, 58), b"needle")
+        return Row(bytes(data), valid=valid)
+
+    def rows(count, lead=0, null_last=False):
+        chunk = [Row(bytes(case.text(lead, lower)))] if lead else []
+        chunk += [row() for _ in range(count)]
+        if null_last:
+            chunk[-1].valid = False
+        return chunk
+
+    parts = []
+    for lead in (0, 8, 24, 56):
+        parts.append([rows(512 - bool(lead), lead) for _ in range(2)])
+    for sizes in ([65], [68], [72], [64, 4], [4, 4, 4, 65]):
+        parts.append([rows(size) for _ in range(8) for size in sizes])
+    parts.append([rows(64, 8) for _ in range(8)])
+    for lead, count, chunks in ((24, 4, 16), (24, 8, 8), (24, 16, 8), (8, 4, 16), (8, 16, 8)):
+        parts.append([rows(count, lead, null_last=True) for _ in range(chunks)])
+
+    case.chunk(0, rows(256))
+    for number, chunks in enumerate(parts, 1):
+        for chunk in chunks:
+            case.chunk(0, chunk, base=number << 20)
+    case.chunk(0, rows(256))
+    return case
+
+
 def random_case():
     case = Case("random", 6)
     rng = case.rng
@@ -1036,6 +1089,8 @@ def write_case(case, root):
 # bound's cases join them here and leave those lines as they are
 CASES += [settle_random, settle_after]
 CASE_NAMES += ("settle_random", "settle_after")
+CASES.append(chunk_rate)
+CASE_NAMES += ("chunk_rate",)
 
 
 def main():
