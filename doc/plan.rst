@@ -1214,12 +1214,11 @@ backpressure       ``m_res_tready`` low for long stretches, and the two streams
 workload           64-byte rows against one floating segment, aligned and then
                    8 bytes into a line, streams and result port always ready;
                    prints ``FIGURE values_bytes_per_cycle`` and fails below
-                   99% of 64 bytes per cycle. The same rows follow with every
+                   64 bytes per cycle. The same rows follow with every
                    second, every fourth and one in ten null, six chunks each,
                    after a lead-in chunk in which the offsets are held back
                    until the values stall, so that the staging starts full.
-                   In each part the three chunks of either alignment may
-                   hold the values for one cycle each, at the turn into them
+                   After the lead-in no values beat may wait
 workload on rate   the workload run on 64-byte rows against ``'%ab%e%'``, 24
                    bytes into a line, each of which takes a lane all four of
                    its cycles. A row starts on the half-line where the one

@@ -2003,42 +2003,21 @@ module pme_tb;
         $display("values beats %0d in %0d cycles", vals_beats_run, vals_last_cycle - vals_first_cycle + 1);
         $display("FIGURE values_bytes_per_cycle %0.3f", figure);
 
-        // The block must keep up with the values stream on this workload.
-        // One percent is allowed for the turns between chunks, and none
-        // inside a chunk.
-        if (figure < 0.99 * 64.0)
+        // The block must keep up with the values stream on this workload,
+        // turns between chunks included
+        if (vals_beats_run != vals_last_cycle - vals_first_cycle + 1)
             report_error($sformatf("the values stream ran at %0.3f bytes per cycle, below 64", figure));
         if (chunk_waits != 0)
             report_error($sformatf("values beats waited %0d cycles inside their chunks", chunk_waits));
     endtask
 
-    // The workload's 64-byte rows with every second row null, every fourth
-    // and one in ten at random, six chunks each, every other one with its
-    // rows 8 bytes into a line, after a lead-in chunk. Null rows still have
-    // bytes, and the values must still go in at 64 bytes per cycle.
-    //
-    // The staging's 128 lines would hide a few lost cutter cycles for the
-    // whole case, so the offsets are held back until the values stall in the
-    // lead-in chunk. The staging then stays full, and every cycle that the
-    // cutter loses holds a values beat at once. A lead never crosses into a
-    // new chunk, so a chunk that ends on a null row costs the cutter one
-    // cycle for that row's descriptor. Each part's three chunks of either
-    // alignment may therefore wait one cycle each, and no more.
-    task automatic null_rate_test();
-        string parts [0:2];
-        string alignments [0:1];
-        int waits;
-        int beats;
-        longint cycles;
-        int first;
-        int last;
-        int chunk;
-        real figure;
+    // Both streams always offered and the offsets held back until the values
+    // stall in the lead-in chunk. The staging then stays full, and every
+    // cycle in which the cutter frees no line holds a values beat at once.
+    // staging_lines is the number of values beats taken by then.
+    int staging_lines = 0;
 
-        parts = '{"every second row", "every fourth row", "one row in ten"};
-        alignments = '{"aligned", "8 bytes into a line"};
-        $display("%0.1f ns: values rate with null rows", $realtime);
-        load_next_case("nulls");
+    task automatic full_staging_pass();
         rates_random = 1'b0;
         slot_rewrite = 1'b0;
         offs_rate = 100;
@@ -2059,9 +2038,39 @@ module pme_tb;
                 if (vals_accepted >= chunk_first_value[1])
                     report_error($sformatf("the values stalled only at beat %0d, after the lead-in chunk",
                                            vals_accepted));
+                staging_lines = vals_accepted;
                 hold_offsets = 1'b0;
             end
         join
+    endtask
+
+    // The workload's 64-byte rows with every second row null, every fourth
+    // and one in ten at random, six chunks each, every other one with its
+    // rows 8 bytes into a line, after a lead-in chunk. Null rows still have
+    // bytes, and the values must still go in at 64 bytes per cycle.
+    //
+    // The staging starts full. A chunk's waits are counted from its first
+    // values beat to the next chunk's first beat, so every wait after the
+    // lead-in falls to one chunk, and none is allowed. A cycle that the
+    // cutter loses shows up one staging depth later at the input, which may
+    // be in the next chunk.
+    task automatic null_rate_test();
+        string parts [0:2];
+        string alignments [0:1];
+        string misses [$];
+        int waits;
+        int beats;
+        longint cycles;
+        int first;
+        int last;
+        int chunk;
+        real figure;
+
+        parts = '{"every second row", "every fourth row", "one row in ten"};
+        alignments = '{"aligned", "8 bytes into a line"};
+        $display("%0.1f ns: values rate with null rows", $realtime);
+        load_next_case("nulls");
+        full_staging_pass();
 
         for (int part = 0; part < 3; part++) begin
             for (int offset = 0; offset < 2; offset++) begin
@@ -2070,19 +2079,21 @@ module pme_tb;
                 for (int index = offset; index < 6; index += 2) begin
                     chunk = 1 + 6 * part + index;
                     first = chunk_first_value[chunk];
-                    last = chunk_first_value[chunk + 1] - 1;
-                    beats += last - first + 1;
+                    last = chunk + 1 < n_chunks ? chunk_first_value[chunk + 1] : n_vals - 1;
+                    beats += last - first;
                     waits += int'(vals_cycle[last] - vals_cycle[first]) - (last - first);
                 end
                 cycles = beats + waits;
                 figure = 64.0 * beats / cycles;
-                $display("null %s, %s: values beats %0d in %0d cycles inside their chunks, %0.3f bytes per cycle",
+                $display("null %s, %s: values beats %0d in %0d cycles from their chunks' first beats, %0.3f bytes per cycle",
                          parts[part], alignments[offset], beats, cycles, figure);
-                if (waits > 3)
-                    report_error($sformatf("with %s null and rows %s the values waited %0d cycles inside three chunks (%0.3f bytes per cycle), where only the turns allow 3",
-                                           parts[part], alignments[offset], waits, figure));
+                if (waits != 0)
+                    misses.push_back($sformatf("with %s null and rows %s the values waited %0d cycles in three chunks (%0.3f bytes per cycle)",
+                                               parts[part], alignments[offset], waits, figure));
             end
         end
+        foreach (misses[i])
+            report_error(misses[i]);
     endtask
 
     // A chunk's rows and cycles between two of its result words, over whole
