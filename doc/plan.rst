@@ -1218,7 +1218,16 @@ workload           64-byte rows against one floating segment, aligned and then
                    second, every fourth and one in ten null, six chunks each,
                    after a lead-in chunk in which the offsets are held back
                    until the values stall, so that the staging starts full.
-                   After the lead-in no values beat may wait
+                   After the lead-in no values beat may wait. The chunk_rate
+                   case follows in the same way, in parts: chunks of 512 rows
+                   aligned and 8, 24 and 56 bytes into a line, chunks of 65,
+                   68 and 72 rows, 64 and 4 rows in turn, 4, 4, 4 and 65 rows
+                   in turn, an 8-byte row before 64 rows, and chunks of 4 to
+                   16 rows that end on a null row off the line grid. Over the
+                   second half of each part the staging must free a line
+                   every cycle and the result words must answer a row every
+                   cycle or faster. Over all parts together, with the turns
+                   between them, the staging must also free a line every cycle
 workload on rate   the workload run on 64-byte rows against ``'%ab%e%'``, 24
                    bytes into a line, each of which takes a lane all four of
                    its cycles. A row starts on the half-line where the one

@@ -2096,6 +2096,121 @@ module pme_tb;
             report_error(misses[i]);
     endtask
 
+    // Each part of the chunk_rate case is a run of chunks whose offsets
+    // start at the part's number times 2**20, between the lead-in and the
+    // tail chunk. The staging starts full and frees its lines in order, so
+    // the input takes beat staging_lines + k as line k is freed. A run of
+    // lines is timed from the beat taken as the line before it is freed to
+    // the beat taken as its own last line is, so the turns into its chunks
+    // are inside. Rows are timed by the result words, from the last word of
+    // the chunk before them to the last word of their own last chunk.
+    //
+    // Each part is judged on the chunks of its second half, which are whole
+    // repeats of its group, after the first half has let the lanes settle.
+    // Its lines must be freed one a cycle and its rows answered at least one
+    // a cycle. The lanes' banks can hold a few hundred lines, so a part's
+    // values may still wait for rows of the part before it. All parts
+    // together, with the turns between them, must free their lines one a
+    // cycle as well.
+    int chunk_last_word [0:CHUNK_DEPTH-1];
+
+    // Fewest chunks whose row counts repeat over the part
+    function automatic int part_group(input int first, input int next);
+        bit repeats;
+        for (int group = 1; group < next - first; group++) begin
+            repeats = 1'b1;
+            for (int c = first; c + group < next; c++)
+                if (chunk_rows[c + group] != chunk_rows[c])
+                    repeats = 1'b0;
+            if (repeats)
+                return group;
+        end
+        return next - first;
+    endfunction
+
+    // Cycles in which the staging freed the lines of chunks first to next - 1
+    function automatic longint staged_cycles(input int first, input int next);
+        return vals_cycle[chunk_first_value[next] + staging_lines - 1]
+               - vals_cycle[chunk_first_value[first] + staging_lines - 1];
+    endfunction
+
+    task automatic chunk_rate_test();
+        string misses [$];
+        string sizes;
+        string part;
+        int word;
+        int first;
+        int next;
+        int half;
+        int lines;
+        int rows;
+        int nulls;
+        longint value_cycles;
+        longint row_cycles;
+        real value_rate;
+        real row_rate;
+
+        $display("%0.1f ns: rate over runs of short and offset chunks", $realtime);
+        load_next_case("chunk_rate");
+        full_staging_pass();
+        if (chunk_first_value[n_chunks - 1] + staging_lines > n_vals) begin
+            report_error("the tail chunk is shorter than the staging");
+            return;
+        end
+
+        word = 0;
+        for (int c = 0; c < n_chunks; c++) begin
+            word += chunk_rows[c] == 0 ? 1 : (chunk_rows[c] + 63) / 64;
+            chunk_last_word[c] = word - 1;
+        end
+
+        first = 1;
+        while (first < n_chunks - 1) begin
+            next = first;
+            while (next < n_chunks - 1 && chunk_offset(next, 0) >> 20 == chunk_offset(first, 0) >> 20)
+                next++;
+            half = first + (next - first) / 2;
+            if ((next - first) % 2 != 0)
+                report_error($sformatf("part %0d has an odd number of chunks", chunk_offset(first, 0) >> 20));
+
+            sizes = "";
+            for (int c = first; c < first + part_group(first, next); c++)
+                sizes = {sizes, c == first ? "" : "/", $sformatf("%0d", chunk_rows[c])};
+            nulls = 0;
+            for (int r = chunk_row_base[first]; r < chunk_row_base[next]; r++)
+                nulls += !row_valid[r];
+            part = $sformatf("part %0d, chunks of %s rows with a %0d-byte first row and %0d null",
+                             chunk_offset(first, 0) >> 20, sizes, chunk_offset(first, 1) - chunk_offset(first, 0),
+                             nulls);
+
+            lines = chunk_first_value[next] - chunk_first_value[half];
+            value_cycles = staged_cycles(half, next);
+            value_rate = 64.0 * lines / value_cycles;
+            rows = chunk_row_base[next] - chunk_row_base[half];
+            row_cycles = res_cycle[chunk_last_word[next - 1]] - res_cycle[chunk_last_word[half - 1]];
+            row_rate = 64.0 * rows / row_cycles;
+            $display("%s: last %0d of %0d chunks, lines %0d in %0d cycles (%0.3f bytes per cycle), rows %0d in %0d cycles (%0.3f)",
+                     part, next - half, next - first, lines, value_cycles, value_rate, rows, row_cycles, row_rate);
+            if (value_cycles != lines)
+                misses.push_back($sformatf("%s: the staging freed %0d lines in %0d cycles, %0.3f bytes per cycle",
+                                           part, lines, value_cycles, value_rate));
+            if (row_cycles > rows)
+                misses.push_back($sformatf("%s: %0d rows answered in %0d cycles, %0.3f bytes per cycle",
+                                           part, rows, row_cycles, row_rate));
+            first = next;
+        end
+
+        lines = chunk_first_value[n_chunks - 1] - chunk_first_value[1];
+        value_cycles = staged_cycles(1, n_chunks - 1);
+        value_rate = 64.0 * lines / value_cycles;
+        $display("all parts: lines %0d in %0d cycles (%0.3f bytes per cycle)", lines, value_cycles, value_rate);
+        if (value_cycles != lines)
+            misses.push_back($sformatf("all parts in a row: the staging freed %0d lines in %0d cycles, %0.3f bytes per cycle",
+                                       lines, value_cycles, value_rate));
+        foreach (misses[i])
+            report_error(misses[i]);
+    endtask
+
     // A chunk's rows and cycles between two of its result words, over whole
     // rounds of the four lanes from its second round on, so that no chunk
     // turn falls inside. A round is four batches of 64 lines, and the last
@@ -2934,6 +3049,7 @@ module pme_tb;
             workload_test();
             if (case_name == "workload") begin
                 null_rate_test();
+                chunk_rate_test();
             end else if (case_name == "rate") begin
                 settle_rate_test();
                 settle_chain_test();
