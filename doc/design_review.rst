@@ -331,8 +331,11 @@ copies of the RTL.
        waits a cycle and takes 8 cycles against a bound of 7. The row-by-row
        check left ring waits out and passed it.
      - serious
-     - The check now counts the lane's own waits. The lane itself is not
-       mended; the miss is listed.
+     - The check counts the lane's own waits. With the ring full the
+       fetcher reads the next half-line all the same and keeps it once the
+       oldest slot is freed, a decision releases the ring at once, and the
+       next row's readiness counts a half-line written in the same cycle, so
+       the third half-line arrives when the row's first step needs it.
      - ``make settle-bound`` (settle_after case)
    * - S2
      - A false head hit in one window of a row over 64 bytes already exceeds

@@ -51,8 +51,8 @@ The lane
 --------
 
 Each lane works on one row at a time. A lane reads row descriptors ahead into
-a queue of at least 16 entries, so a new row starts in the cycle after the
-previous one is decided. The lane's compare array tests one segment at
+a queue of at least 16 entries, and the rows' half-lines, in row order, into a
+ring of four half-lines. The lane's compare array tests one segment at
 ``COMPARE_OFFSETS`` consecutive byte offsets in a cycle, 32 in this plan. The
 sequencer keeps the row's position and segment pointer.
 
@@ -87,8 +87,16 @@ Its distances (bytes left, the limit and the room left in the bank) are
 counted from that word.
 
 A row of ``n`` bytes and ``s`` segments settles in at most ``ceil(n / 32) + s +
-1`` cycles. A row's cycles run from its first compare to its decision, and the
-next row's first window loads in the cycle of that decision. A pattern with
+1`` cycles. A row's cycles run from its first compare to its decision. The
+next row's first window loads in the cycle of that decision when the ring
+already holds the half-lines that the load reads, and otherwise in the cycle
+after they arrive. The fetcher reads two half-lines a cycle, and with the ring
+full it reads the next half-line all the same, into the oldest slot, and keeps
+it when that slot is freed in the next cycle. On the workload the next row's
+half-lines are always in time. A row decided early leaves its unread
+half-lines in the ring, so the row after it loads one to three cycles after
+the decision, and a row decided without a window or a change of batch can add
+more (up to six cycles in the runs of ``make settle-bound``). A pattern with
 CHAIN segments spends one extra cycle for each CHAIN segment that it tests in a
 window that holds a head hit. Once every head hit of a window has failed, the
 search goes on in the next window, or the row ends there if the head no longer
@@ -271,10 +279,10 @@ settle_random case puts rows of 1 to 64 bytes at every offset of a line
 against floating pieces with up to five CHAIN segments, dense with head hits
 whose last CHAIN test fails. In the settle_after case a row of up to 64 bytes
 follows a 136-byte row that is decided in its first window, at every offset of
-a line, so the fetcher reads the row's half-lines only after that decision.
-Such a row that starts in the first word of a half-line and spans three loads
-from the first two and waits for the third inside the row, which takes it one
-or two cycles over the bound (a listed miss).
+a line, while that row's unread half-lines still fill the ring. The early read
+brings the third half-line of such a row in the cycle after its load, when its
+first step needs it, so no judged row waits inside the row there. Every case
+passes with no row of up to 64 bytes over the bound.
 
 Collector order and result buffering
 ------------------------------------
