@@ -153,13 +153,27 @@ whose bytes they hold, and a close word. The last descriptor of a batch
 carries the end flag and closes the batch in place of the close word, which
 only a batch without descriptors needs, so a batch of 64 rows takes 64 cycles
 of the descriptor channel and not 65. A batch holds at most 64 lines and at
-most 128 row descriptors, never spans two chunks, and goes to the next lane in
-round-robin order that has a free bank. Lane order is kept in a queue for the
-collector. A line that holds bytes of two batches goes once to both lanes when
-both lanes have an open bank, and again otherwise. A line is kept in staging
-until no later batch can need it, so a line that is needed by several batches
-(for example because many empty or null rows lie between two short rows) is
-sent to each of them. Lines that hold only bytes of null rows are not sent.
+most 128 row descriptors and never spans two chunks. Lane order is kept in a
+queue for the collector. A line that holds bytes of two batches goes once to
+both lanes when both lanes have an open bank, and again otherwise. A line is
+kept in staging until no later batch can need it, so a line that is needed by
+several batches (for example because many empty or null rows lie between two
+short rows) is sent to each of them. Lines that hold only bytes of null rows
+are not sent.
+
+A new batch goes to an idle lane, one with both banks free, if there is one,
+and otherwise to a lane with a free bank. Among those the cutter takes the
+lane whose last batch is the oldest. The lane of the batch that is still open
+is never taken, and a lane that needs a new pattern is loaded once it is idle,
+before a busy lane gets the batch. The choice is made a cycle ahead from the
+bank credits and checked again as the batch opens.
+
+We prefer an idle lane because the collector takes the bits in batch order. A
+lane decides 64 rows of the sustained workload in about 150 cycles, so a short
+batch that waits behind a long one on the same lane holds up the collector for
+that long. Chunks of 65 rows show the effect. Each makes one batch of 64 rows
+and one of a single row, and in strict rotation the long batches all fall on
+lanes 0 and 2, which then take about 73 cycles for each chunk of 65 lines.
 
 A row that does not fit in one bank continues in further batches to the same
 lane, and the lane keeps its position and segment pointer. The lane keeps the
@@ -279,8 +293,8 @@ or two cycles over the bound (a listed miss).
 Collector order and result buffering
 ------------------------------------
 
-The batch cutter deals batches round-robin to the lanes that have a free bank
-and writes one entry for each batch into the lane order queue: the lane, the
+The batch cutter deals batches to the lanes as given under Batches and
+writes one entry for each batch into the lane order queue: the lane, the
 number of descriptors and whether the batch ends its chunk. A chunk without
 rows gets an entry too. The collector works through the queue in order. For
 each entry it takes that many bits from that lane, checks that the last one

@@ -1,10 +1,11 @@
 // Batch cutter: turns planned rows into the lines, descriptors, close words
 // and pattern beats that fill the lanes' banks. It works on the current row
-// while it looks at the next, opens batches on the lanes in round-robin order
-// against two bank credits each, and continues a row that runs past a bank
-// on the same lane. A line that ends one batch and starts the next goes once
-// to both lanes when the next batch can be opened early. A batch's last
-// descriptor carries the end flag and closes it.
+// while it looks at the next, opens each batch on the idle lane that has
+// waited longest (else on the busy lane with a free bank that has waited
+// longest) against two bank credits each, and continues a row that runs past
+// a bank on the same lane. A line that ends one batch and starts the next
+// goes once to both lanes when the next batch can be opened early. A batch's
+// last descriptor carries the end flag and closes it.
 module pme_batch_cutter (
     input clk,
     input rst_n,
@@ -99,7 +100,6 @@ module pme_batch_cutter (
     reg continue_pending;
     reg early_valid;
     reg [1:0] early_lane;
-    reg [1:0] turn;
 
     // Lane credits and patterns
     reg [1:0] credit0;
@@ -143,16 +143,22 @@ module pme_batch_cutter (
     wire close_now = (close_for_end || close_for_next || continue_due) && room_ok;
     wire [31:0] close_word = {14'd0, batch_continued, continue_due, 1'b0, batch_lines, batch_descs};
 
+    // Lane choice, found a cycle ahead (see below) and checked here
+    reg [1:0] pick;
+    reg load_due;
+    wire [3:0] open_mask = {3'd0, batch_open} << batch_lane_q;
+    wire [3:0] lanes_free = credit_any & ~row_needs & ~open_mask;
+
     // Open, continue and load
-    wire turn_ok = credit_any[turn] && !row_needs[turn] && !load_busy;
+    wire pick_ok = lanes_free[pick] && !load_busy && !(load_due && !pattern_write_waiting);
     wire open_want = row_work && row_new_batch && (!batch_open || room_ok);
-    wire open_now = open_want && (early_valid || turn_ok);
-    wire [1:0] open_lane = early_valid ? early_lane : turn;
+    wire open_now = open_want && (early_valid || pick_ok);
+    wire [1:0] open_lane = early_valid ? early_lane : pick;
     wire lane_credit = credit_any[batch_lane_q];
     wire continue_open = ((continue_due && room_ok) || continue_pending) && lane_credit;
-    wire load_start = open_want && !early_valid && !load_busy && row_needs[turn] &&
-                      credit_full[turn] && !pattern_write_waiting;
     wire [3:0] load_mask = credit_full & row_needs;
+    wire load_start = open_want && !early_valid && !load_busy && load_due && (load_mask != 4'd0) &&
+                      !pattern_write_waiting;
 
     // Target batch of the current row this cycle
     wire in_batch = !row_new_batch && batch_open;
@@ -182,7 +188,7 @@ module pme_batch_cutter (
     wire lead_line = lead_ok && next_skip_zero && !next_lines_zero && !load_busy;
     wire lead_read = lead_line && !next_new_batch && !target_full;
     wire lead_open = lead_line && next_new_batch && !early_valid && !open_now &&
-                     credit_any[turn] && !next_needs[turn];
+                     lanes_free[pick] && !next_needs[pick];
     wire lead_taken = lead_read || lead_open;
 
     wire line_now = reread_now || read_now || lead_read;
@@ -191,7 +197,7 @@ module pme_batch_cutter (
 
     // Early open of the next batch on a shared line
     wire early_now = (final_line && next_valid && next_new_batch && next_reread && !next_chunk_first &&
-                      !next_no_row && !early_valid && !open_now && credit_any[turn] && !next_needs[turn]) ||
+                      !next_no_row && !early_valid && !open_now && lanes_free[pick] && !next_needs[pick]) ||
                      lead_open;
 
     // Row completion
@@ -396,7 +402,6 @@ module pme_batch_cutter (
             continue_pending <= 1'b0;
             early_valid <= 1'b0;
             early_lane <= 2'd0;
-            turn <= 2'd0;
         end else begin
             if (open_now) begin
                 batch_open <= 1'b1;
@@ -436,19 +441,16 @@ module pme_batch_cutter (
             end
             if (early_now) begin
                 early_valid <= 1'b1;
-                early_lane <= turn;
+                early_lane <= pick;
             end else if (open_now) begin
                 early_valid <= 1'b0;
-            end
-            if ((open_now && !early_valid) || early_now) begin
-                turn <= turn + 2'd1;
             end
         end
     end
 
     // Credits
-    wire open_on_turn = (open_now && !early_valid) || early_now;
-    wire [3:0] spend = ({3'd0, open_on_turn} << turn) | ({3'd0, continue_open} << batch_lane_q);
+    wire open_on_pick = (open_now && !early_valid) || early_now;
+    wire [3:0] spend = ({3'd0, open_on_pick} << pick) | ({3'd0, continue_open} << batch_lane_q);
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -463,6 +465,65 @@ module pme_batch_cutter (
             credit1 <= credit1 + {1'b0, bank_free_q[1]} - {1'b0, spend[1]};
             credit2 <= credit2 + {1'b0, bank_free_q[2]} - {1'b0, spend[2]};
             credit3 <= credit3 + {1'b0, bank_free_q[3]} - {1'b0, spend[3]};
+        end
+    end
+
+    // Lane choice for the next cycle. Lanes are kept in the order of their
+    // last batch. We take the least recent idle lane that holds the pattern,
+    // else the least recent one with a free bank, so that a short batch does
+    // not wait behind a long one while another lane is idle. An idle lane
+    // without the pattern is loaded before a busy lane gets the batch. Both
+    // outcomes of this cycle's open are prepared from flops and the open
+    // only selects one. The choice can be a cycle out of date, so the open
+    // checks the lane's credit again.
+    reg [1:0] order0;
+    reg [1:0] order1;
+    reg [1:0] order2;
+    reg [1:0] order3;
+
+    function [1:0] least_recent;
+        input [3:0] idle;
+        input [3:0] free;
+        input [7:0] order;
+        reg [3:0] idle_ordered;
+        reg [3:0] free_ordered;
+        reg [3:0] ordered;
+        begin
+            idle_ordered = {idle[order[7:6]], idle[order[5:4]], idle[order[3:2]], idle[order[1:0]]};
+            free_ordered = {free[order[7:6]], free[order[5:4]], free[order[3:2]], free[order[1:0]]};
+            ordered = (idle != 4'd0) ? idle_ordered : free_ordered;
+            least_recent = ordered[0] ? order[1:0] : ordered[1] ? order[3:2] :
+                           ordered[2] ? order[5:4] : ordered[3] ? order[7:6] : order[1:0];
+        end
+    endfunction
+
+    // Credits next cycle, with and without the bank spent on the pick
+    wire [3:0] credit_one = credit_any & ~credit_full;
+    wire [3:0] full_stay = credit_full | (credit_one & bank_free_q);
+    wire [3:0] any_stay = credit_any | bank_free_q;
+    wire [3:0] pick_mask = 4'd1 << pick;
+    wire [3:0] full_spent = (full_stay & ~pick_mask) | (credit_full & bank_free_q & pick_mask);
+    wire [3:0] any_spent = (any_stay & ~pick_mask) | (full_stay & pick_mask);
+    wire [3:0] ready_stay = ~row_needs & ~open_mask;
+    wire [3:0] ready_spent = ready_stay & ~pick_mask;
+    wire [7:0] order_stay = {order3, order2, order1, order0};
+    wire [7:0] order_spent = (pick == order0) ? {pick, order3, order2, order1} :
+                             (pick == order1) ? {pick, order3, order2, order0} :
+                             (pick == order2) ? {pick, order3, order1, order0} : order_stay;
+    wire [1:0] pick_stay = least_recent(full_stay & ready_stay, any_stay & ready_stay, order_stay);
+    wire [1:0] pick_spent = least_recent(full_spent & ready_spent, any_spent & ready_spent, order_spent);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            pick <= 2'd0;
+            load_due <= 1'b0;
+            {order3, order2, order1, order0} <= 8'b11_10_01_00;
+        end else begin
+            pick <= open_on_pick ? pick_spent : pick_stay;
+            load_due <= ((full_stay & ready_stay) == 4'd0) && ((full_stay & row_needs) != 4'd0);
+            if (open_on_pick) begin
+                {order3, order2, order1, order0} <= order_spent;
+            end
         end
     end
 
@@ -569,7 +630,7 @@ module pme_batch_cutter (
     reg [31:0] desc2_data;
 
     wire [3:0] target_mask = 4'd1 << target_lane;
-    wire [3:0] early_mask = {3'd0, early_now} << turn;
+    wire [3:0] early_mask = {3'd0, early_now} << pick;
     wire [3:0] line_lanes = pattern_read ? (load_start ? load_mask : load_lanes) :
                             lead_open ? early_mask : (target_mask | early_mask);
 
