@@ -159,7 +159,8 @@ both lanes when both lanes have an open bank, and again otherwise. A line is
 kept in staging until no later batch can need it, so a line that is needed by
 several batches (for example because many empty or null rows lie between two
 short rows) is sent to each of them. Lines that hold only bytes of null rows
-are not sent.
+are not sent. When the last row of a chunk is null and its last line holds
+nothing else, that line is dropped in the cycle of the row's descriptor.
 
 A new batch goes to an idle lane, one with both banks free, if there is one,
 and otherwise to a lane with a free bank. Among those the cutter takes the

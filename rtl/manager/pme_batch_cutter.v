@@ -191,9 +191,16 @@ module pme_batch_cutter (
                      lanes_free[pick] && !next_needs[pick];
     wire lead_taken = lead_read || lead_open;
 
+    // Tail. When the chunk's last row has only its descriptor left while
+    // the chunk's last line is still in staging, that line holds bytes of
+    // null rows only. It is dropped along with the descriptor, which saves
+    // the drain cycle that would follow the row.
+    wire tail_drop = desc_now && row_skip_zero && row_lines_zero && !row_reread && row_chunk_last &&
+                     !consumed && stage_avail;
+
     wire line_now = reread_now || read_now || lead_read;
     wire any_read = read_now || lead_taken;
-    wire any_drop = drop_now || lead_drop;
+    wire any_drop = drop_now || lead_drop || tail_drop;
 
     // Early open of the next batch on a shared line
     wire early_now = (final_line && next_valid && next_new_batch && next_reread && !next_chunk_first &&
