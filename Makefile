@@ -4,7 +4,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 LEVELS := pme_lane pme_manager pme_top
 
-.PHONY: all model cases ci signoff release clean pictures settle-bound
+.PHONY: all model cases ci signoff release clean pictures settle-bound chunk-turns
 
 all: model
 
@@ -87,6 +87,25 @@ settle-bound:
 		echo $$? > $(BOUND_DIR)/$$name.status; \
 	done
 	$(PYTHON) scripts/settle_bound.py --logs $(BOUND_DIR) $(BOUND_CASES)
+
+# The rate over all parts of the chunk_rate case, with the turns between
+# them, which the sign-off bench prints but does not judge
+TURNS_DIR := build/chunk_turns
+chunk-turns:
+	rm -rf $(TURNS_DIR)
+	mkdir -p $(TURNS_DIR)
+	$(PYTHON) -c 'import json; design = json.load(open("designs/pme_top.json")); \
+		print(" ".join(design["files"] + design["bench"]["files"])); print(design["clocks"][0]["period_ns"])' \
+		> $(TURNS_DIR)/design.txt
+	verilator --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+		-Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --top-module pme_tb \
+		--prefix Vbench -o bench --Mdir $(TURNS_DIR)/obj -Itb $$(sed -n 1p $(TURNS_DIR)/design.txt) rtl/macros/*.v \
+		tb/cells/ICGx1_ASAP7_75t_R.v > $(TURNS_DIR)/build.log 2>&1 || { tail -n 5 $(TURNS_DIR)/build.log; exit 1; }
+	$(MAKE) -s -C $(TURNS_DIR)/obj -f Vbench.mk -j 2 OPT_FAST=-O1 OPT_GLOBAL=-O1 \
+		> $(TURNS_DIR)/compile.log 2>&1 || { tail -n 5 $(TURNS_DIR)/compile.log; exit 1; }
+	$(TURNS_DIR)/obj/bench +verilator+seed+1 +test=workload +turns \
+		+period_ns=$$(sed -n 2p $(TURNS_DIR)/design.txt) > $(TURNS_DIR)/workload.log 2>&1; \
+		status=$$?; grep -E '^all parts|all parts in a row|^BENCH' $(TURNS_DIR)/workload.log; exit $$status
 
 # Checks run on every landing
 ci:

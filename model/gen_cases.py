@@ -890,12 +890,14 @@ def chunk_rate():
     place. The case comes in parts, and each part's chunks start their
     offsets at its number times 2**20, which marks the part for the bench.
     Every part has an even number of chunks, and its second half is made of
-    whole repeats of its group of chunks. Parts 1 to 4 are two chunks of 512
+    whole repeats of its group of chunks. Parts 1 to 4 are four chunks of 512
     rows each, aligned or after a first row of 8, 24 or 56 bytes. Parts 5 to
     10 are chunks of 65, 68 and 72 rows, 64 and 4 rows in turn, 4, 4, 4 and
     65 rows in turn, and an 8-byte row with 64 rows after it. In parts 11 to
     15 each chunk ends on a null row off the line grid, with a 24-byte first
-    row before 4, 8 or 16 rows, or an 8-byte one before 4 or 16. A lead-in
+    row before 4, 8 or 16 rows, or an 8-byte one before 4 or 16, about 600
+    lines a part, since the turn from part 10 holds the values for about
+    200 cycles while the collector's lane order queue is full. A lead-in
     chunk of 256 rows comes first, in which the bench fills the values
     staging, and a tail chunk as long comes last, which keeps the staging
     full while the last part is cut. All chunks use slot 0, since a lane
@@ -921,11 +923,11 @@ def chunk_rate():
 
     parts = []
     for lead in (0, 8, 24, 56):
-        parts.append([rows(512 - bool(lead), lead) for _ in range(2)])
+        parts.append([rows(512 - bool(lead), lead) for _ in range(4)])
     for sizes in ([65], [68], [72], [64, 4], [4, 4, 4, 65]):
         parts.append([rows(size) for _ in range(8) for size in sizes])
     parts.append([rows(64, 8) for _ in range(8)])
-    for lead, count, chunks in ((24, 4, 16), (24, 8, 8), (24, 16, 8), (8, 4, 16), (8, 16, 8)):
+    for lead, count, chunks in ((24, 4, 128), (24, 8, 64), (24, 16, 32), (8, 4, 128), (8, 16, 32)):
         parts.append([rows(count, lead, null_last=True) for _ in range(chunks)])
 
     case.chunk(0, rows(256))
