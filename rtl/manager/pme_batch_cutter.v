@@ -149,8 +149,10 @@ module pme_batch_cutter (
     wire [3:0] open_mask = {3'd0, batch_open} << batch_lane_q;
     wire [3:0] lanes_free = credit_any & ~row_needs & ~open_mask;
 
-    // Open, continue and load
-    wire pick_ok = lanes_free[pick] && !load_busy && !(load_due && !pattern_write_waiting);
+    // Open, continue and load. While a pattern load is due the batch waits
+    // for it, also in the few cycles that an APB write to the pattern store
+    // holds the load, which keeps the write's port input off the open.
+    wire pick_ok = lanes_free[pick] && !load_busy && !load_due;
     wire open_want = row_work && row_new_batch && (!batch_open || room_ok);
     wire open_now = open_want && (early_valid || pick_ok);
     wire [1:0] open_lane = early_valid ? early_lane : pick;
