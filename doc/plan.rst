@@ -184,6 +184,17 @@ that long. Chunks of 65 rows show the effect. Each makes one batch of 64 rows
 and one of a single row, and in strict rotation the long batches all fall on
 lanes 0 and 2, which then take about 73 cycles for each chunk of 65 lines.
 
+The collector takes one bit a cycle, which is the input's row rate, so it
+never catches up on a lag, and its lane order queue holds 16 batches. At the
+turn from 64-row batches to chunks of four or five rows the queue fills with
+short batches while the collector still works through the long ones, and the
+cutter waits. In the bench's chunk_rate case that turn holds the values for
+about 200 cycles once, and all parts together take 14,456 lines in 14,614
+cycles (63.3 bytes a cycle) where each part alone takes 64. This is a listed
+miss. A deeper queue alone does not mend it: with 32 or 128 entries the turns
+still cost 95 cycles, as the lanes' result buffers, two batches each, fill
+next.
+
 A row that does not fit in one bank continues in further batches to the same
 lane, and the lane keeps its position and segment pointer. The lane keeps the
 previous bank until the row has ended or the position is at least 128 bytes
@@ -247,10 +258,14 @@ The settle bound by example
 The bound ``ceil(n / 32) + s + 1`` counts one cycle for each 32-byte window,
 one for each segment and one more. On the sustained workload (64-byte rows
 against ``'%needle%'``) that is ``2 + 1 + 1 = 4`` cycles a row. Each lane then
-takes 16 bytes per cycle and the four lanes take the input's 64. The rate holds
-on chunks of at least four rows. A chunk costs about three cycles whatever its
-size, so chunks of one, two and three rows of 64 bytes run at about 24, 41 and
-55 bytes a cycle (record function-2).
+takes 16 bytes per cycle and the four lanes take the input's 64. A lane
+settles such a row in 3 cycles when it starts on an 8-byte word, which
+leaves room for the turns between batches. The rate holds on runs of chunks of at least four
+rows, whichever rows are null, with the rows aligned or 8, 24 or 56 bytes into
+a line (the bench's chunk_rate case), but not yet at the turn from 64-row batches to a
+run of chunks of four or five rows (see Batches). A chunk of one to three
+rows costs about three cycles whatever its size, so such chunks of 64-byte
+rows run at about 24, 41 and 55 bytes a cycle.
 
 The one case that exceeds the bound is a floating piece with CHAIN segments
 and false head hits in several windows of a row over 64 bytes. Take ``'%Complaints%'``, which is
@@ -1249,8 +1264,10 @@ workload           64-byte rows against one floating segment, aligned and then
                    16 rows that end on a null row off the line grid. Over the
                    second half of each part the staging must free a line
                    every cycle and the result words must answer a row every
-                   cycle or faster. Over all parts together, with the turns
-                   between them, the staging must also free a line every cycle
+                   cycle or faster. The run prints the figure of all parts
+                   together, with the turns between them, and ``make
+                   chunk-turns`` judges it: the staging must free a line
+                   every cycle there too (a listed miss, see Batches)
 workload on rate   the workload run on 64-byte rows against ``'%ab%e%'``, 24
                    bytes into a line, each of which takes a lane all four of
                    its cycles. A row starts on the half-line where the one
