@@ -51,8 +51,8 @@ The lane
 --------
 
 Each lane works on one row at a time. A lane reads row descriptors ahead into
-a queue of at least 16 entries, so a new row starts in the cycle after the
-previous one is decided. The lane's compare array tests one segment at
+a queue of at least 16 entries, and the rows' half-lines, in row order, into a
+ring of four half-lines. The lane's compare array tests one segment at
 ``COMPARE_OFFSETS`` consecutive byte offsets in a cycle, 32 in this plan. The
 sequencer keeps the row's position and segment pointer.
 
@@ -87,8 +87,16 @@ Its distances (bytes left, the limit and the room left in the bank) are
 counted from that word.
 
 A row of ``n`` bytes and ``s`` segments settles in at most ``ceil(n / 32) + s +
-1`` cycles. A row's cycles run from its first compare to its decision, and the
-next row's first window loads in the cycle of that decision. A pattern with
+1`` cycles. A row's cycles run from its first compare to its decision. The
+next row's first window loads in the cycle of that decision when the ring
+already holds the half-lines that the load reads, and otherwise in the cycle
+after they arrive. The fetcher reads two half-lines a cycle, and with the ring
+full it reads the next half-line all the same, into the oldest slot, and keeps
+it when that slot is freed in the next cycle. On the workload the next row's
+half-lines are always in time. A row decided early leaves its unread
+half-lines in the ring, so the row after it loads one to three cycles after
+the decision, and a row decided without a window or a change of batch can add
+more (up to six cycles in the runs of ``make settle-bound``). A pattern with
 CHAIN segments spends one extra cycle for each CHAIN segment that it tests in a
 window that holds a head hit. Once every head hit of a window has failed, the
 search goes on in the next window, or the row ends there if the head no longer
@@ -153,13 +161,39 @@ whose bytes they hold, and a close word. The last descriptor of a batch
 carries the end flag and closes the batch in place of the close word, which
 only a batch without descriptors needs, so a batch of 64 rows takes 64 cycles
 of the descriptor channel and not 65. A batch holds at most 64 lines and at
-most 128 row descriptors, never spans two chunks, and goes to the next lane in
-round-robin order that has a free bank. Lane order is kept in a queue for the
-collector. A line that holds bytes of two batches goes once to both lanes when
-both lanes have an open bank, and again otherwise. A line is kept in staging
-until no later batch can need it, so a line that is needed by several batches
-(for example because many empty or null rows lie between two short rows) is
-sent to each of them. Lines that hold only bytes of null rows are not sent.
+most 128 row descriptors and never spans two chunks. Lane order is kept in a
+queue for the collector. A line that holds bytes of two batches goes once to
+both lanes when both lanes have an open bank, and again otherwise. A line is
+kept in staging until no later batch can need it, so a line that is needed by
+several batches (for example because many empty or null rows lie between two
+short rows) is sent to each of them. Lines that hold only bytes of null rows
+are not sent. When the last row of a chunk is null and its last line holds
+nothing else, that line is dropped in the cycle of the row's descriptor.
+
+A new batch goes to an idle lane, one with both banks free, if there is one,
+and otherwise to a lane with a free bank. Among those the cutter takes the
+lane whose last batch is the oldest. The lane of the batch that is still open
+is never taken, and a lane that needs a new pattern is loaded once it is idle,
+before a busy lane gets the batch. The choice is made a cycle ahead from the
+bank credits and checked again as the batch opens.
+
+We prefer an idle lane because the collector takes the bits in batch order. A
+lane decides 64 rows of the sustained workload in about 150 cycles, so a short
+batch that waits behind a long one on the same lane holds up the collector for
+that long. Chunks of 65 rows show the effect. Each makes one batch of 64 rows
+and one of a single row, and in strict rotation the long batches all fall on
+lanes 0 and 2, which then take about 73 cycles for each chunk of 65 lines.
+
+The collector takes one bit a cycle, which is the input's row rate, so it
+never catches up on a lag, and its lane order queue holds 16 batches. At the
+turn from 64-row batches to chunks of four or five rows the queue fills with
+short batches while the collector still works through the long ones, and the
+cutter waits. In the bench's chunk_rate case that turn holds the values for
+about 200 cycles once, and all parts together take 14,456 lines in 14,614
+cycles (63.3 bytes a cycle) where each part alone takes 64. This is a listed
+miss. A deeper queue alone does not mend it: with 32 or 128 entries the turns
+still cost 95 cycles, as the lanes' result buffers, two batches each, fill
+next.
 
 A row that does not fit in one bank continues in further batches to the same
 lane, and the lane keeps its position and segment pointer. The lane keeps the
@@ -224,10 +258,14 @@ The settle bound by example
 The bound ``ceil(n / 32) + s + 1`` counts one cycle for each 32-byte window,
 one for each segment and one more. On the sustained workload (64-byte rows
 against ``'%needle%'``) that is ``2 + 1 + 1 = 4`` cycles a row. Each lane then
-takes 16 bytes per cycle and the four lanes take the input's 64. The rate holds
-on chunks of at least four rows. A chunk costs about three cycles whatever its
-size, so chunks of one, two and three rows of 64 bytes run at about 24, 41 and
-55 bytes a cycle (record function-2).
+takes 16 bytes per cycle and the four lanes take the input's 64. A lane
+settles such a row in 3 cycles when it starts on an 8-byte word, which
+leaves room for the turns between batches. The rate holds on runs of chunks of at least four
+rows, whichever rows are null, with the rows aligned or 8, 24 or 56 bytes into
+a line (the bench's chunk_rate case), but not yet at the turn from 64-row batches to a
+run of chunks of four or five rows (see Batches). A chunk of one to three
+rows costs about three cycles whatever its size, so such chunks of 64-byte
+rows run at about 24, 41 and 55 bytes a cycle.
 
 The one case that exceeds the bound is a floating piece with CHAIN segments
 and false head hits in several windows of a row over 64 bytes. Take ``'%Complaints%'``, which is
@@ -271,16 +309,16 @@ settle_random case puts rows of 1 to 64 bytes at every offset of a line
 against floating pieces with up to five CHAIN segments, dense with head hits
 whose last CHAIN test fails. In the settle_after case a row of up to 64 bytes
 follows a 136-byte row that is decided in its first window, at every offset of
-a line, so the fetcher reads the row's half-lines only after that decision.
-Such a row that starts in the first word of a half-line and spans three loads
-from the first two and waits for the third inside the row, which takes it one
-or two cycles over the bound (a listed miss).
+a line, while that row's unread half-lines still fill the ring. The early read
+brings the third half-line of such a row in the cycle after its load, when its
+first step needs it, so no judged row waits inside the row there. Every case
+passes with no row of up to 64 bytes over the bound.
 
 Collector order and result buffering
 ------------------------------------
 
-The batch cutter deals batches round-robin to the lanes that have a free bank
-and writes one entry for each batch into the lane order queue: the lane, the
+The batch cutter deals batches to the lanes as given under Batches and
+writes one entry for each batch into the lane order queue: the lane, the
 number of descriptors and whether the batch ends its chunk. A chunk without
 rows gets an entry too. The collector works through the queue in order. For
 each entry it takes that many bits from that lane, checks that the last one
@@ -1214,12 +1252,22 @@ backpressure       ``m_res_tready`` low for long stretches, and the two streams
 workload           64-byte rows against one floating segment, aligned and then
                    8 bytes into a line, streams and result port always ready;
                    prints ``FIGURE values_bytes_per_cycle`` and fails below
-                   99% of 64 bytes per cycle. The same rows follow with every
+                   64 bytes per cycle. The same rows follow with every
                    second, every fourth and one in ten null, six chunks each,
                    after a lead-in chunk in which the offsets are held back
                    until the values stall, so that the staging starts full.
-                   In each part the three chunks of either alignment may
-                   hold the values for one cycle each, at the turn into them
+                   After the lead-in no values beat may wait. The chunk_rate
+                   case follows in the same way, in parts: chunks of 512 rows
+                   aligned and 8, 24 and 56 bytes into a line, chunks of 65,
+                   68 and 72 rows, 64 and 4 rows in turn, 4, 4, 4 and 65 rows
+                   in turn, an 8-byte row before 64 rows, and chunks of 4 to
+                   16 rows that end on a null row off the line grid. Over the
+                   second half of each part the staging must free a line
+                   every cycle and the result words must answer a row every
+                   cycle or faster. The run prints the figure of all parts
+                   together, with the turns between them, and ``make
+                   chunk-turns`` judges it: the staging must free a line
+                   every cycle there too (a listed miss, see Batches)
 workload on rate   the workload run on 64-byte rows against ``'%ab%e%'``, 24
                    bytes into a line, each of which takes a lane all four of
                    its cycles. A row starts on the half-line where the one

@@ -2003,42 +2003,21 @@ module pme_tb;
         $display("values beats %0d in %0d cycles", vals_beats_run, vals_last_cycle - vals_first_cycle + 1);
         $display("FIGURE values_bytes_per_cycle %0.3f", figure);
 
-        // The block must keep up with the values stream on this workload.
-        // One percent is allowed for the turns between chunks, and none
-        // inside a chunk.
-        if (figure < 0.99 * 64.0)
+        // The block must keep up with the values stream on this workload,
+        // turns between chunks included
+        if (vals_beats_run != vals_last_cycle - vals_first_cycle + 1)
             report_error($sformatf("the values stream ran at %0.3f bytes per cycle, below 64", figure));
         if (chunk_waits != 0)
             report_error($sformatf("values beats waited %0d cycles inside their chunks", chunk_waits));
     endtask
 
-    // The workload's 64-byte rows with every second row null, every fourth
-    // and one in ten at random, six chunks each, every other one with its
-    // rows 8 bytes into a line, after a lead-in chunk. Null rows still have
-    // bytes, and the values must still go in at 64 bytes per cycle.
-    //
-    // The staging's 128 lines would hide a few lost cutter cycles for the
-    // whole case, so the offsets are held back until the values stall in the
-    // lead-in chunk. The staging then stays full, and every cycle that the
-    // cutter loses holds a values beat at once. A lead never crosses into a
-    // new chunk, so a chunk that ends on a null row costs the cutter one
-    // cycle for that row's descriptor. Each part's three chunks of either
-    // alignment may therefore wait one cycle each, and no more.
-    task automatic null_rate_test();
-        string parts [0:2];
-        string alignments [0:1];
-        int waits;
-        int beats;
-        longint cycles;
-        int first;
-        int last;
-        int chunk;
-        real figure;
+    // Both streams always offered and the offsets held back until the values
+    // stall in the lead-in chunk. The staging then stays full, and every
+    // cycle in which the cutter frees no line holds a values beat at once.
+    // staging_lines is the number of values beats taken by then.
+    int staging_lines = 0;
 
-        parts = '{"every second row", "every fourth row", "one row in ten"};
-        alignments = '{"aligned", "8 bytes into a line"};
-        $display("%0.1f ns: values rate with null rows", $realtime);
-        load_next_case("nulls");
+    task automatic full_staging_pass();
         rates_random = 1'b0;
         slot_rewrite = 1'b0;
         offs_rate = 100;
@@ -2059,9 +2038,39 @@ module pme_tb;
                 if (vals_accepted >= chunk_first_value[1])
                     report_error($sformatf("the values stalled only at beat %0d, after the lead-in chunk",
                                            vals_accepted));
+                staging_lines = vals_accepted;
                 hold_offsets = 1'b0;
             end
         join
+    endtask
+
+    // The workload's 64-byte rows with every second row null, every fourth
+    // and one in ten at random, six chunks each, every other one with its
+    // rows 8 bytes into a line, after a lead-in chunk. Null rows still have
+    // bytes, and the values must still go in at 64 bytes per cycle.
+    //
+    // The staging starts full. A chunk's waits are counted from its first
+    // values beat to the next chunk's first beat, so every wait after the
+    // lead-in falls to one chunk, and none is allowed. A cycle that the
+    // cutter loses shows up one staging depth later at the input, which may
+    // be in the next chunk.
+    task automatic null_rate_test();
+        string parts [0:2];
+        string alignments [0:1];
+        string misses [$];
+        int waits;
+        int beats;
+        longint cycles;
+        int first;
+        int last;
+        int chunk;
+        real figure;
+
+        parts = '{"every second row", "every fourth row", "one row in ten"};
+        alignments = '{"aligned", "8 bytes into a line"};
+        $display("%0.1f ns: values rate with null rows", $realtime);
+        load_next_case("nulls");
+        full_staging_pass();
 
         for (int part = 0; part < 3; part++) begin
             for (int offset = 0; offset < 2; offset++) begin
@@ -2070,19 +2079,142 @@ module pme_tb;
                 for (int index = offset; index < 6; index += 2) begin
                     chunk = 1 + 6 * part + index;
                     first = chunk_first_value[chunk];
-                    last = chunk_first_value[chunk + 1] - 1;
-                    beats += last - first + 1;
+                    last = chunk + 1 < n_chunks ? chunk_first_value[chunk + 1] : n_vals - 1;
+                    beats += last - first;
                     waits += int'(vals_cycle[last] - vals_cycle[first]) - (last - first);
                 end
                 cycles = beats + waits;
                 figure = 64.0 * beats / cycles;
-                $display("null %s, %s: values beats %0d in %0d cycles inside their chunks, %0.3f bytes per cycle",
+                $display("null %s, %s: values beats %0d in %0d cycles from their chunks' first beats, %0.3f bytes per cycle",
                          parts[part], alignments[offset], beats, cycles, figure);
-                if (waits > 3)
-                    report_error($sformatf("with %s null and rows %s the values waited %0d cycles inside three chunks (%0.3f bytes per cycle), where only the turns allow 3",
-                                           parts[part], alignments[offset], waits, figure));
+                if (waits != 0)
+                    misses.push_back($sformatf("with %s null and rows %s the values waited %0d cycles in three chunks (%0.3f bytes per cycle)",
+                                               parts[part], alignments[offset], waits, figure));
             end
         end
+        foreach (misses[i])
+            report_error(misses[i]);
+    endtask
+
+    // Each part of the chunk_rate case is a run of chunks whose offsets
+    // start at the part's number times 2**20, between the lead-in and the
+    // tail chunk. The staging starts full and frees its lines in order, so
+    // the input takes beat staging_lines + k as line k is freed. A run of
+    // lines is timed from the beat taken as the line before it is freed to
+    // the beat taken as its own last line is, so the turns into its chunks
+    // are inside. Rows are timed by the result words, from the last word of
+    // the chunk before them to the last word of their own last chunk.
+    //
+    // Each part is judged on the chunks of its second half, which are whole
+    // repeats of its group, after the first half has let the lanes settle.
+    // Its lines must be freed one a cycle and its rows answered at least one
+    // a cycle. The lanes' banks can hold a few hundred lines, so a part's
+    // values may still wait for rows of the part before it.
+    //
+    // All parts together, with the turns between them, must free their
+    // lines one a cycle as well. The turn from 64-row batches to chunks of
+    // four or five rows does not yet keep that rate: the collector takes one
+    // bit a cycle in batch order, and while it works through the long
+    // batches its 16-entry lane order queue fills with short ones and holds
+    // the cutter. So the figure is only printed, and it is judged with
+    // +turns, which make chunk-turns gives.
+    int chunk_last_word [0:CHUNK_DEPTH-1];
+
+    // Fewest chunks whose row counts repeat over the part
+    function automatic int part_group(input int first, input int next);
+        bit repeats;
+        for (int group = 1; group < next - first; group++) begin
+            repeats = 1'b1;
+            for (int c = first; c + group < next; c++)
+                if (chunk_rows[c + group] != chunk_rows[c])
+                    repeats = 1'b0;
+            if (repeats)
+                return group;
+        end
+        return next - first;
+    endfunction
+
+    // Cycles in which the staging freed the lines of chunks first to next - 1
+    function automatic longint staged_cycles(input int first, input int next);
+        return vals_cycle[chunk_first_value[next] + staging_lines - 1]
+               - vals_cycle[chunk_first_value[first] + staging_lines - 1];
+    endfunction
+
+    task automatic chunk_rate_test();
+        string misses [$];
+        string sizes;
+        string part;
+        int word;
+        int first;
+        int next;
+        int half;
+        int lines;
+        int rows;
+        int nulls;
+        longint value_cycles;
+        longint row_cycles;
+        real value_rate;
+        real row_rate;
+
+        $display("%0.1f ns: rate over runs of short and offset chunks", $realtime);
+        load_next_case("chunk_rate");
+        full_staging_pass();
+        if (chunk_first_value[n_chunks - 1] + staging_lines > n_vals) begin
+            report_error("the tail chunk is shorter than the staging");
+            return;
+        end
+
+        word = 0;
+        for (int c = 0; c < n_chunks; c++) begin
+            word += chunk_rows[c] == 0 ? 1 : (chunk_rows[c] + 63) / 64;
+            chunk_last_word[c] = word - 1;
+        end
+
+        first = 1;
+        while (first < n_chunks - 1) begin
+            next = first;
+            while (next < n_chunks - 1 && chunk_offset(next, 0) >> 20 == chunk_offset(first, 0) >> 20)
+                next++;
+            half = first + (next - first) / 2;
+            if ((next - first) % 2 != 0)
+                report_error($sformatf("part %0d has an odd number of chunks", chunk_offset(first, 0) >> 20));
+
+            sizes = "";
+            for (int c = first; c < first + part_group(first, next); c++)
+                sizes = {sizes, c == first ? "" : "/", $sformatf("%0d", chunk_rows[c])};
+            nulls = 0;
+            for (int r = chunk_row_base[first]; r < chunk_row_base[next]; r++)
+                nulls += !row_valid[r];
+            part = $sformatf("part %0d, chunks of %s rows with a %0d-byte first row and %0d null",
+                             chunk_offset(first, 0) >> 20, sizes, chunk_offset(first, 1) - chunk_offset(first, 0),
+                             nulls);
+
+            lines = chunk_first_value[next] - chunk_first_value[half];
+            value_cycles = staged_cycles(half, next);
+            value_rate = 64.0 * lines / value_cycles;
+            rows = chunk_row_base[next] - chunk_row_base[half];
+            row_cycles = res_cycle[chunk_last_word[next - 1]] - res_cycle[chunk_last_word[half - 1]];
+            row_rate = 64.0 * rows / row_cycles;
+            $display("%s: last %0d of %0d chunks, lines %0d in %0d cycles (%0.3f bytes per cycle), rows %0d in %0d cycles (%0.3f)",
+                     part, next - half, next - first, lines, value_cycles, value_rate, rows, row_cycles, row_rate);
+            if (value_cycles != lines)
+                misses.push_back($sformatf("%s: the staging freed %0d lines in %0d cycles, %0.3f bytes per cycle",
+                                           part, lines, value_cycles, value_rate));
+            if (row_cycles > rows)
+                misses.push_back($sformatf("%s: %0d rows answered in %0d cycles, %0.3f bytes per cycle",
+                                           part, rows, row_cycles, row_rate));
+            first = next;
+        end
+
+        lines = chunk_first_value[n_chunks - 1] - chunk_first_value[1];
+        value_cycles = staged_cycles(1, n_chunks - 1);
+        value_rate = 64.0 * lines / value_cycles;
+        $display("all parts: lines %0d in %0d cycles (%0.3f bytes per cycle)", lines, value_cycles, value_rate);
+        if ($test$plusargs("turns") && value_cycles != lines)
+            misses.push_back($sformatf("all parts in a row: the staging freed %0d lines in %0d cycles, %0.3f bytes per cycle",
+                                       lines, value_cycles, value_rate));
+        foreach (misses[i])
+            report_error(misses[i]);
     endtask
 
     // A chunk's rows and cycles between two of its result words, over whole
@@ -2923,6 +3055,7 @@ module pme_tb;
             workload_test();
             if (case_name == "workload") begin
                 null_rate_test();
+                chunk_rate_test();
             end else if (case_name == "rate") begin
                 settle_rate_test();
                 settle_chain_test();
