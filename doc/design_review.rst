@@ -315,6 +315,15 @@ line against patterns of one to five CHAIN segments, several pieces, prefixes
 and suffixes, wildcards, folding and rows across banks, on the plan and on
 copies of the RTL.
 
+The mend of S1 (the fetcher's early read, the release of the ring at a
+decision and the readiness that counts this cycle's ring writes) and the
+batch cutter's lane choice and null tail drop were later reviewed in the same
+way, from S6 on. Kept early reads were worked against aborts, bank switches,
+shared half-lines and rows decided early, and the lane choice against bank
+credits, pattern loads, continued rows, early opens, collector order and null
+and empty chunks. Short runs of the top-level testbench on stress chunks of
+mixed slots, row lengths up to 8,200 bytes and null tails found no wrong bit.
+
 .. list-table:: Findings of the settle mend's review
    :header-rows: 1
    :widths: 5 34 8 33 20
@@ -368,3 +377,19 @@ copies of the RTL.
        next piece carries on from there, and the miss's ``w`` counts the
        windows searched.
      - none needed
+   * - S6
+     - '%aaaaaaaaaaaaaaaaaaaaaaaab%' with a 136-byte row at byte 0 of a line,
+       decided in its first window, and then 64 bytes of ``a`` 8 bytes into
+       a line (settle_after). The row's third half-line is the kept early
+       read, but the readiness check also compares the slot's lap bit, which
+       the keep writes only at the end of that cycle. The row thus loads 3
+       cycles after the decision, where the plan gives 2 (lane 0, decision in
+       cycle 2524, keep in 2525, load in 2527).
+     - minor
+     - Not mended yet. The check should take the write pointer's lap for the
+       kept slot, and a copy of the RTL that does so loads these rows a cycle
+       sooner. No row exceeds the bound and no run's figure moves
+       (settle_after takes 7,486 cycles either way, ``workload`` 64.000), but
+       the gaps before row loads in settle_after come to 1,913 cycles
+       against 1,408.
+     - ``make settle-bound`` prints the gaps of settle_after but judges none
