@@ -315,10 +315,10 @@ line against patterns of one to five CHAIN segments, several pieces, prefixes
 and suffixes, wildcards, folding and rows across banks, on the plan and on
 copies of the RTL.
 
-The mend of S1 (the fetcher's early read, the release of the ring at a
+The mend of L1 (the fetcher's early read, the release of the ring at a
 decision and the readiness that counts this cycle's ring writes) and the
 batch cutter's lane choice and null tail drop were later reviewed in the same
-way, from S6 on. Kept early reads were worked against aborts, bank switches,
+way, from L6 on. Kept early reads were worked against aborts, bank switches,
 shared half-lines and rows decided early, and the lane choice against bank
 credits, pattern loads, continued rows, early opens, collector order and null
 and empty chunks. Short runs of the top-level testbench on stress chunks of
@@ -333,7 +333,7 @@ mixed slots, row lengths up to 8,200 bytes and null tails found no wrong bit.
      - Severity
      - Fix
      - Covered by
-   * - S1
+   * - L1
      - A 136-byte row decided after 4 cycles, then a 64-byte row 5 bytes into
        its line against '%aaaaaaaaaaaaaaaaaaaaaaaab%': the fetcher reads the
        short row's third half-line only after the early decision, so the row
@@ -346,7 +346,7 @@ mixed slots, row lengths up to 8,200 bytes and null tails found no wrong bit.
        next row's readiness counts a half-line written in the same cycle, so
        the third half-line arrives when the row's first step needs it.
      - ``make settle-bound`` (settle_after case)
-   * - S2
+   * - L2
      - A false head hit in one window of a row over 64 bytes already exceeds
        the bound ('%Complaints about the food in here%', 105 bytes, 11
        cycles against 10), where the plan's listed miss named false hits in
@@ -355,20 +355,20 @@ mixed slots, row lengths up to 8,200 bytes and null tails found no wrong bit.
      - The listed miss names a false head hit in a row over 64 bytes, with
        this example.
      - step model of the second stepping
-   * - S3
+   * - L3
      - The mend grew the lane's synthesis by 150 um² in the frozen outline,
        to 47.9% by the plan's own sum against the specification's 46%.
      - minor
      - The plan gives the figure and what keeping 46% would cost (a die over
        its limit). The floorplan check's band of two points holds.
      - floorplan check
-   * - S4
+   * - L4
      - The rate run allowed 5 and 9 cycles a row, where the lane takes 4 and
        8, so a lane that lost a cycle a row would still pass.
      - minor
      - The run holds the lanes to 4 and 8 cycles within 1%.
      - run ``workload +case=rate``
-   * - S5
+   * - L5
      - "Later windows follow 32 bytes apart" does not hold once a chain test
        has moved the window ('%abcdefghi%z%' on a 64-byte row searches
        windows at bytes 0, 8 and 40).
@@ -377,7 +377,7 @@ mixed slots, row lengths up to 8,200 bytes and null tails found no wrong bit.
        next piece carries on from there, and the miss's ``w`` counts the
        windows searched.
      - none needed
-   * - S6
+   * - L6
      - '%aaaaaaaaaaaaaaaaaaaaaaaab%' with a 136-byte row at byte 0 of a line,
        decided in its first window, and then 64 bytes of ``a`` 8 bytes into
        a line (settle_after). The row's third half-line is the kept early

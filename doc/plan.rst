@@ -90,7 +90,8 @@ A row of ``n`` bytes and ``s`` segments settles in at most ``ceil(n / 32) + s +
 1`` cycles. A row's cycles run from its first compare to its decision. The
 next row's first window loads in the cycle of that decision when the ring
 already holds the half-lines that the load reads, and otherwise in the cycle
-after they arrive. The fetcher reads two half-lines a cycle, and with the ring
+after the last of them is written, or a cycle later when that one is a kept
+early read (design review, L6). The fetcher reads two half-lines a cycle, and with the ring
 full it reads the next half-line all the same, into the oldest slot, and keeps
 it when that slot is freed in the next cycle. On the workload the next row's
 half-lines are always in time. A row decided early leaves its unread

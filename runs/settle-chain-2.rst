@@ -64,7 +64,7 @@ to 64 bytes over six cases from the row's load to its decision, all waits
 left out, and found none over its bound. On the lane of main before the
 mend it found 3,406 rows over, in settle_chain and settle_random, from 1 to
 3 cycles. A review of the mend then found rows that wait inside the row for
-their third half-line after a row decided early (design review, S1). From
+their third half-line after a row decided early (design review, L1). From
 5605347 on the check counts such waits and has a case for them,
 settle_after, in which 160 rows of 1,997 are over by 1 or 2 cycles (listed
 in the pending list); the six other cases hold.
