@@ -383,7 +383,7 @@ mixed slots, row lengths up to 8,200 bytes and null tails found no wrong bit.
        a line (settle_after). The row's third half-line is the kept early
        read, but the readiness check also compares the slot's lap bit, which
        the keep writes only at the end of that cycle. The row thus loads 3
-       cycles after the decision, where the plan gives 2 (lane 0, decision in
+       cycles after the decision, where 2 would do (lane 0, decision in
        cycle 2524, keep in 2525, load in 2527).
      - minor
      - Not mended yet. The check should take the write pointer's lap for the
