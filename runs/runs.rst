@@ -275,6 +275,15 @@ settle-chain-2      48062a1       rate run's settle_chain chunks 4.02 to 6.95 cy
                                   bounds of 5 to 8 (5.97 to 9.91 before the mend); ``make settle-bound``
                                   0 of 18,872 rows over; synthesized lane 4,340 um2, 46.7% at
                                   floorplan; eco compare and step model equal to the lanes' steps
+rate-chunks-1       f8b98f7       chunk_rate parts at 64.000 in values and rows (13 of 15 parts fail
+                                  on 6c24025); ``make settle-bound`` 0 of 20,869 rows over (160 before);
+                                  all parts with their turns 63.308, ``make chunk-turns`` fails (listed);
+                                  synthesized lane 4,358.8 um2, manager 2,823.2 um2
+respin-compare-2    45df92c       ``make -f eco/eco.mk model compare``: model checks pass; not_like,
+                                  NOT with parity and early_exit fail on the frozen RTL and pass on the
+                                  patched one; the lanes take the model's 6,253 steps
+ci-34               9661fde       ``make ci`` in a fresh clone with an empty HOME: 13 passed, 0 failed,
+                                  beside the partitions' flows of route-16
 ==================  ============  ===================================================================
 
 .. [#] From here on the area is sign-off's cell area of the final database.
