@@ -279,7 +279,7 @@ rate-chunks-1       f8b98f7       chunk_rate parts at 64.000 in values and rows 
                                   on 6c24025); ``make settle-bound`` 0 of 20,869 rows over (160 before);
                                   all parts with their turns 63.308, ``make chunk-turns`` fails (listed);
                                   synthesized lane 4,358.8 um2, manager 2,823.2 um2
-respin-compare-2    45df92c       ``make -f eco/eco.mk model compare``: model checks pass; not_like,
+respin-compare-2    8bdddde       ``make -f eco/eco.mk model compare``: model checks pass; not_like,
                                   NOT with parity and early_exit fail on the frozen RTL and pass on the
                                   patched one; the lanes take the model's 6,253 steps
 ci-34               9661fde       ``make ci`` in a fresh clone with an empty HOME: 13 passed, 0 failed,
