@@ -116,6 +116,20 @@ proc route_changes {} {
     if {$attempt > 3} {
         error "detailed routing still stops on pins without access points"
     }
+    # Violations that the router leaves among the changed nets are routed
+    # again from their guides, with the wires of every net that the report
+    # names taken out first
+    for {set retry 1} {$retry <= 2} {incr retry} {
+        set nets [drc_nets $drc_report]
+        if {![llength $nets]} break
+        foreach net $nets {
+            destroy_wire $net
+        }
+        puts "ECO: [llength $nets] nets at router violations are routed again"
+        file delete -force $drc_report
+        tee -file $log [list detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1 \
+            {*}$detail_route_options]
+    }
     if {[file exists $drc_report]} {
         set channel [open $drc_report]
         set violations [regexp -all -line {^\s*violation type} [read $channel]]
@@ -124,6 +138,24 @@ proc route_changes {} {
             error "$violations router violations remain, see $drc_report"
         }
     }
+}
+
+# Signal nets that a router violation report names
+proc drc_nets {drc_report} {
+    set block [ord::get_db_block]
+    set nets {}
+    if {![file exists $drc_report]} {
+        return $nets
+    }
+    set channel [open $drc_report]
+    set text [read $channel]
+    close $channel
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial] || [lsearch -exact $nets $net] >= 0} continue
+        lappend nets $net
+    }
+    return $nets
 }
 
 # Drivers of pins over the slew limit move to a faster threshold flavour,
