@@ -16,18 +16,15 @@ along the south edge. The light lines over the partitions are the top's M7
 wires and straps, the only layer on which it may cross them, and the dark
 bands are the channels that hold the top's own cells.
 
-**Status: release 1.2, not signed off.** Release 1.2 is the build route-14
-(`runs/route-14.rst`): `make signoff SIGNOFF_FLAGS=--record` in a fresh
-clone, every flow stage at 6 threads, begun at e8dcc3c and brought forward
-by `git pull` to b4131d5 before the top's flow started, then the release
-bars at every level, of which the partitions' had passed and the others
-were still running when this was recorded. It is the first layout of the four RTL mends of record
-function-2 (the offsets FIFO's depth, null rows at full rate, the resumed
-CHAIN test and the APB side's view of `rst_n`). The lane's RTL has changed
-since b4131d5 (the settle mend of record settle-chain-2, from 48062a1 on),
-so release 1.2's layout is of the RTL at b4131d5, and no layout of the head
-of the tree has been built yet. Every figure below that names route-14 is
-of that earlier RTL.
+**Status: release 1.2 is the last finished layout; the layout of the head,
+route-16, is being built.** Release 1.2 is the build route-14
+(`runs/route-14.rst`) of b4131d5. It lacks every RTL mend since: the lane's
+first window at the row's first word and the group test (settle-chain-2),
+the lane's early read of the ring, and the batch cutter's lane choice and
+null tail drop (`runs/rate-chunks-1.rst`), and the second stepping's fixed
+NOT LIKE taps (respin-5). Route-16 is `make signoff SIGNOFF_FLAGS=--record`
+of the head of the tree in a fresh clone. Figures of route-14 below are of
+b4131d5's RTL; figures that name rate-chunks-1 are of the head's RTL.
 
 The lane and the manager are signed off. The top passes every check but
 the drop check, which loads each partition at one point (a fault of the
@@ -87,10 +84,10 @@ run.
 | Layers: partitions to M6, top to M7 | routed so at every level; sign-off routing passes at every level | [route-14](runs/route-14.rst) |
 | Static IR drop within 3% per rail (1% a partition, 2% the top) | lane 0.83% and manager 0.82% (pass); top by the own check with each partition's current at its feed crossings 10.12 mV VDD (1.61%) and 9.30 mV VSS (1.48%); the shares add to 2.44%. The sign-off check reads 9.36% and 9.07% at the top because it loads each partition at one point (a fault of the check, listed) | [route-14](runs/route-14.rst) |
 | Spare cells at least 2%, within 20 um | routed: lane 2.19% (15.8 um), manager 2.36% (16.6 um); every spare flop on a working leaf and a chain | [route-14](runs/route-14.rst) |
-| 64 bytes per cycle on 64-byte rows | 64.0 on the workload, also with null rows among them. The rate holds on chunks of at least four rows; a chunk costs about three cycles, so chunks of one, two and three rows run at about 24, 41 and 55 bytes a cycle | [function-2](runs/function-2.rst) |
-| A row of n bytes and s segments settles in at most ceil(n/32)+s+1 cycles | RTL at 5605347, `make settle-bound`, each row from its load to its decision with its own ring waits: 160 of 20,869 rows over by 1 or 2 cycles, all rows of up to 64 bytes that follow a row decided early and wait inside the row for their third half-line (listed); 917 more only with the gap before their load counted. The rate run's settle_chain chunks take 4.02, 4.02, 6.00, 6.00, 6.95 and 6.95 cycles a row against 5, 5, 7, 6, 7 and 8. Rows over 64 bytes with a chained piece and a false head hit can exceed it (the plan's listed miss): the plan's 128-byte example takes 8 (bound 7), `'%aaaaaaaab%'` on 256 bytes 16 (bound 11). Not yet laid out | [settle-chain-2](runs/settle-chain-2.rst) |
+| 64 bytes per cycle on 64-byte rows | RTL at f8b98f7: 64.0 in values taken and rows answered on runs of chunks of at least four rows (512 rows aligned and 8, 24 and 56 bytes into a line, 65, 68 and 72 rows, 64 and 4 in turn, 4, 4, 4 and 65 in turn, an 8-byte row and 64, chunks ending on a null row off the grid), each part timed over its second half; the workload with null rows 64.0. Over all parts together with the turns between them 63.3: the turn from 64-row batches into chunks of five rows costs about 200 cycles once (listed). Chunks of one, two and three rows run at about 24, 41 and 55 bytes a cycle. Not yet laid out | [rate-chunks-1](runs/rate-chunks-1.rst) |
+| A row of n bytes and s segments settles in at most ceil(n/32)+s+1 cycles | RTL at f8b98f7, `make settle-bound`, each row from its load to its decision with its own ring waits: 0 of 20,869 rows of up to 64 bytes over (160 before the early read). The gap between the decision before a row and its load is reported, not judged: after a row decided early it is 1 to 3 cycles, and up to 6 after a row decided without a window or a change of batch. The rate run's settle_chain chunks take 4.02 to 6.95 cycles a row against bounds of 5 to 8. Rows over 64 bytes with a chained piece and a false head hit can exceed it (the plan's listed miss): the plan's 128-byte example takes 8 (bound 7), `'%aaaaaaaab%'` on 256 bytes 16 (bound 11). Not yet laid out | [rate-chunks-1](runs/rate-chunks-1.rst), [settle-chain-2](runs/settle-chain-2.rst) |
 | Result word at most six cycles after its decision | every clean word in 5 cycles in every bench run on the RTL (scripts/latency_check.sh) | [ci-30](runs/runs.rst) |
-| Cells: lane 24,000, manager 18,000, top 9,000 (estimates) | synthesized 29,037, 20,350 and 6,430 | [route-14](runs/route-14.rst) |
+| Cells: lane 24,000, manager 18,000, top 9,000 (estimates) | synthesized at 8bdddde: lane 30,305, manager 20,648; route-14 (b4131d5): 29,037, 20,350 and 6,430 | [rate-chunks-1](runs/rate-chunks-1.rst), [route-14](runs/route-14.rst) |
 | Coverage 90% of lines and branches | lane 99.4% and 99.2%, manager 99.7% and 99.8%, top 99.5% and 99.3% | [route-14](runs/route-14.rst) |
 | Mutants 26 of 30 and 14 of 20 in control | lane 28 and 20, manager 28 and 20, top 28 and 18 | [route-14](runs/route-14.rst) |
 
@@ -130,16 +127,15 @@ Open, each listed in `signoff/pending` with its figure:
   register with the most setup slack and checks the touched paths after
   each change; on route-14's lane that gives +4.7 ps (record respin-5). The
   new layout has not been through it yet;
-- rows of up to 64 bytes right after a row decided early (`make
-  settle-bound`, case settle_after): the fetcher reads their half-lines
-  only after that decision, and 160 rows wait inside the row for their
-  third half-line, 1 or 2 cycles over the bound. No mend has been tried;
-- the layout of the settle mend: the lane's first window now starts at the
-  row's first word and pieces of three or more CHAIN segments use a group
-  test (`runs/settle-chain-2.rst`). Its RTL passes the bench, the rate run's
-  settle_chain chunks and the cases of `make settle-bound` but settle_after, and its synthesized lane
-  fills 46.7% of the frozen outline, but no level has been laid out from it
-  yet;
+- the rate over the turn from 64-row batches into a run of chunks of four
+  or five rows (`make chunk-turns`): each kind of chunk runs at 64.0, but
+  the turn holds the values for about 200 cycles once, because the
+  collector takes one bit a cycle in batch order and its lane order queue
+  and the lanes' result buffers fill with short batches behind the long
+  ones. All parts of the bench's chunk_rate case together run at 63.3.
+  A deeper queue alone (32 or 128 entries, a trial) still loses 95 cycles;
+- the layout of the head: route-16 is being built. No level of the head's
+  RTL has been signed off yet;
 - flat slew across the partition pins: 19 pins over the 320 ps limit at SS
   (7 at FF), worst 657.6 ps at a lane's input hold buffer. They sit on the
   lanes' input nets, where a pipe register's inverter in the top drives the
@@ -193,7 +189,17 @@ Open, each listed in `signoff/pending` with its figure:
   bf7dfb0 add a patterns chunk and a null-row part that kill two of them,
   a proof for `lead_open`, and the mended lemma, under the interface's rule
   of at most 16 segments; their proof run misses no case (mutant-proofs-1),
-  and the next sign-off run will show the mutant figures with them.
+  and the next sign-off run will show the mutant figures with them;
+- a weakness of the lane (design review, L6): a row whose last half-line
+  is a kept early read loads a cycle later than it could, because the
+  readiness check sees that slot's lap bit only in the next cycle. No row
+  exceeds the settle bound and no rate figure moves, but the gaps before
+  row loads in settle_after come to 1,913 cycles where 1,408 would do. Not
+  mended, so that the layout of route-16 stays of the RTL it was begun on;
+- a weakness of the rate tests: with random null rows at random offsets
+  the rows answered over the middle of a scratch run came to 63.3 to 63.7
+  bytes a cycle while the values ran at 64.0; whether that is lag that
+  settles or a loss was not found (`runs/rate-chunks-1.rst`).
 
 Closed in route-14: the top's slew and well faults of route-13 and the
 flat `clk` skew (111.7 to 99.3 ps, `runs/route-13.rst`). Closed in
