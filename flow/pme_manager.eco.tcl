@@ -13,3 +13,9 @@ set eco_setup_target 15.0
 set eco_setup_reserve {
     u_values_staging.u_gate_*/ENA 60.0
 }
+
+# The ECO's hold buffers sit beside their drivers, and those of the staging
+# SRAMs' write data then run long wires to the macros' pins across the M5
+# and M6 straps, where 34 router violations stayed (route-16). They go
+# beside their loads instead.
+set eco_hold_buffers_at_load 1
