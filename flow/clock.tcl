@@ -438,6 +438,156 @@ proc strays_onto_leaves {} {
     puts "Clock tree: $moved registers moved from branch nets onto leaves"
 }
 
+# A leaf whose clock pins see more than this slew in ps at ss, on placement
+# parasitics, is split by splitting_slow_leaves; 0 leaves every leaf whole.
+# A level sets it in its own settings.
+if {![info exists clock_leaf_slew_limit]} {
+    set clock_leaf_slew_limit 0
+}
+
+# Worst slew in ps at ss, rising or falling, over the clock pins on a net
+# other than the tree's own buffers, and those pins' iterms
+proc leaf_slew_ss {net} {
+    # Reading a vertex's slew does not bring the delays up to date
+    sta::find_delays
+    set scene [sta::find_scene ss]
+    set worst 0.0
+    set pins {}
+    foreach iterm [loads_of $net] {
+        set inst [$iterm getInst]
+        if {[string match clkload* [$inst getName]]} continue
+        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            return {}
+        }
+        lappend pins $iterm
+        set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+        foreach vertex [$pin vertices] {
+            foreach rf {rise fall} {
+                set slew [$vertex slew_scenes_string $rf [list $scene] max false 4]
+                if {![string is double -strict $slew]} {
+                    error "no slew at ss for [get_full_name $pin]: $slew"
+                }
+                set worst [expr {max($worst, $slew)}]
+            }
+        }
+    }
+    return [list $worst $pins]
+}
+
+# The tree builder's clusters can stretch well past their diameter, and the
+# spare flops that join the working leaves afterwards stretch them further,
+# until a leaf's far pins see more clock slew than the specification's 60 ps
+# at tt. A leaf buffer whose clock pins see more than the level's limit at
+# ss is split into
+# reach_groups of its pins, each group but the first on a copy of the
+# buffer, driven from the same net and placed at the group's centre. A group
+# of spare flops alone joins the group of working pins whose centre is
+# nearest, so that every spare stays on a leaf that clocks working flops.
+# The tree's later balancing evens out the copies' latency.
+proc split_slow_leaves {limit reach} {
+    if {$limit <= 0} {
+        return
+    }
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set slow {}
+    foreach inst [$block getInsts] {
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set output [$inst findITerm Y]
+        if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+        set found [leaf_slew_ss [$output getNet]]
+        if {![llength $found]} continue
+        lassign $found slew pins
+        if {$slew > $limit && [llength $pins] > 1} {
+            lappend slow [list $inst $slew $pins]
+        }
+    }
+    set copies 0
+    foreach entry $slow {
+        lassign $entry buffer slew pins
+        set loads {}
+        foreach iterm $pins {
+            lassign [$iterm getAvgXY] found x y
+            lappend loads [list $iterm $x $y [string match spare_* [[$iterm getInst] getName]]]
+        }
+        set working {}
+        set spare_groups {}
+        foreach group [reach_groups $loads $reach] {
+            set centre [list [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}] \
+                [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]]
+            if {[llength [lsearch -all -index 3 $group 0]]} {
+                lappend working [list $group $centre]
+            } else {
+                lappend spare_groups [list $group $centre]
+            }
+        }
+        if {![llength $working]} continue
+        foreach spare_group $spare_groups {
+            lassign $spare_group group centre
+            set best 1e18
+            set nearest 0
+            set index 0
+            foreach entry $working {
+                lassign [lindex $entry 1] x y
+                set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+                if {$distance < $best} {
+                    set best $distance
+                    set nearest $index
+                }
+                incr index
+            }
+            lset working $nearest 0 [concat [lindex $working $nearest 0] $group]
+        }
+        if {[llength $working] < 2} {
+            puts [format "Clock leaf %s: %.1f ps at ss, but its pins make one group" [$buffer getName] $slew]
+            continue
+        }
+        set input [[$buffer findITerm A] getNet]
+        set part 0
+        foreach entry $working {
+            set group [lindex $entry 0]
+            set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
+            set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
+            if {$part == 0} {
+                $buffer setLocation $x $y
+                incr part
+                continue
+            }
+            set name [$buffer getName]_part$part
+            set copy [odb::dbInst_create $block [$buffer getMaster] $name]
+            set net [odb::dbNet_create $block ${name}_out]
+            $net setSigType CLOCK
+            [$copy findITerm A] connect $input
+            [$copy findITerm Y] connect $net
+            foreach load $group {
+                set iterm [lindex $load 0]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            $copy setLocation $x $y
+            $copy setPlacementStatus PLACED
+            incr part
+            incr copies
+        }
+        puts [format "Clock leaf %s: %.1f ps at ss over %d pins, split in %d" [$buffer getName] $slew [llength $pins] $part]
+    }
+    estimate_parasitics -placement
+    set worst 0.0
+    foreach inst [$block getInsts] {
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set output [$inst findITerm Y]
+        if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+        set found [leaf_slew_ss [$output getNet]]
+        if {[llength $found]} {
+            set worst [expr {max($worst, [lindex $found 0])}]
+        }
+    }
+    puts [format "Clock leaves: %d over %.1f ps at ss, %d copies added, now at most %.1f ps" \
+        [llength $slow] $limit $copies $worst]
+}
+
 # Latency in ps, nominal at a corner (ss by default), of every register and
 # SRAM clock pin of a clock, by the pin's instance name
 proc sink_latencies {clock {corner ss}} {
@@ -749,6 +899,65 @@ proc subtree_spans {net ss ff spans_name} {
 # stage. A swap's change is taken as the cell's own delay times the ratio.
 set clock_trim_ratios {R {1.306 1.161} L {1.0 1.0} SL {0.851 0.937}}
 
+# A swap to a slower threshold weakens the cell's drive too, so it is taken
+# only where the clock pins on the cell's output keep their slew at tt within
+# this figure in ps, below the specification's 60 ps at the clock pins, with
+# room for the ECO's rerouted neighbours. The trim session loads tt for it.
+set clock_trim_slew_limit 55.0
+
+# Worst slew in ps at tt, rising or falling, over the register, clock gate
+# and SRAM clock pins on a net; the tree's own buffers are left out
+proc load_slew_tt {net} {
+    # Reading a vertex's slew does not bring the delays up to date
+    sta::find_delays
+    set scene [sta::find_scene tt]
+    if {$scene eq "NULL" || $scene eq ""} {
+        error "the clock trim needs the tt corner for its slew limit"
+    }
+    set worst 0.0
+    foreach iterm [loads_of $net] {
+        if {[regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} continue
+        set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        foreach vertex [$pin vertices] {
+            foreach rf {rise fall} {
+                set slew [$vertex slew_scenes_string $rf [list $scene] max false 4]
+                if {![string is double -strict $slew]} {
+                    error "no slew at tt for [get_full_name $pin]: $slew"
+                }
+                set worst [expr {max($worst, $slew)}]
+            }
+        }
+    }
+    return $worst
+}
+
+# Swaps a cell to another master, and back again if the swap is to a slower
+# threshold and leaves a load of its output over the trim's slew limit.
+# Returns 1 where the swap stands.
+proc swap_within_slew {inst master slower} {
+    global clock_trim_slew_limit clock_trim_slew_held
+    set db [ord::get_db]
+    set before [[$inst getMaster] getName]
+    $inst swapMaster [$db findMaster $master]
+    if {!$slower} {
+        return 1
+    }
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        return 1
+    }
+    set slew [load_slew_tt [$output getNet]]
+    if {$slew <= $clock_trim_slew_limit} {
+        return 1
+    }
+    $inst swapMaster [$db findMaster $before]
+    incr clock_trim_slew_held
+    puts [format "Clock trim: %s kept %s, since %s would give %.1f ps of slew at tt" \
+        [$inst getName] $before $master $slew]
+    return 0
+}
+set clock_trim_slew_held 0
+
 # Swaps the threshold voltage of the tree's buffers, from the root down,
 # where a buffer's whole subtree is early or late at ss by more than the
 # tolerance, so that a shift is made once at the highest buffer that can
@@ -796,8 +1005,7 @@ proc trim_subtrees {net shift targets tolerances spans_name} {
                     set fits [expr {$ss_early + $change_ss >= $target_ss - $tolerance_ss / 2.0
                         && $ff_early + $change_ff >= $target_ff - $tolerance_ff}]
                 }
-                if {$fits} {
-                    $inst swapMaster [[ord::get_db] findMaster $stem$next]
+                if {$fits && [swap_within_slew $inst $stem$next [expr {$change_ss > 0}]]} {
                     set extra_ss $change_ss
                     set extra_ff $change_ff
                     incr swapped
@@ -857,7 +1065,7 @@ proc trim_level_clocks {} {
         foreach inst $cells {
             set name [[$inst getMaster] getName]
             if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $name all stem vt] || ![dict exists $order $vt]} continue
-            $inst swapMaster [$db findMaster $stem[dict get $order $vt]]
+            if {![swap_within_slew $inst $stem[dict get $order $vt] [expr {$latency < $target}]]} continue
             set trial [pin_to_registers clk]
             if {abs($trial - $target) < abs($latency - $target)} {
                 set latency $trial
@@ -870,4 +1078,5 @@ proc trim_level_clocks {} {
     }
     puts [format "Clock trim root: %d chain cells, mean %.1f ps after the pin, now %.1f ps, target %.1f" \
         [llength $cells] $before $latency $target]
+    puts "Clock trim: $::clock_trim_slew_held swaps to a slower threshold left out for their slew at tt"
 }

@@ -9,7 +9,8 @@ if {[file exists flow/$level.clock.tcl]} {
     source flow/$level.clock.tcl
 }
 set ::clock_tree_built 1
-open_checkpoint $build_dir/route.odb
+# tt is loaded beside ss and ff for the slew limit of the trim's swaps
+open_checkpoint $build_dir/route.odb "" {ss ff tt}
 
 set masters [dict create]
 foreach inst [[ord::get_db_block] getInsts] {

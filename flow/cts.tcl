@@ -79,6 +79,7 @@ if {!$clock_builder_delays} {
 centre_branch_buffers $clock_branch_reach
 spares_onto_working_leaves
 strays_onto_leaves
+split_slow_leaves $clock_leaf_slew_limit $clock_cluster_diameter
 if {[info procs land_level_trees] eq ""} {
     pin_entry clk [lindex $clock_entry_buffers end]
 }

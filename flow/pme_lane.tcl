@@ -55,6 +55,10 @@ set min_clock_layer M4
 # where a partition's hold paths read a few ps worse than alone.
 set clock_cluster_size 20
 set clock_cluster_diameter 40
+# A leaf whose clock pins see more than 60 ps at ss on placement parasitics
+# is split by the leaves' reach (split_slow_leaves in flow/clock.tcl), so
+# that once routed they stay within the specification's 60 ps at tt
+set clock_leaf_slew_limit 60.0
 # The tree builder takes the clock gates for macros and clusters them over up
 # to 94 um by default, and the lane's gates then got their clock over a
 # 75 ps range. In the manager the same clusters made it wider.
