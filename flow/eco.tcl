@@ -2,9 +2,8 @@
 # an incremental route of the nets that it changed, and threshold swaps
 # that keep the routing
 source flow/load.tcl
+source flow/clock.tcl
 set ::clock_tree_built 1
-read_libs
-read_db $build_dir/clock_trim.odb
 
 if {[file exists flow/$level.eco.tcl]} {
     source flow/$level.eco.tcl
@@ -13,15 +12,20 @@ if {![info exists eco_threshold_swap]} {
     set eco_threshold_swap 0
 }
 foreach {name value} {eco_setup_swap_rounds 0 eco_setup_target 0.0 eco_setup_reserve {} eco_fast_spares {}
-    eco_upsize_slew_drivers 0 eco_buffer_block_drivers 0 eco_hold_buffers_at_load 0} {
+    eco_upsize_slew_drivers 0 eco_buffer_block_drivers 0 eco_hold_buffers_at_load 0 eco_clock_slew_limit 0} {
     if {![info exists $name]} {
         set $name $value
     }
 }
 
+# A level that bounds its clock pins' slew at tt reads tt beside ss and ff
+set eco_corners [expr {$eco_clock_slew_limit > 0 ? {ss ff tt} : {ss ff}}]
+read_libs $eco_corners
+read_db $build_dir/clock_trim.odb
+
 # At the top the new buffers' nets route round the partitions, which the
 # resizer's straight wires miss, so the top keeps its routed design
-if {$eco_repair eq "0" && !$eco_threshold_swap} {
+if {$eco_repair eq "0" && !$eco_threshold_swap && $eco_clock_slew_limit <= 0} {
     puts "ECO: no repair at this level"
     save_checkpoint $build_dir/eco.odb
     exit
@@ -39,7 +43,7 @@ proc extract_and_report {odb label} {
     set spef $build_dir/eco_$label.spef
     exec env EXTRACT_DB=$odb EXTRACT_SPEF=$spef openroad -exit -no_init -threads [thread_count] flow/extract.tcl \
         >@ stdout 2>@ stderr
-    foreach corner {ss ff} {
+    foreach corner $::eco_corners {
         read_spef -corner $corner $spef
     }
 
@@ -311,6 +315,64 @@ proc move_hold_buffers {before} {
     return $moved
 }
 
+# Clock buffers whose clock pins see more than the limit in ps at tt, each
+# with the first stronger master that brings them within it: the same size
+# at a faster threshold, then each larger size at the buffer's own threshold
+# and the faster ones, or the strongest of them. Each is tried on the
+# extracted wires and the buffer keeps its master; the list of buffers and
+# masters is returned.
+proc clock_buffer_upsizes {limit} {
+    set db [ord::get_db]
+    set ladder {BUFx4 BUFx8 BUFx12 BUFx16f BUFx24}
+    set faster {R {L SL} L {SL} SL {}}
+    set upsizes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(SL|L|R)$} $master all size vt]} continue
+        set output [$inst findITerm Y]
+        if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+        set slew [load_slew_tt [$output getNet]]
+        if {$slew <= $limit} continue
+        set candidates [lmap next [dict get $faster $vt] {string cat ${size}_ASAP7_75t_ $next}]
+        set index [lsearch -exact $ladder $size]
+        if {$index >= 0} {
+            foreach larger [lrange $ladder [expr {$index + 1}] end] {
+                foreach next [concat $vt [dict get $faster $vt]] {
+                    lappend candidates ${larger}_ASAP7_75t_$next
+                }
+            }
+        }
+        set chosen $master
+        set now $slew
+        foreach candidate $candidates {
+            if {[$db findMaster $candidate] eq "NULL"} continue
+            $inst swapMaster [$db findMaster $candidate]
+            set chosen $candidate
+            set now [load_slew_tt [$output getNet]]
+            if {$now <= $limit} break
+        }
+        $inst swapMaster [$db findMaster $master]
+        puts [format "ECO: clock buffer %s from %s to %s, its clock pins %.1f ps of slew at tt, then %.1f" \
+            [$inst getName] $master $chosen $slew $now]
+        if {$chosen ne $master} {
+            lappend upsizes $inst $chosen
+        }
+    }
+    return $upsizes
+}
+
+# Worst slew in ps at tt over the clock pins behind every clock buffer
+proc worst_clock_pin_slew_tt {} {
+    set worst 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set output [$inst findITerm Y]
+        if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+        set worst [expr {max($worst, [load_slew_tt [$output getNet]])}]
+    }
+    return $worst
+}
+
 # Instances on a list of path ends, clock tree cells left out
 proc path_cells {ends} {
     set cells [dict create]
@@ -361,8 +423,8 @@ proc setup_cells_short {} {
 # The extracted wires stay valid through a threshold swap, and are read
 # again because the resizer drops a swapped cell's nets to estimates
 proc read_eco_parasitics {} {
-    global build_dir
-    foreach corner {ss ff} {
+    global build_dir eco_corners
+    foreach corner $eco_corners {
         read_spef -corner $corner $build_dir/eco_before.spef
     }
 }
@@ -471,7 +533,7 @@ if {$eco_setup_swap_rounds > 0} {
         $swaps [sta::worst_slack -corner ss -max] [sta::worst_slack -corner ff -min] \
         [sta::worst_slack -corner ss -min] [sta::max_slew_violation_count]]
 }
-if {$eco_repair eq "0"} {
+if {$eco_repair eq "0" && $eco_clock_slew_limit <= 0} {
     report_utilization "after the ECO"
     save_checkpoint $build_dir/eco.odb
     exit
@@ -492,41 +554,62 @@ set cells_before [llength [$block getInsts]]
 # and stop (EST-0104), so the extracted parasitics are read again first.
 if {$eco_repair eq "hold" || $eco_threshold_swap || $eco_setup_swap_rounds > 0} {
     estimate_parasitics -placement
-    foreach corner {ss ff} {
+    foreach corner $eco_corners {
         read_spef -corner $corner $build_dir/eco_before.spef
     }
+}
+
+set upsizes {}
+if {$eco_clock_slew_limit > 0} {
+    set upsizes [clock_buffer_upsizes $eco_clock_slew_limit]
+}
+# A level without the routed repair stops here unless a clock buffer changes
+if {$eco_repair eq "0" && ![llength $upsizes]} {
+    report_utilization "after the ECO"
+    save_checkpoint $build_dir/eco.odb
+    exit
 }
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 global_route -start_incremental
 
-# Extracted wires need little margin
-if {$eco_repair ne "hold"} {
-    repair_design -slew_margin 5 -cap_margin 5
+# The clock buffers change once the incremental route follows the edits
+foreach {inst master} $upsizes {
+    $inst swapMaster [[ord::get_db] findMaster $master]
 }
-if {$eco_buffer_block_drivers} {
-    puts "ECO: [buffer_block_drivers] partition pins buffered"
+if {[llength $upsizes]} {
+    puts "ECO: [expr {[llength $upsizes] / 2}] clock buffers made stronger for their clock pins' slew at tt"
 }
-unset_dont_use $hold_cells
-for {set round 1} {$round <= 2} {incr round} {
-    set before [dict create]
-    foreach inst [$block getInsts] {
-        dict set before [$inst getName] 1
+
+if {$eco_repair ne "0"} {
+    # Extracted wires need little margin
+    if {$eco_repair ne "hold"} {
+        repair_design -slew_margin 5 -cap_margin 5
     }
-    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
-    if {!$eco_hold_buffers_at_load} break
-    set moved [move_hold_buffers $before]
-    puts [format "ECO: hold round %d, %d hold buffers moved beside their loads, hold %.1f ps" $round $moved \
-        [sta::worst_slack -corner ff -min]]
-    if {$moved == 0} break
-}
-set_dont_use $hold_cells
-if {$eco_repair ne "hold"} {
-    repair_design -slew_margin 5 -cap_margin 5
-}
-if {$eco_upsize_slew_drivers} {
-    puts "ECO: [upsize_slew_drivers] slew drivers made larger"
+    if {$eco_buffer_block_drivers} {
+        puts "ECO: [buffer_block_drivers] partition pins buffered"
+    }
+    unset_dont_use $hold_cells
+    for {set round 1} {$round <= 2} {incr round} {
+        set before [dict create]
+        foreach inst [$block getInsts] {
+            dict set before [$inst getName] 1
+        }
+        repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+        if {!$eco_hold_buffers_at_load} break
+        set moved [move_hold_buffers $before]
+        puts [format "ECO: hold round %d, %d hold buffers moved beside their loads, hold %.1f ps" $round $moved \
+            [sta::worst_slack -corner ff -min]]
+        if {$moved == 0} break
+    }
+    set_dont_use $hold_cells
+    if {$eco_repair ne "hold"} {
+        repair_design -slew_margin 5 -cap_margin 5
+    }
+    if {$eco_upsize_slew_drivers} {
+        puts "ECO: [upsize_slew_drivers] slew drivers made larger"
+    }
 }
 
 # Only new cells and those of another size move. A threshold swap keeps the
@@ -576,4 +659,7 @@ report_utilization "after the ECO"
 save_checkpoint $build_dir/eco.odb
 if {$changed > 0} {
     extract_and_report $build_dir/eco.odb after
+    if {$eco_clock_slew_limit > 0} {
+        puts [format "ECO after: clock pins at most %.1f ps of slew at tt" [worst_clock_pin_slew_tt]]
+    }
 }

@@ -107,7 +107,7 @@ clock_trim: detail_route
 # Slew, capacitance and hold repaired on the extracted routed design, and
 # the changed nets routed again
 eco: clock_trim
-	$(STAGE) $(BUILD)/eco.odb $(LOGS)/eco.log flow/eco.tcl flow/extract.tcl $(wildcard flow/$(LEVEL).eco.tcl) \
+	$(STAGE) $(BUILD)/eco.odb $(LOGS)/eco.log flow/eco.tcl flow/extract.tcl flow/clock.tcl $(wildcard flow/$(LEVEL).eco.tcl) \
 		$(ROUTE_SETTINGS) $(SDC) $(VIEWS) $(BUILD)/clock_trim.odb -- $(ROUTE_OPENROAD) flow/eco.tcl
 
 final: eco

@@ -18,3 +18,11 @@ set eco_setup_reserve {
 
 # Free spare XOR and XNOR gates take SLVT for the same change
 set eco_fast_spares {XOR2xp5 XNOR2xp5}
+
+# A spare flop joins the nearest free-running leaf, which can lie 40 um away,
+# and its clock pin then sees about the specification's 60 ps of slew at TT.
+# A clock buffer whose clock pins see more than 58.5 ps at TT on the
+# extracted design takes a stronger master, a faster threshold flavour of
+# its own size first, which keeps its outline and wires. A larger size is
+# placed and routed by the ECO; the ECO's other repairs stay out of the lane.
+set eco_clock_slew_limit 58.5
