@@ -559,12 +559,28 @@ if {$eco_repair eq "hold" || $eco_threshold_swap || $eco_setup_swap_rounds > 0} 
     }
 }
 
+# A clock buffer that keeps its size changes at once: its outline, pins and
+# wires stay as they are, and the incremental route below would take it for
+# an edit and drop its nets' wires. A larger size changes once that route
+# follows the edits, and is placed and routed.
 set upsizes {}
 if {$eco_clock_slew_limit > 0} {
     set upsizes [clock_buffer_upsizes $eco_clock_slew_limit]
 }
-# A level without the routed repair stops here unless a clock buffer changes
-if {$eco_repair eq "0" && ![llength $upsizes]} {
+set resized {}
+foreach {inst master} $upsizes {
+    if {[[[ord::get_db] findMaster $master] getWidth] == [[$inst getMaster] getWidth]} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+    } else {
+        lappend resized $inst $master
+    }
+}
+if {[llength $upsizes]} {
+    puts "ECO: [expr {[llength $upsizes] / 2}] clock buffers made stronger for their clock pins' slew at tt,\
+        [expr {[llength $resized] / 2}] of them larger"
+}
+# A level without the routed repair stops here unless a clock buffer grows
+if {$eco_repair eq "0" && ![llength $resized]} {
     report_utilization "after the ECO"
     save_checkpoint $build_dir/eco.odb
     exit
@@ -574,12 +590,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 global_route -start_incremental
 
-# The clock buffers change once the incremental route follows the edits
-foreach {inst master} $upsizes {
+foreach {inst master} $resized {
     $inst swapMaster [[ord::get_db] findMaster $master]
-}
-if {[llength $upsizes]} {
-    puts "ECO: [expr {[llength $upsizes] / 2}] clock buffers made stronger for their clock pins' slew at tt"
 }
 
 if {$eco_repair ne "0"} {
