@@ -22,8 +22,16 @@ route-16, is being built.** Release 1.2 is the build route-14
 first window at the row's first word and the group test (settle-chain-2),
 the lane's early read of the ring, and the batch cutter's lane choice and
 null tail drop (`runs/rate-chunks-1.rst`), and the second stepping's fixed
-NOT LIKE taps (respin-5). Route-16 is `make signoff SIGNOFF_FLAGS=--record`
-of the head of the tree in a fresh clone. Figures of route-14 below are of
+NOT LIKE taps (respin-5). Route-16 is the build of the head's RTL, with
+the steps of `make signoff SIGNOFF_FLAGS=--record`, from synthesis at every
+level. At f7e33c8 that build failed the lane's clock slew check at TT (three
+pins at 64.6 ps, limit 60) and the record check of the lane and the respin
+lane, whose recorded figures were route-14's. The lane's tree stage now
+splits a leaf whose clock pins see more than 60 ps at SS, and its ECO gives
+a clock buffer whose pins see more than 58.5 ps at TT a stronger master
+(bbf010c). Route-16's manager, the same databases as at f7e33c8, passes
+sign-off at bbf010c (28 checks); its lane, top and second stepping were
+still being built when this was written. Figures of route-14 below are of
 b4131d5's RTL; figures that name rate-chunks-1 are of the head's RTL.
 
 The lane and the manager are signed off. The top passes every check but
