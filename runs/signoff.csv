@@ -1,17 +1,17 @@
 name,figure,value
 pme_lane,bench_values_bytes_per_cycle,64
-pme_lane,cell_area_um2,5543.23
+pme_lane,cell_area_um2,5851.61
 pme_lane,core_area_um2,16912.3
 pme_lane,die_area_um2,17562.4
 pme_lane,excepted_endpoints,0
 pme_lane,exceptions,4
-pme_lane,hold_slack_ns,9e-05
+pme_lane,hold_slack_ns,0.002415
 pme_lane,period_ns,1.111
-pme_lane,power_mw,34.7729
-pme_lane,setup_slack_ns,0.005038
-pme_lane,synth_cells,29037
-pme_lane,timed_endpoints,28904
-pme_lane,wire_length_um,384371
+pme_lane,power_mw,34.7142
+pme_lane,setup_slack_ns,0.003389
+pme_lane,synth_cells,30300
+pme_lane,timed_endpoints,30316
+pme_lane,wire_length_um,398025
 pme_lane_respin,bench_values_bytes_per_cycle,64
 pme_lane_respin,cell_area_um2,5543.23
 pme_lane_respin,core_area_um2,16912.3
@@ -26,18 +26,18 @@ pme_lane_respin,synth_cells,28632
 pme_lane_respin,timed_endpoints,28904
 pme_lane_respin,wire_length_um,384599
 pme_manager,bench_values_bytes_per_cycle,64
-pme_manager,cell_area_um2,3751.39
+pme_manager,cell_area_um2,3801.97
 pme_manager,core_area_um2,16008.1
 pme_manager,die_area_um2,16577.6
 pme_manager,excepted_endpoints,0
 pme_manager,exceptions,4
-pme_manager,hold_slack_ns,0.007958
+pme_manager,hold_slack_ns,0.008166
 pme_manager,period_ns,1.111
-pme_manager,power_mw,47.6108
-pme_manager,setup_slack_ns,0.016747
-pme_manager,synth_cells,20350
-pme_manager,timed_endpoints,24038
-pme_manager,wire_length_um,260749
+pme_manager,power_mw,48.1843
+pme_manager,setup_slack_ns,0.022337
+pme_manager,synth_cells,20641
+pme_manager,timed_endpoints,24122
+pme_manager,wire_length_um,267898
 pme_top,bench_values_bytes_per_cycle,64
 pme_top,cell_area_um2,1387.26
 pme_top,core_area_um2,102275

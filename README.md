@@ -29,9 +29,10 @@ pins at 64.6 ps, limit 60) and the record check of the lane and the respin
 lane, whose recorded figures were route-14's. The lane's tree stage now
 splits a leaf whose clock pins see more than 60 ps at SS, and its ECO gives
 a clock buffer whose pins see more than 58.5 ps at TT a stronger master
-(bbf010c). Route-16's manager, the same databases as at f7e33c8, passes
-sign-off at bbf010c (28 checks); its lane, top and second stepping were
-still being built when this was written. Figures of route-14 below are of
+(bbf010c). In route-16 (`runs/route-16.rst`) the lane and the manager of
+the head's RTL pass sign-off, 28 checks each, the lane's worst clock pin at
+58.3 ps at TT; the second stepping's lane, the top and the second
+stepping's top were still being built when this was written. Figures of route-14 below are of
 b4131d5's RTL; figures that name rate-chunks-1 are of the head's RTL.
 
 The lane and the manager are signed off. The top passes every check but
@@ -95,7 +96,7 @@ run.
 | 64 bytes per cycle on 64-byte rows | RTL at f8b98f7: 64.0 in values taken and rows answered on runs of chunks of at least four rows (512 rows aligned and 8, 24 and 56 bytes into a line, 65, 68 and 72 rows, 64 and 4 in turn, 4, 4, 4 and 65 in turn, an 8-byte row and 64, chunks ending on a null row off the grid), each part timed over its second half; the workload with null rows 64.0. Over all parts together with the turns between them 63.3: the turn from 64-row batches into chunks of five rows costs about 200 cycles once (listed). Chunks of one, two and three rows run at about 24, 41 and 55 bytes a cycle. Not yet laid out | [rate-chunks-1](runs/rate-chunks-1.rst) |
 | A row of n bytes and s segments settles in at most ceil(n/32)+s+1 cycles | RTL at f8b98f7, `make settle-bound`, each row from its load to its decision with its own ring waits: 0 of 20,869 rows of up to 64 bytes over (160 before the early read). The gap between the decision before a row and its load is reported, not judged: after a row decided early it is 1 to 3 cycles, and up to 6 after a row decided without a window or a change of batch. The rate run's settle_chain chunks take 4.02 to 6.95 cycles a row against bounds of 5 to 8. Rows over 64 bytes with a chained piece and a false head hit can exceed it (the plan's listed miss): the plan's 128-byte example takes 8 (bound 7), `'%aaaaaaaab%'` on 256 bytes 16 (bound 11). Not yet laid out | [rate-chunks-1](runs/rate-chunks-1.rst), [settle-chain-2](runs/settle-chain-2.rst) |
 | Result word at most six cycles after its decision | every clean word in 5 cycles in every bench run on the RTL (scripts/latency_check.sh) | [ci-30](runs/runs.rst) |
-| Cells: lane 24,000, manager 18,000, top 9,000 (estimates) | synthesized at 8bdddde: lane 30,305, manager 20,648; route-14 (b4131d5): 29,037, 20,350 and 6,430 | [rate-chunks-1](runs/rate-chunks-1.rst), [route-14](runs/route-14.rst) |
+| Cells: lane 24,000, manager 18,000, top 9,000 (estimates) | route-16 (bbf010c): lane 30,300, manager 20,641; route-14 (b4131d5): 29,037, 20,350 and 6,430 | [route-16](runs/route-16.rst), [route-14](runs/route-14.rst) |
 | Coverage 90% of lines and branches | lane 99.4% and 99.2%, manager 99.7% and 99.8%, top 99.5% and 99.3% | [route-14](runs/route-14.rst) |
 | Mutants 26 of 30 and 14 of 20 in control | lane 28 and 20, manager 28 and 20, top 28 and 18 | [route-14](runs/route-14.rst) |
 
@@ -142,8 +143,14 @@ Open, each listed in `signoff/pending` with its figure:
   and the lanes' result buffers fill with short batches behind the long
   ones. All parts of the bench's chunk_rate case together run at 63.3.
   A deeper queue alone (32 or 128 entries, a trial) still loses 95 cycles;
-- the layout of the head: route-16 is being built. No level of the head's
-  RTL has been signed off yet;
+- the layout of the head: route-16's lane and manager pass sign-off
+  (`runs/route-16.rst`); its top, the second stepping and the release bars
+  had not finished. The lane's worst clock pin reads 58.3 ps of slew at TT
+  against the limit of 60, on a leaf whose three spare flops hang 40 um
+  from its buffer: the tree stage joins a spare flop to the free-running
+  leaf whose buffer is nearest, and the ECO's faster threshold on that
+  buffer brings it from 60.3 ps to within the limit. The tree stage's
+  choice is not mended;
 - flat slew across the partition pins: 19 pins over the 320 ps limit at SS
   (7 at FF), worst 657.6 ps at a lane's input hold buffer. They sit on the
   lanes' input nets, where a pipe register's inverter in the top drives the
