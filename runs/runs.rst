@@ -96,6 +96,8 @@ route-14                 b4131d5       pme_manager     GDS     +16.7   0        
 route-14                 b4131d5       pme_top         GDS     +81.8   0         +8.2      0      1,387
 route-14                 b4131d5       lane respin     GDS     -7.8    -9.8      +0.1      0      5,543
 respin-5 [#]_            a425123       lane respin     GDS     +4.7    0         +0.1      0      5,543
+route-16 [#]_            bbf010c       pme_lane        GDS     +3.4    0         +2.4      0      5,852
+route-16                 bbf010c       pme_manager     GDS     +22.3   0         +8.2      0      3,802
 =======================  ============  ==============  ======  ======  ========  ========  =====  ========
 
 .. [#] The flow scripts of this commit, before the spare mix and routing-layer
@@ -284,6 +286,8 @@ respin-compare-2    8bdddde       ``make -f eco/eco.mk model compare``: model ch
                                   patched one; the lanes take the model's 6,253 steps
 ci-34               9661fde       ``make ci`` in a fresh clone with an empty HOME: 13 passed, 0 failed,
                                   beside the partitions' flows of route-16
+ci-35               88dd2a0       ``make ci`` in a fresh clone with an empty HOME: 13 passed, 0 failed,
+                                  beside the partitions' flows of route-16
 ==================  ============  ===================================================================
 
 .. [#] From here on the area is sign-off's cell area of the final database.
@@ -294,6 +298,11 @@ ci-34               9661fde       ``make ci`` in a fresh clone with an empty HOM
    signoff/pme_lane_respin.toml`` on its final database (respin-5). It fails
    only on the pending row of route-14's setup miss, which no path meets any
    more.
+
+.. [#] The partitions of the head's RTL, built from synthesis in the working
+   tree with the stages of ``make signoff`` run by hand, the lane's tree
+   stage at 88dd2a0 and its ECO on at bbf010c, each signed off with
+   ``--record`` (route-16). The top had not finished.
 
 .. [#] With the testbench as it stood at that time, which is committed with it.
 

@@ -149,7 +149,7 @@ Open, each listed in `signoff/pending` with its figure:
   against the limit of 60, on a leaf whose three spare flops hang 40 um
   from its buffer: the tree stage joins a spare flop to the free-running
   leaf whose buffer is nearest, and the ECO's faster threshold on that
-  buffer brings it from 60.3 ps to within the limit. The tree stage's
+  buffer brings it from 60.4 ps to within the limit. The tree stage's
   choice is not mended;
 - flat slew across the partition pins: 19 pins over the 320 ps limit at SS
   (7 at FF), worst 657.6 ps at a lane's input hold buffer. They sit on the
