@@ -9,8 +9,16 @@ if {[file exists flow/$level.clock.tcl]} {
     source flow/$level.clock.tcl
 }
 set ::clock_tree_built 1
-# tt is loaded beside ss and ff for the slew limit of the trim's swaps
-open_checkpoint $build_dir/route.odb "" {ss ff tt}
+# tt is loaded beside ss and ff for the slew limit of the common trim's
+# swaps, where every partition view has it: the top, whose views are ss and
+# ff only, trims by its own procedures, which make no such swaps
+set corners {ss ff tt}
+foreach view $partition_views {
+    if {![dict exists $view tt]} {
+        set corners {ss ff}
+    }
+}
+open_checkpoint $build_dir/route.odb "" $corners
 
 set masters [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
