@@ -10,9 +10,12 @@ bbf010c. The manager's stages ran at 88dd2a0 and again at bbf010c, and
 gave the same files each time: its tree stage's database equalled that of
 an earlier build at f7e33c8 byte for byte, so its route stages were taken
 as built, and its trim and ECO rewrote the same databases. Each level's
-sign-off ran with ``--record``. The top, the second stepping's top, the
-XOR, flat timing, the level checks, the hand-off views and the release bars
-had not finished when this was recorded.
+sign-off ran with ``--record``. The second stepping's lane, the top, the
+second stepping's top, the XOR, flat timing, the level checks, the hand-off
+views and the release bars had not finished when this was recorded. The
+top's first build stopped at its trim stage, whose session asked the
+partition views for TT, which the top's views lack; from 0347dbd the trim
+loads TT only where every view has it.
 
 =====================  =================================  ==========================
 Run                    Sign-off                           Release bar

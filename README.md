@@ -31,8 +31,11 @@ splits a leaf whose clock pins see more than 60 ps at SS, and its ECO gives
 a clock buffer whose pins see more than 58.5 ps at TT a stronger master
 (bbf010c). In route-16 (`runs/route-16.rst`) the lane and the manager of
 the head's RTL pass sign-off, 28 checks each, the lane's worst clock pin at
-58.3 ps at TT; the second stepping's lane, the top and the second
-stepping's top were still being built when this was written. Figures of route-14 below are of
+58.3 ps at TT. The second stepping's lane and the top were still being
+built when this was written, so the respin lane's rows of
+`runs/signoff.csv` are still route-14's and its record check fails until
+its own run records them. The top's first build stopped at its trim stage,
+which asked its partition views for TT (mended in 0347dbd). Figures of route-14 below are of
 b4131d5's RTL; figures that name rate-chunks-1 are of the head's RTL.
 
 The lane and the manager are signed off. The top passes every check but
@@ -145,7 +148,9 @@ Open, each listed in `signoff/pending` with its figure:
   A deeper queue alone (32 or 128 entries, a trial) still loses 95 cycles;
 - the layout of the head: route-16's lane and manager pass sign-off
   (`runs/route-16.rst`); its top, the second stepping and the release bars
-  had not finished. The lane's worst clock pin reads 58.3 ps of slew at TT
+  had not finished, and the respin lane's recorded figures are route-14's,
+  so its record check fails (synthesized cells, cell area and timed
+  endpoints more than 2% off) until a run with `--record` renews them. The lane's worst clock pin reads 58.3 ps of slew at TT
   against the limit of 60, on a leaf whose three spare flops hang 40 um
   from its buffer: the tree stage joins a spare flop to the free-running
   leaf whose buffer is nearest, and the ECO's faster threshold on that
