@@ -288,6 +288,8 @@ ci-34               9661fde       ``make ci`` in a fresh clone with an empty HOM
                                   beside the partitions' flows of route-16
 ci-35               88dd2a0       ``make ci`` in a fresh clone with an empty HOME: 13 passed, 0 failed,
                                   beside the partitions' flows of route-16
+ci-36               21cb60d       ``make ci`` in a fresh clone with an empty HOME: 13 passed, 0 failed,
+                                  beside route-16's top and respin lane flows
 ==================  ============  ===================================================================
 
 .. [#] From here on the area is sign-off's cell area of the final database.
