@@ -15,7 +15,11 @@ second stepping's top, the XOR, flat timing, the level checks, the hand-off
 views and the release bars had not finished when this was recorded. The
 top's first build stopped at its trim stage, whose session asked the
 partition views for TT, which the top's views lack; from 0347dbd the trim
-loads TT only where every view has it.
+loads TT only where every view has it. The second stepping's lane was
+edited and routed on the new base lane (one DRT-1231 retry); its sign-off
+was started by hand before the patched sources that ``make -f
+flow/respin.mk synth`` writes existed, so its design check failed on the
+missing files, and the run had not finished at the stop.
 
 =====================  =================================  ==========================
 Run                    Sign-off                           Release bar
