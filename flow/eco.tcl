@@ -671,6 +671,17 @@ report_utilization "after the ECO"
 save_checkpoint $build_dir/eco.odb
 if {$changed > 0} {
     extract_and_report $build_dir/eco.odb after
+    # The repair judges the nets that it changed on estimates. A pin that
+    # the extraction still finds over the slew limit, such as that of a hold
+    # buffer moved beside its load far from its driver, takes a faster
+    # threshold at its driver, which keeps every wire.
+    if {$eco_threshold_swap && [sta::max_slew_violation_count] > 0} {
+        set swaps [swap_slew_drivers]
+        save_checkpoint $build_dir/eco.odb
+        puts [format "ECO after threshold swaps: %d, setup %.1f ps, hold %.1f ps at ff, %d slew violations" \
+            $swaps [sta::worst_slack -corner ss -max] [sta::worst_slack -corner ff -min] \
+            [sta::max_slew_violation_count]]
+    }
     if {$eco_clock_slew_limit > 0} {
         puts [format "ECO after: clock pins at most %.1f ps of slew at tt" [worst_clock_pin_slew_tt]]
     }
