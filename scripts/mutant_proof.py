@@ -83,8 +83,11 @@ def copy_rtl(folder, patch=None):
     rtl = folder / "rtl"
     shutil.copytree(ROOT / "rtl", rtl)
     if patch:
+        # Without fuzz, so that a patch whose context the RTL has left fails
+        # rather than landing on a line that merely looks alike
         with open(patch) as text:
-            done = subprocess.run(["patch", "-s", "-p1", "-d", str(rtl)], stdin=text, capture_output=True, text=True)
+            done = subprocess.run(["patch", "-s", "-p1", "--fuzz=0", "-d", str(rtl)], stdin=text, capture_output=True,
+                                  text=True)
         if done.returncode:
             raise RuntimeError(f"{patch.name} does not apply: {done.stdout.strip()} {done.stderr.strip()}")
     return rtl
