@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import os
 import pathlib
 import re
 import shutil
@@ -71,9 +72,11 @@ def sources(rtl):
     return [path for folder in FOLDERS for path in sorted((rtl / folder).glob("*.v"))]
 
 
-def read_module(rtl, module, name, references=False):
-    """Slang reads the sources when a lemma names signals inside the module's instances."""
-    files = " ".join(str(path.resolve()) for path in sources(rtl))
+def read_module(rtl, module, name, base, references=False):
+    """Slang reads the sources when a lemma names signals inside the module's instances. The
+    paths count from base, the folder that Yosys runs in, since Yosys names cells and wires
+    after them: a proof then meets the same design, and takes the same time, in any --out."""
+    files = " ".join(os.path.relpath(path.resolve(), base.resolve()) for path in sources(rtl))
     reader = f"read_slang {files} --top {module}" if references else f"read_verilog -sv -formal {files}"
     return (f"read_verilog -formal icg_model.v\n{reader}\nhierarchy -top {module}\n"
             f"proc\nflatten\nopt_clean\nrename {module} {name}\ndesign -stash {name}\n")
@@ -226,7 +229,7 @@ def proved_lemma(folder, module, lemma, top, seconds, zero_start=True, helper=No
     add_lemma(rtl, module, lemma, "assert")
     if helper:
         add_lemma(rtl, top, helper, "assert")
-    script = read_module(rtl, top, "dut", references=bool(helper)) + "design -copy-from dut -as dut dut\n"
+    script = read_module(rtl, top, "dut", folder, references=bool(helper)) + "design -copy-from dut -as dut dut\n"
     verdict, text = prove(folder, script, seconds, ["dut"], zero_start, induction=bool(helper))
     if (folder / "design.json").exists() and checks(folder / "design.json", "dut", "assert") == 0:
         return "ERROR", "the lemma adds no assertion"
@@ -272,7 +275,7 @@ def equivalence(name, module, folder, seconds, form):
             return ("UNDECIDED" if verdict == "TIMEOUT" else "ERROR"), f"lemma in {form}: {text}"
         add_lemma(gold, module, lemma, "assume")
 
-    script = read_module(gold, module, "gold") + read_module(gate, module, "gate")
+    script = read_module(gold, module, "gold", folder / "pair") + read_module(gate, module, "gate", folder / "pair")
     script += "design -copy-from gold -as gold gold\ndesign -copy-from gate -as gate gate\n"
     verdict, text = prove(folder / "pair", script, seconds, ["gold", "gate"])
     if form and (folder / "pair" / "design.json").exists() and \
