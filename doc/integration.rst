@@ -37,15 +37,16 @@ neighbour balances its port registers to the middle of that window, about
 530 ps at SS, and needs no longer tree. ``pclk`` reaches its registers within
 595 ps with at most 100 ps of skew.
 
-The release build (route-12) meets the cap and the skew at both corners.
-Measured flat at SS, the latest clock pin is at 585.3 ps with the late
-derate, the pins span 511.8 to 557.4 ps nominal, and the skew at the
-derates is 99.1 ps (88.0 ps at FF). ``pclk`` reaches its latest register at
-236.7 ps with the derate, with 74.1 ps of skew. The top's tree reaches the
-partitions' pins at 226.1 to 246.5 ps and their trees take 274.2 to
-320.9 ps from there. Every port register passes the sign-off command's
+The build route-16 meets the cap at both corners and the skew at FF; at SS
+its skew is over the specification's 100 ps, an open item of the block.
+Measured flat at SS, the latest clock pin is at 592.2 ps with the late
+derate, the pins span 512.0 to 564.0 ps nominal, and the skew at the
+derates is 105.8 ps (91.2 ps at FF). ``pclk`` reaches its latest register at
+257.8 ps with the derate, with 84.5 ps of skew. The top's tree reaches the
+partitions' pins at 226.8 to 234.0 ps and their trees take 287.0 to
+330.0 ps from there. Every port register passes the sign-off command's
 port skew check at every level. A neighbour that balances to 530 ps is
-within 20 ps of the earliest register and 27 ps of the latest.
+within 18 ps of the earliest register and 34 ps of the latest.
 
 Port budgets
 ------------
@@ -91,8 +92,8 @@ for each of the 27 SRAMs, the block keeps its static drop within 3% of 0.63 V
 from those feed points, 1.0% inside its partitions and 2.0% in its top. The
 chip's own drop down to M8 comes on top of that. The block is expected to
 draw about 133 mW at 900 MHz, 81 mW of it assumed for the SRAMs. In the
-release build (route-12) the partitions dropped 0.83% (lane) and 0.82%
-(manager) and the top 1.60% on VDD and 1.45% on VSS, measured by the
+build route-16 the partitions dropped 0.83% (lane) and 0.82% (manager)
+and the top 1.60% on VDD and 1.53% on VSS, measured by the
 project's own check with each partition's current at its feed crossings,
 which leaves the chip's grid 0.57% of the 3% on VDD.
 

@@ -1,45 +1,62 @@
-Routing 16: the head's RTL, the partitions
-==========================================
+Routing 16: the head's RTL at every level
+=========================================
 
-The lane and the manager were built from synthesis, 6 threads a stage, in
-the working tree, with the stages of ``make signoff`` run by hand so that
-the second stepping's lane could start as soon as the base lane was done.
 The RTL is that of rate-chunks-1 (f8b98f7), laid out for the first time.
-The lane's tree stage ran at 88dd2a0 and its stages from the ECO on at
-bbf010c. The manager's stages ran at 88dd2a0 and again at bbf010c, and
-gave the same files each time: its tree stage's database equalled that of
-an earlier build at f7e33c8 byte for byte, so its route stages were taken
-as built, and its trim and ECO rewrote the same databases. Each level's
-sign-off ran with ``--record``. The second stepping's lane, the top, the
-second stepping's top, the XOR, flat timing, the level checks, the hand-off
-views and the release bars had not finished when this was recorded. The
-top's first build stopped at its trim stage, whose session asked the
-partition views for TT, which the top's views lack; from 0347dbd the trim
-loads TT only where every view has it. The second stepping's lane was
-edited and routed on the new base lane (one DRT-1231 retry); its sign-off
-was started by hand before the patched sources that ``make -f
-flow/respin.mk synth`` writes existed, so its design check failed on the
-missing files, and the run had not finished at the stop.
+The lane and the manager were built from synthesis, 6 threads a stage, with
+the stages of ``make signoff`` run by hand: the lane's tree stage at
+88dd2a0 and its stages from the ECO on at bbf010c; the manager's stages at
+88dd2a0 and again at bbf010c, with the same files each time. The second
+stepping's lane was edited and routed on the new base lane (one DRT-1231
+retry), and the top was built on the new partition views, its trim stage
+again after 0347dbd.
 
-=====================  =================================  ==========================
-Run                    Sign-off                           Release bar
-=====================  =================================  ==========================
-``pme_lane``           **PASS**, 28 passed                not run
-``pme_manager``        **PASS**, 28 passed                not run
-=====================  =================================  ==========================
+``make signoff SIGNOFF_FLAGS=--record`` then ran twice in the working tree.
+The first run, at 722bf6f, failed the top's sign-off on one slew pin
+(below). The ECO's mend (69a6a16) reran the ECO stage at every level: the
+lane's and the manager's came out equal byte for byte, so their later
+stages were taken as built by their content hashes, and the top's ECO,
+final database and GDS were rebuilt. The second run, at 69a6a16 with the
+partitions, the respin lane and their sign-off taken as built or run again
+on the same databases, is the one whose figures stand below and in
+``runs/signoff.csv``. Its proof step read the mutant cases of 69a6a16;
+e6b976b mends two of them after it (below).
 
-==========================  ==========  ==========
-Figure                      Lane        Manager
-==========================  ==========  ==========
-setup, func, SS             +3.4 ps     +22.3 ps
-hold, worst corner (FF)     +2.4 ps     +8.2 ps
-clock slew at TT, worst     58.3 ps     50.6 ps
-synthesized cells           30,300      20,641
-cell area, um2              5,852       3,802
-power, workload, SS         34.7 mW     48.2 mW
-drop, worse rail            0.83%       0.82%
-mutants, all / control      28 / 20     28 / 19
-==========================  ==========  ==========
+=====================  ========================================================
+Run                    Sign-off (second run, 69a6a16)
+=====================  ========================================================
+``pme_lane``           **PASS**, 28 passed
+``pme_manager``        **PASS**, 28 passed
+``pme_top``            OPEN, 28 passed; open: ir (the drop check's point load)
+``pme_lane_respin``    OPEN, 28 passed; open: frozen (38 new VIA12s read as
+                       M1 changes)
+``pme_top_respin``     OPEN, 26 passed; open: frozen (its stop on the base
+                       top's database), ir, levels (the respin lane's OPEN),
+                       goals (the figures of the stopped frozen check)
+=====================  ========================================================
+
+Every open item is a listed fault of the sign-off command.
+
+==========================  ==========  ==========  ==========  ============
+Figure                      Lane        Manager     Top         Respin lane
+==========================  ==========  ==========  ==========  ============
+setup, func, SS             +3.4 ps     +22.3 ps    +51.4 ps    +3.4 ps
+hold, worst corner (FF)     +2.4 ps     +8.2 ps     +7.7 ps     +1.8 ps
+clock slew at TT, worst     58.3 ps     50.6 ps     48.8 ps     58.3 ps
+signal slew at SS, worst    291.4 ps    303.6 ps    319.0 ps    291.4 ps
+synthesized cells           30,300      20,641      6,430       30,179
+cell area, um2              5,852       3,802       1,396       5,852
+timed endpoints             30,316      24,122      15,394      30,316
+power, workload, SS         34.7 mW     48.2 mW     190.2 mW    34.7 mW
+drop, worse rail            0.83%       0.82%       (tool)      0.83%
+coverage, lines / branches  98.8/98.7   99.7/99.8   99.3/99.1   98.2/98.4
+mutants, all / control      28 / 20     28 / 19     28 / 17     27 / 20
+==========================  ==========  ==========  ==========  ============
+
+The top's power counts each partition with the figure of its own run. Its
+drop by the project's own check, with each partition's current at its feed
+crossings: 10.10 mV on VDD (1.60%) and 9.67 mV on VSS (1.53%); the shares
+of the top and a lane add to 2.43% (bound 3%). The sign-off check reads
+9.34% and 9.06%, since it hangs each partition's current on one node.
 
 The lane's clock slew
 ---------------------
@@ -91,9 +108,36 @@ From the passing run::
 
     PASS  slew/func/TT: 58.291 ps (at most 60), spare_9_17/CLK; 0 of 6976 pins over
 
-The margin is 1.7 ps. The root of the last miss, a spare flop's leaf chosen
+The second stepping's lane, whose tree is the base lane's, reads the same
+58.291 ps. The margin is 1.7 ps. The root of the last miss, a spare flop's leaf chosen
 by the nearest buffer rather than by the leaf's own pins, is not mended in
 the tree stage.
+
+The top's slew pin
+------------------
+
+The first run's top failed one item::
+
+    fail slew/func/SS: 1 pins over; worst hold2548/A 0.3209 ns (at most 0.32)
+
+``hold2548`` is a BUFx2 that the ECO's hold repair added on
+``apb_pwdata[30]`` and moved beside its load, ``request_wdata[30]``, at
+(169.0, 95.3) um, 130 um from the RVT BUFx4 ``port_apb_pwdata_30`` at the
+south edge that drives it. The repair judged the new nets on estimates; the
+ECO's extraction afterwards reported the pin (``ECO after: 1 slew``) and
+changed nothing. A probe on sign-off's parasitics read 320.87 ps at SS,
+305.6 ps with the port buffer in LVT, and the path's hold at FF +99.9 ps
+after that swap (+104.0 before). Since 69a6a16 the ECO gives the driver of
+each pin that its extraction still finds over the limit a faster threshold,
+which keeps every wire, where a level takes threshold swaps (the top)::
+
+    ECO after: 1 slew and 0 capacitance violations
+    ECO: port_apb_pwdata_30 BUFx4_ASAP7_75t_R -> BUFx4_ASAP7_75t_L
+    ECO after threshold swaps: 1, setup -67.1 ps, hold 7.7 ps at ff, 0 slew violations
+
+The ECO's setup figure is that of the flow's constraints, in which the scan
+enables are free; sign-off's func mode reads +51.4 ps. The second run's
+top passes the slew items, its worst pin ``_6398_/Y`` at 319.0 ps at SS.
 
 The record
 ----------
@@ -103,14 +147,135 @@ recorded figures were route-14's (b4131d5): synthesized cells 30,300
 against 29,037, cell area 5,851.4 against 5,543.2 um2 and timed endpoints
 30,316 against 28,904, each more than 2% over. The lane's RTL gained the
 early read of the ring and its readiness terms since route-14. The
-sign-off runs above rewrote the lane's and the manager's rows of
-``runs/signoff.csv``; the respin lane's rows are rewritten by its own
-sign-off run.
+``--record`` runs of route-16 rewrote the rows of every run in
+``runs/signoff.csv``. Runs of the lane and the respin lane without
+``--record`` (``--only size,structure,slack,placement,constrained,
+exceptions,routing,record``) then passed the record check against the new
+rows, 12 of 12 items each, synthesized cells, cell area and timed endpoints
+among them.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.tcl`` on the five final netlists with their SPEF, at
+SS and FF in both modes:
+
+========================  ==========================  ==========================
+Item                      SS                          FF
+========================  ==========================  ==========================
+setup, func               +3.4 ps                     +271.6 ps
+hold, func                +21.2 ps                    +2.4 ps
+setup / hold, shift       +457.5 / +26.8 ps           +711.4 / +8.2 ps
+``clk`` latest, derated   592.2 ps (cap 595)          376.5 ps
+``clk`` skew, derated     **105.8 ps** (limit 100)    91.2 ps
+``pclk`` skew, derated    84.5 ps                     62.6 ps
+slew over 320 ps          49 pins, worst 879.2 ps     21 pins, worst 783.5 ps
+========================  ==========================  ==========================
+
+The skew at SS fails where route-14 read 99.3 ps. Per level, nominal at
+SS::
+
+    INFO level.top.ss                    2141 pins,  512.0 to  550.1 ps, mean  531.9, skew  38.1
+    INFO level.u_lane0.ss                6981 pins,  517.2 to  552.5 ps, mean  534.5, skew  35.4
+    INFO level.u_lane1.ss                6981 pins,  519.5 to  555.2 ps, mean  537.0, skew  35.7
+    INFO level.u_lane2.ss                6981 pins,  518.3 to  553.5 ps, mean  535.6, skew  35.2
+    INFO level.u_lane3.ss                6981 pins,  514.9 to  550.0 ps, mean  532.2, skew  35.1
+    INFO level.u_manager.ss              5057 pins,  518.4 to  564.0 ps, mean  540.6, skew  45.6
+
+The latest pin is the manager's ``u_values_staging.hold1[194]`` (564.0 ps
+nominal, 592.2 ps with the late derate), the earliest the top's
+``cfg_pat_data[27]`` (512.0 ps, 486.4 ps with the early derate), which
+hangs on lane 3's pin net at 226.8 to 230.4 ps. The manager's tree reaches
+its registers 289.2 to 330.0 ps after its pin (in route-14 every
+partition's tree was within 319.5 ps).
+Shifting the manager's pins earlier in ``build/flat/clock_window_ss.txt``
+(its late derated arrivals by 1.05 of the shift, its early ones by 0.95)
+gives 101.6 ps at 4 ps, 99.5 ps at 6 ps and 98.9 ps at 8 ps, where the
+manager's own earliest register becomes the earliest; its own pins span
+99.7 ps with the derates. An earlier aim for the manager's pin in the top's
+trim would thus leave about 1 ps; the mend with margin is in the manager's
+tree. Neither was built. The item is listed.
+
+The project's other checks
+--------------------------
+
+From the second run: the XOR through M1 passes for the lane (19 layers)
+and the top (20 layers) and fails on the bad input (101 differences on 14
+layers); every scan chain shifts at every level (35,178 scan flops on 23
+chains at the top); the floorplan checks of the three final databases pass;
+the top's drop (above) and the drop shares pass; the views' clock latency
+passes at SS, FF and TT for both partitions, every arc equal to the
+netlist's to 0.01 ps; the result latency and the four-state reset check pass; the
+hand-off views of both revisions were written.
+
+Mutant proofs
+-------------
+
+The proof step of each run missed two cases::
+
+    freed_keeps_in_use       pme_lane_fetch         PROVED    UNDECIDED MISS  after 1800 s
+    last_batch_bit0          pme_lane_fetch         KILLED    SURVIVES  MISS  run +test=workload +case=rate passes with the patch
+
+``last_batch_bit0`` clears bit 0 of the fetcher's record of the last
+half-line's batch, which costs the half-line sharing of odd batches. Since
+the early read the rate case no longer loses a cycle to it; the bench's
+chunk_rate case (``+test=workload``) does: part 9 frees 308 lines in 311
+cycles with the patch. Its patch no longer matched its context (the fetcher
+records the last half-line on ``taken`` since the early read) and applied
+only through ``patch``'s fuzz, as did those of ``reread_during_load`` and
+``reread_no_target``. e6b976b regenerates the three patches, each with the
+same changed line, gives ``last_batch_bit0`` the form ``+test=workload``,
+and applies every patch with ``--fuzz=0``; the old ``last_batch_bit0``
+patch then fails with '1 out of 1 hunk FAILED', as it should.
+
+The four changed cases, run on their own after e6b976b (out
+``build/checks/mutant_proofs_s25``)::
+
+    freed_keeps_in_use       pme_lane_fetch         PROVED    PROVED    ok  no output differs in any reachable state (lemma proved in pme_lane_sequencer)
+    last_batch_bit0          pme_lane_fetch         KILLED    KILLED    ok  run +test=workload fails: ERROR at 37915.170 ns: part 9, ...
+    reread_during_load       pme_batch_cutter       PROVED    PROVED    ok  the patched driver equals the original in every state after a reset
+    reread_no_target         pme_batch_cutter       UNDECIDED UNDECIDED ok  the patched driver differs in a reachable state; ...
+
+``freed_keeps_in_use``'s port comparison took 458 s there, converging at
+frame 20 of ABC's PDR, while under ``make signoff``'s folder
+(``build/checks/mutant_proofs``) it stopped undecided after 1800 s at frame
+46, in a run of its own too. The two ``design.il`` differed only in wire
+names, into which Yosys writes the source paths. Since 5d4b27f the sources
+are read by paths relative to Yosys's folder, and one case's design under
+two folders is equal byte for byte. In that form the comparison stops
+undecided after 1800 s (frame 43 at 417 s, no clause propagated): the
+earlier proof rested on naming. The case stays a listed miss; its lemma is
+still proved in about 6 minutes.
+
+MUTANT_FULL_RUN
+
+Release bars
+------------
+
+``make release`` at e6b976b on route-16's databases (the flow's
+inputs unchanged since 69a6a16), without ``--record``, so that each run
+compares the record::
+
+    SIGNOFF PASS pme_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS pme_manager: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL pme_lane_respin (not signed off): 29 passed; failed: frozen; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF FAIL pme_top (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF FAIL pme_top_respin (not signed off): 27 passed; failed: frozen, ir, levels, goals; not applicable: antenna, rebuilt, faults
+
+A release bar fails an open item, and every item that fails here is one of
+the listed faults of the check (the drop check's point load, the frozen
+check's M1 via count and its stop at the respin top, and the levels and
+goals items that follow from them). The record check passes in all five.
+
 
 Stage times
 -----------
 
 Lane, 6 threads: synthesis to placement 6 minutes, the tree stage 57
-minutes, global route 3, detailed route 41, trim 8, the ECO 32 with TT
-loaded (its 24 setup rounds), final, GDS and views 3. Lane sign-off at
-``-j 4``: 28 minutes; manager sign-off: about 15 minutes.
+minutes, global route 3, detailed route 41, trim 8, the ECO 30 with TT
+loaded (its 24 setup rounds), final, GDS and views 3. Manager ECO 12
+minutes. Top: floorplan to detailed route 40 minutes, trim 20, ECO 23
+(its detailed route 12), final and GDS under a minute. Sign-off: lane 24
+minutes at ``-j 4``, manager 14, respin lane 25, top 24 and respin top 24
+at ``-j 8`` (the DRC deck most of it at the tops). Each ``make signoff``
+run took about 1 hour 45 minutes with the partitions' flows up to date.

@@ -98,6 +98,8 @@ route-14                 b4131d5       lane respin     GDS     -7.8    -9.8     
 respin-5 [#]_            a425123       lane respin     GDS     +4.7    0         +0.1      0      5,543
 route-16 [#]_            bbf010c       pme_lane        GDS     +3.4    0         +2.4      0      5,852
 route-16                 bbf010c       pme_manager     GDS     +22.3   0         +8.2      0      3,802
+route-16                 69a6a16       pme_top         GDS     +51.4   0         +7.7      0      1,396
+route-16                 69a6a16       lane respin     GDS     +3.4    0         +1.8      0      5,852
 =======================  ============  ==============  ======  ======  ========  ========  =====  ========
 
 .. [#] The flow scripts of this commit, before the spare mix and routing-layer
@@ -301,10 +303,13 @@ ci-36               21cb60d       ``make ci`` in a fresh clone with an empty HOM
    only on the pending row of route-14's setup miss, which no path meets any
    more.
 
-.. [#] The partitions of the head's RTL, built from synthesis in the working
-   tree with the stages of ``make signoff`` run by hand, the lane's tree
-   stage at 88dd2a0 and its ECO on at bbf010c, each signed off with
-   ``--record`` (route-16). The top had not finished.
+.. [#] The head's RTL, built from synthesis in the working tree: the
+   partitions with the stages of ``make signoff`` run by hand, the lane's
+   tree stage at 88dd2a0 and its ECO on at bbf010c; then ``make signoff
+   SIGNOFF_FLAGS=--record`` at 69a6a16, whose ECO stage rewrote the same
+   partition databases and rebuilt the top's. The lane and the manager
+   pass sign-off, the top and the respin lane are open only on listed
+   faults of the check; flat ``clk`` skew 105.8 ps at SS fails (route-16).
 
 .. [#] With the testbench as it stood at that time, which is committed with it.
 

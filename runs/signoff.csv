@@ -13,18 +13,18 @@ pme_lane,synth_cells,30300
 pme_lane,timed_endpoints,30316
 pme_lane,wire_length_um,398025
 pme_lane_respin,bench_values_bytes_per_cycle,64
-pme_lane_respin,cell_area_um2,5543.23
+pme_lane_respin,cell_area_um2,5851.61
 pme_lane_respin,core_area_um2,16912.3
 pme_lane_respin,die_area_um2,17562.4
 pme_lane_respin,excepted_endpoints,0
 pme_lane_respin,exceptions,4
-pme_lane_respin,hold_slack_ns,9e-05
+pme_lane_respin,hold_slack_ns,0.001821
 pme_lane_respin,period_ns,1.111
-pme_lane_respin,power_mw,34.7735
-pme_lane_respin,setup_slack_ns,-0.007821
-pme_lane_respin,synth_cells,28632
-pme_lane_respin,timed_endpoints,28904
-pme_lane_respin,wire_length_um,384599
+pme_lane_respin,power_mw,34.7146
+pme_lane_respin,setup_slack_ns,0.003381
+pme_lane_respin,synth_cells,30179
+pme_lane_respin,timed_endpoints,30316
+pme_lane_respin,wire_length_um,398170
 pme_manager,bench_values_bytes_per_cycle,64
 pme_manager,cell_area_um2,3801.97
 pme_manager,core_area_um2,16008.1
@@ -39,30 +39,30 @@ pme_manager,synth_cells,20641
 pme_manager,timed_endpoints,24122
 pme_manager,wire_length_um,267898
 pme_top,bench_values_bytes_per_cycle,64
-pme_top,cell_area_um2,1387.26
+pme_top,cell_area_um2,1395.71
 pme_top,core_area_um2,102275
 pme_top,die_area_um2,105229
 pme_top,excepted_endpoints,344
 pme_top,exceptions,10
-pme_top,hold_slack_ns,0.008243
+pme_top,hold_slack_ns,0.007667
 pme_top,max_delays_ns,1.111
 pme_top,period_ns,1.111
-pme_top,power_mw,189.659
-pme_top,setup_slack_ns,0.081819
+pme_top,power_mw,190.244
+pme_top,setup_slack_ns,0.051368
 pme_top,synth_cells,6430
-pme_top,timed_endpoints,15400
-pme_top,wire_length_um,272053
+pme_top,timed_endpoints,15394
+pme_top,wire_length_um,273497
 pme_top_respin,bench_values_bytes_per_cycle,64
-pme_top_respin,cell_area_um2,1387.26
+pme_top_respin,cell_area_um2,1395.71
 pme_top_respin,core_area_um2,102275
 pme_top_respin,die_area_um2,105229
 pme_top_respin,excepted_endpoints,344
 pme_top_respin,exceptions,10
-pme_top_respin,hold_slack_ns,0.008243
+pme_top_respin,hold_slack_ns,0.007667
 pme_top_respin,max_delays_ns,1.111
 pme_top_respin,period_ns,1.111
-pme_top_respin,power_mw,189.661
-pme_top_respin,setup_slack_ns,0.081729
+pme_top_respin,power_mw,190.245
+pme_top_respin,setup_slack_ns,0.051368
 pme_top_respin,synth_cells,6430
-pme_top_respin,timed_endpoints,15400
-pme_top_respin,wire_length_um,272053
+pme_top_respin,timed_endpoints,15394
+pme_top_respin,wire_length_um,273497
