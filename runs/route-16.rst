@@ -238,16 +238,45 @@ The four changed cases, run on their own after e6b976b (out
 
 ``freed_keeps_in_use``'s port comparison took 458 s there, converging at
 frame 20 of ABC's PDR, while under ``make signoff``'s folder
-(``build/checks/mutant_proofs``) it stopped undecided after 1800 s at frame
-46, in a run of its own too. The two ``design.il`` differed only in wire
-names, into which Yosys writes the source paths. Since 5d4b27f the sources
-are read by paths relative to Yosys's folder, and one case's design under
-two folders is equal byte for byte. In that form the comparison stops
-undecided after 1800 s (frame 43 at 417 s, no clause propagated): the
-earlier proof rested on naming. The case stays a listed miss; its lemma is
-still proved in about 6 minutes.
+(``build/checks/mutant_proofs``) it had stopped undecided after 1800 s at
+frame 46, in a run of its own too. The two ``design.il`` differed only in
+wire names, into which Yosys writes the source paths, so from 5d4b27f the
+sources are read by paths relative to Yosys's folder, and one case's
+design under two folders is equal byte for byte. The folder was not the
+cause, though. Under 5d4b27f the case ran twice on equal design files
+(``design.il``, ``proof.sv`` and ``proof.sby`` with equal md5):
 
-MUTANT_FULL_RUN
+===================================  ===============================  ===========
+Run                                  PDR                              Verdict
+===================================  ===============================  ===========
+``build/checks/mp_freed``, alone,    frame 43 at 417 s, 20 outputs    UNDECIDED
+15:38 to 16:08, beside the release   timed out                        (1800 s)
+bars' two top runs at ``-j 6``
+the full run of all seven cases,     frame 14, no output timed out    PROVED,
+its comparison 16:07 to 16:14                                         449 s
+===================================  ===============================  ===========
+
+SBY runs PDR with ``-l``, an anytime schedule that gives each output a
+share of wall-clock time and retries those that run out in a later pass;
+with the cores busy more outputs run out and the search takes another
+course. All four undecided runs (both ``make signoff`` runs, the folder
+test and ``mp_freed``) ran beside sign-off or release runs, where the load
+average read 13 to 17 when it was read; the two proved runs ran on a
+quieter machine (8 to 12 around the first; over the quarter hour that
+ended six minutes after the second it fell from 9.5 to 0.3). The case is a
+listed miss of ``make signoff``, which runs the proofs beside the sign-off
+runs.
+
+The full run at 5d4b27f (``build/checks/mutant_proofs``, 15:31 to 16:20)::
+
+    bank_restored_bit3       pme_lane_sequencer     UNDECIDED UNDECIDED ok  after 1800 s
+    freed_keeps_in_use       pme_lane_fetch         PROVED    PROVED    ok  no output differs in any reachable state (lemma proved in pme_lane_sequencer)
+    last_batch_bit0          pme_lane_fetch         KILLED    KILLED    ok  run +test=workload fails: ERROR at 37915.170 ns: part 9, ...
+    reread_during_load       pme_batch_cutter       PROVED    PROVED    ok  the patched driver equals the original in every state after a reset
+    oldest_idle_compare      pme_lane_sequencer     DIFFERS   DIFFERS   ok  an output differs; ...
+    reread_no_target         pme_batch_cutter       UNDECIDED UNDECIDED ok  the patched driver differs in a reachable state; ...
+    lead_open_open_now       pme_batch_cutter       PROVED    PROVED    ok  the patched driver equals the original in every state after a reset
+    0 cases missed
 
 Release bars
 ------------

@@ -292,6 +292,13 @@ ci-35               88dd2a0       ``make ci`` in a fresh clone with an empty HOM
                                   beside the partitions' flows of route-16
 ci-36               21cb60d       ``make ci`` in a fresh clone with an empty HOME: 13 passed, 0 failed,
                                   beside route-16's top and respin lane flows
+mutant-proofs-2     e6b976b       ``scripts/mutant_proof.py`` on the four changed cases: 0 missed;
+                                  last_batch_bit0 killed by ``+test=workload`` (route-16)
+mutant-proofs-3     5d4b27f       ``scripts/mutant_proof.py``, all seven cases: 0 missed; alone beside
+                                  the release bars freed_keeps_in_use stops UNDECIDED on equal design
+                                  files (route-16, listed)
+release-16          e6b976b       ``make release`` on route-16: lane and manager PASS, 29 checks; the
+                                  rest fail only on listed faults of the check; record passes in all five
 ==================  ============  ===================================================================
 
 .. [#] From here on the area is sign-off's cell area of the final database.

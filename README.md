@@ -173,16 +173,16 @@ Open, each listed in `signoff/pending` with its figure:
   and in route-13's trial the ECO's buffer at a manager pin routed its net
   around the manager on M2 and M3 (240 um) and left one pin at 427 ps of
   slew (`runs/route-13.rst`). Route-16's ECO buffered no such pin;
-- the project's mutant proofs: `freed_keeps_in_use` stops undecided after
-  1800 s where a proof is expected. Its lemma is proved in the sequencer,
-  but ABC's PDR on the port comparison does not converge. It was proved in
-  458 s under one output folder and undecided under `make signoff`'s, since
-  Yosys wrote the folder into wire names and PDR follows their order; since
-  5d4b27f the names no longer depend on the folder, and in that form it is
-  undecided. The next step, not tried, is an invariant that pairs the two
-  copies' `in_use` and `valid` bits, proved by k-induction. The other six
-  cases meet their expected verdicts (`last_batch_bit0` killed by the
-  chunk_rate case since e6b976b);
+- the project's mutant proofs: `freed_keeps_in_use`'s port comparison,
+  which ABC's PDR runs on an anytime schedule that shares wall-clock time
+  among the outputs, is proved only on a quieter machine: in 449 and 458 s
+  with load averages of 12 and less, and undecided after 1800 s in four
+  runs beside sign-off or release runs (13 to 17 where read), two of them on design files equal byte for byte to a proved
+  run's. `make signoff` runs the proofs beside the sign-off runs, where it
+  was undecided both times. The next step, not tried, is an invariant that
+  pairs the two copies' `in_use` and `valid` bits, proved by k-induction.
+  The other six cases meet their expected verdicts (`last_batch_bit0`
+  killed by the chunk_rate case since e6b976b);
 - a weakness of the lane (design review, L6): a row whose last half-line
   is a kept early read loads a cycle later than it could, because the
   readiness check sees that slot's lap bit only in the next cycle. No row
