@@ -257,15 +257,14 @@ its comparison 16:07 to 16:14                                         449 s
 ===================================  ===============================  ===========
 
 SBY runs PDR with ``-l``, an anytime schedule that gives each output a
-share of wall-clock time and retries those that run out in a later pass;
-with the cores busy more outputs run out and the search takes another
-course. All four undecided runs (both ``make signoff`` runs, the folder
-test and ``mp_freed``) ran beside sign-off or release runs, where the load
-average read 13 to 17 when it was read; the two proved runs ran on a
-quieter machine (8 to 12 around the first; over the quarter hour that
-ended six minutes after the second it fell from 9.5 to 0.3). The case is a
+share of wall-clock time and retries those that run out in a later pass,
+so a search can take another course from run to run. All four undecided
+runs (both ``make signoff`` runs, the folder test and ``mp_freed``) ran
+beside sign-off or release runs. Load alone did not reproduce it: beside
+14 spinning processes (load average 14.5) the case was proved in 446 s
+(frame 14, no output timed out). The cause is not confirmed. The case is a
 listed miss of ``make signoff``, which runs the proofs beside the sign-off
-runs.
+runs and left it undecided both times.
 
 The full run at 5d4b27f (``build/checks/mutant_proofs``, 15:31 to 16:20)::
 

@@ -299,6 +299,9 @@ mutant-proofs-3     5d4b27f       ``scripts/mutant_proof.py``, all seven cases: 
                                   files (route-16, listed)
 release-16          e6b976b       ``make release`` on route-16: lane and manager PASS, 29 checks; the
                                   rest fail only on listed faults of the check; record passes in all five
+mutant-proofs-4     5d4b27f       freed_keeps_in_use alone beside 14 spinning processes (load average
+                                  14.5): PROVED in 446 s (route-16)
+ci-37               c6b10b4       ``make ci`` in a fresh clone with an empty HOME: 13 passed, 0 failed
 ==================  ============  ===================================================================
 
 .. [#] From here on the area is sign-off's cell area of the final database.

@@ -35,10 +35,12 @@ At f7e33c8, `make signoff` failed the lane's and the respin lane's clock
 slew check at TT (three pins at 64.6 ps, limit 60) and their record check,
 whose figures were route-14's. In route-16 the lane's worst clock pin reads
 58.3 ps at TT, and the record rows in `runs/signoff.csv` are those of its
-`--record` runs, and `make release`, which compares them, passes the record
+`--record` runs; `make release`, which compares them, passes the record
 check at every level. Under the release bars the lane and the manager pass
 (29 checks each) and the other three runs fail only on the listed faults of
-the check.
+the check. `make signoff` still exits with an error, since the top and the
+second stepping are not SIGNOFF PASS, flat timing fails, and its proof step
+left one mutant case undecided, each on listed items.
 
 | Run | Sign-off | What is open |
 |---|---|---|
@@ -173,16 +175,16 @@ Open, each listed in `signoff/pending` with its figure:
   and in route-13's trial the ECO's buffer at a manager pin routed its net
   around the manager on M2 and M3 (240 um) and left one pin at 427 ps of
   slew (`runs/route-13.rst`). Route-16's ECO buffered no such pin;
-- the project's mutant proofs: `freed_keeps_in_use`'s port comparison,
-  which ABC's PDR runs on an anytime schedule that shares wall-clock time
-  among the outputs, is proved only on a quieter machine: in 449 and 458 s
-  with load averages of 12 and less, and undecided after 1800 s in four
-  runs beside sign-off or release runs (13 to 17 where read), two of them on design files equal byte for byte to a proved
-  run's. `make signoff` runs the proofs beside the sign-off runs, where it
-  was undecided both times. The next step, not tried, is an invariant that
-  pairs the two copies' `in_use` and `valid` bits, proved by k-induction.
-  The other six cases meet their expected verdicts (`last_batch_bit0`
-  killed by the chunk_rate case since e6b976b);
+- the project's mutant proofs: `freed_keeps_in_use`'s port comparison by
+  ABC's PDR gives different verdicts on equal design files. It was
+  undecided after 1800 s in four runs beside sign-off or release runs (both
+  `make signoff` runs among them) and proved in 446 to 458 s in three
+  others, one of them beside 14 spinning processes. PDR's anytime schedule, which
+  shares wall-clock time among the outputs, is the likely cause, not
+  confirmed. The next step, not tried, is an invariant that pairs the two
+  copies' `in_use` and `valid` bits, proved by k-induction. The other six
+  cases meet their expected verdicts (`last_batch_bit0` killed by the
+  chunk_rate case since e6b976b);
 - a weakness of the lane (design review, L6): a row whose last half-line
   is a kept early read loads a cycle later than it could, because the
   readiness check sees that slot's lap bit only in the next cycle. No row
