@@ -30,6 +30,9 @@ at the row's first word and the group test (settle-chain-2), the lane's early
 read of the ring, the batch cutter's lane choice and null tail drop
 (`runs/rate-chunks-1.rst`), and the second stepping's fixed NOT LIKE taps
 (respin-5). Figures below come from route-16 unless a row names another run.
+The commits after 69a6a16 change no flow input, only the mutant proof
+script and its cases, the records, the pending list and documents, so
+route-16's layout and figures are those of the head.
 
 At f7e33c8, `make signoff` failed the lane's and the respin lane's clock
 slew check at TT (three pins at 64.6 ps, limit 60) and their record check,
