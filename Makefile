@@ -103,9 +103,9 @@ chunk-turns:
 		tb/cells/ICGx1_ASAP7_75t_R.v > $(TURNS_DIR)/build.log 2>&1 || { tail -n 5 $(TURNS_DIR)/build.log; exit 1; }
 	$(MAKE) -s -C $(TURNS_DIR)/obj -f Vbench.mk -j 2 OPT_FAST=-O1 OPT_GLOBAL=-O1 \
 		> $(TURNS_DIR)/compile.log 2>&1 || { tail -n 5 $(TURNS_DIR)/compile.log; exit 1; }
-	$(TURNS_DIR)/obj/bench +verilator+seed+1 +test=workload +turns \
+	$(TURNS_DIR)/obj/bench +verilator+seed+1 +test=workload +turns +max_errors=8 \
 		+period_ns=$$(sed -n 2p $(TURNS_DIR)/design.txt) > $(TURNS_DIR)/workload.log 2>&1; \
-		status=$$?; grep -E '^all parts|all parts in a row|^BENCH' $(TURNS_DIR)/workload.log; exit $$status
+		status=$$?; grep -E '^all parts|^ERROR|^chunk turns|^BENCH' $(TURNS_DIR)/workload.log; exit $$status
 
 # Checks run on every landing
 ci:

@@ -185,16 +185,24 @@ that long. Chunks of 65 rows show the effect. Each makes one batch of 64 rows
 and one of a single row, and in strict rotation the long batches all fall on
 lanes 0 and 2, which then take about 73 cycles for each chunk of 65 lines.
 
+The rate does not yet hold where a run of 64-row chunks turns into a run of
+chunks of four or five rows. A short chunk takes a whole bank, and a lane
+works through its two banks in order. At the turn every lane is still
+deciding a long batch, so the short chunks fill the other banks within about
+20 cycles, and the cutter then waits for a lane to finish its long batch.
 The collector takes one bit a cycle, which is the input's row rate, so it
-never catches up on a lag, and its lane order queue holds 16 batches. At the
-turn from 64-row batches to chunks of four or five rows the queue fills with
-short batches while the collector still works through the long ones, and the
-cutter waits. In the bench's chunk_rate case that turn holds the values for
-about 200 cycles once, and all parts together take 14,456 lines in 14,614
-cycles (63.3 bytes a cycle) where each part alone takes 64. This is a listed
-miss. A deeper queue alone does not mend it: with 32 or 128 entries the turns
-still cost 95 cycles, as the lanes' result buffers, two batches each, fill
-next.
+never catches up on that lag, and its lane order queue of 16 batches fills
+with short batches behind the long ones and holds the cutter too. In the
+bench's chunk_turns case, runs of 768 to 1,279 rows that alternate between
+64-row and 4-row chunks, each turn into short chunks after the first holds
+the values for 76 cycles: in 44 of them the order queue is full, and in 20
+no lane has a free bank. Values are taken at 62.2 bytes a cycle and rows
+are answered at 61.9. This is a listed miss. A deeper queue alone does not
+mend it: with 128 entries each such turn still holds the values for 40
+cycles, 27 of them with no free bank. A mend needs a deeper queue and
+either a bank that holds several short batches, which is a change to the
+lane, or a batch that holds several chunks, with the collector told where
+each chunk ends.
 
 A row that does not fit in one bank continues in further batches to the same
 lane, and the lane keeps its position and segment pointer. The lane keeps the
@@ -263,8 +271,8 @@ takes 16 bytes per cycle and the four lanes take the input's 64. A lane
 settles such a row in 3 cycles when it starts on an 8-byte word, which
 leaves room for the turns between batches. The rate holds on runs of chunks of at least four
 rows, whichever rows are null, with the rows aligned or 8, 24 or 56 bytes into
-a line (the bench's chunk_rate case), but not yet at the turn from 64-row batches to a
-run of chunks of four or five rows (see Batches). A chunk of one to three
+a line (the bench's chunk_rate case), but not yet at the turn from a run of 64-row
+chunks to a run of chunks of four or five rows (see Batches). A chunk of one to three
 rows costs about three cycles whatever its size, so such chunks of 64-byte
 rows run at about 24, 41 and 55 bytes a cycle.
 

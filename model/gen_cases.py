@@ -938,6 +938,37 @@ def chunk_rate():
     return case
 
 
+def chunk_turns():
+    """Runs of 64-row chunks and of 4-row chunks in turn against '%needle%'.
+
+    Rows are 64 random lower-case bytes, 30% with 'needle' at a random
+    place, 12,288 in all. A run holds 768 to 1,279 rows in whole chunks, and
+    the runs alternate, 64-row chunks first, so that the lanes turn from
+    whole-batch chunks into chunks of four rows and back about a dozen times.
+    """
+    case = Case("chunk_turns", 17)
+    rng = case.rng
+    lower = stimulus.LOWER
+    case.pattern(0, b"%needle%")
+
+    def row():
+        data = case.text(64, lower)
+        if rng.random() < 0.3:
+            place(data, rng.randint(0, 58), b"needle")
+        return Row(bytes(data))
+
+    total = 12288
+    left = total
+    size = 64
+    while left:
+        run = min(left, rng.randint(768, 1279) // size * size)
+        for first in range(0, run, size):
+            case.chunk(0, [row() for _ in range(min(size, run - first))])
+        left -= run
+        size = 4 if size == 64 else 64
+    return case
+
+
 def random_case():
     case = Case("random", 6)
     rng = case.rng
@@ -1093,6 +1124,8 @@ CASES += [settle_random, settle_after]
 CASE_NAMES += ("settle_random", "settle_after")
 CASES.append(chunk_rate)
 CASE_NAMES += ("chunk_rate",)
+CASES.append(chunk_turns)
+CASE_NAMES += ("chunk_turns",)
 
 
 def main():

@@ -2113,11 +2113,12 @@ module pme_tb;
     //
     // All parts together, with the turns between them, must free their
     // lines one a cycle as well. The turn from 64-row batches to chunks of
-    // four or five rows does not yet keep that rate: the collector takes one
-    // bit a cycle in batch order, and while it works through the long
-    // batches its 16-entry lane order queue fills with short ones and holds
-    // the cutter. So the figure is only printed, and it is judged with
-    // +turns, which make chunk-turns gives.
+    // four or five rows does not yet keep that rate: a short chunk takes a
+    // whole bank, and at the turn every lane's second bank fills with one
+    // while the lanes still work through their long batches, so the cutter
+    // waits for a bank, and then for the collector's lane order queue. So
+    // the figure is only printed, and it is judged with +turns, which make
+    // chunk-turns gives.
     int chunk_last_word [0:CHUNK_DEPTH-1];
 
     // Fewest chunks whose row counts repeat over the part
@@ -2215,6 +2216,78 @@ module pme_tb;
                                        lines, value_cycles, value_rate));
         foreach (misses[i])
             report_error(misses[i]);
+    endtask
+
+    // Runs of 64-row chunks and of 4-row chunks in turn, both streams offered
+    // in every cycle from the case's start. The rate is timed over the rows
+    // after the first 1,024 and before the last 256, so that about ten turns
+    // between the two kinds of chunk fall inside. Values beats are timed from
+    // the first beat of the window's first row to that of the row after it,
+    // and rows by the result words that hold the rows just before the window
+    // and its last row. Both must run at 64 bytes a cycle.
+    task automatic chunk_turns_test();
+        int first_row;
+        int end_row;
+        int first_beat;
+        int end_beat;
+        int before_word;
+        int last_word;
+        int rows;
+        int word;
+        longint value_cycles;
+        longint row_cycles;
+        real value_rate;
+        real row_rate;
+        int chunk_of_row [$];
+        int word_of_row [$];
+
+        $display("%0.1f ns: rate over turns between runs of 64-row and 4-row chunks", $realtime);
+        load_next_case("chunk_turns");
+        rates_random = 1'b0;
+        slot_rewrite = 1'b0;
+        offs_rate = 100;
+        vals_rate = 100;
+        ready_mode = READY_ALWAYS;
+        run_case_checked(1'b1);
+
+        // Every row is 64 bytes on a line of its own
+        word = 0;
+        for (int c = 0; c < n_chunks; c++) begin
+            if (chunk_first_value[c + 1] - chunk_first_value[c] != chunk_rows[c]) begin
+                report_error($sformatf("chunk %0d of chunk_turns does not hold one row a line", c));
+                return;
+            end
+            for (int r = 0; r < chunk_rows[c]; r++) begin
+                chunk_of_row.push_back(c);
+                word_of_row.push_back(word + r / 64);
+            end
+            word += (chunk_rows[c] + 63) / 64;
+        end
+
+        first_row = 1024;
+        end_row = n_rows - 256;
+        first_beat = chunk_first_value[chunk_of_row[first_row]] + first_row - chunk_row_base[chunk_of_row[first_row]];
+        end_beat = chunk_first_value[chunk_of_row[end_row]] + end_row - chunk_row_base[chunk_of_row[end_row]];
+        value_cycles = vals_cycle[end_beat] - vals_cycle[first_beat];
+        value_rate = 64.0 * (end_beat - first_beat) / value_cycles;
+
+        // Rows answered between the words of rows first_row - 1 and end_row - 1,
+        // counted to the last row of each word
+        before_word = word_of_row[first_row - 1];
+        last_word = word_of_row[end_row - 1];
+        rows = 0;
+        for (int r = 0; r < n_rows; r++)
+            if (word_of_row[r] > before_word && word_of_row[r] <= last_word)
+                rows++;
+        row_cycles = res_cycle[last_word] - res_cycle[before_word];
+        row_rate = 64.0 * rows / row_cycles;
+
+        $display("chunk turns: values beats %0d in %0d cycles (%0.3f bytes per cycle), rows %0d in %0d cycles (%0.3f)",
+                 end_beat - first_beat, value_cycles, value_rate, rows, row_cycles, row_rate);
+        if (value_cycles != end_beat - first_beat)
+            report_error($sformatf("chunk turns: values beats taken at %0.3f bytes per cycle", value_rate));
+        if (row_cycles > rows)
+            report_error($sformatf("chunk turns: rows answered at %0.3f bytes per cycle", row_rate));
     endtask
 
     // A chunk's rows and cycles between two of its result words, over whole
@@ -3056,6 +3129,8 @@ module pme_tb;
             if (case_name == "workload") begin
                 null_rate_test();
                 chunk_rate_test();
+                if ($test$plusargs("turns"))
+                    chunk_turns_test();
             end else if (case_name == "rate") begin
                 settle_rate_test();
                 settle_chain_test();
