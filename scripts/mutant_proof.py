@@ -115,7 +115,7 @@ def checks(design, module, flavor):
 
 
 def wrapper(ports, copies):
-    """Copies side by side, reset in the first cycle, every output of the first two compared."""
+    """Copies side by side, reset in the first cycle, all outputs of the first two compared at once."""
     inputs = [(name, port) for name, port in ports.items() if port["direction"] == "input"]
     outputs = [(name, port) for name, port in ports.items() if port["direction"] == "output"]
     if "clk" not in ports or "rst_n" not in ports:
@@ -138,8 +138,15 @@ def wrapper(ports, copies):
         links += [f".{name}({copy}_{name})" for name, _ in outputs]
         lines.append(f"    {copy} u_{copy} (" + ", ".join(links) + ");")
     if len(copies) == 2:
-        for name, _ in outputs:
-            lines.append(f"    always @* assert (gold_{name} == gate_{name});")
+        # One assertion over every output. ABC's PDR shares its time among
+        # the properties by the wall clock, so with one assertion for each
+        # output the verdict hung on the machine's load (freed_keeps_in_use
+        # was proved in 450 s in some runs and undecided after 1800 s in
+        # others, on equal design files).
+        names = [name for name, _ in outputs]
+        gold = ", ".join(f"gold_{name}" for name in names)
+        gate = ", ".join(f"gate_{name}" for name in names)
+        lines.append(f"    always @* assert ({{{gold}}} == {{{gate}}});")
     lines.append("endmodule")
     return "\n".join(lines) + "\n"
 
