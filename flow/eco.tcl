@@ -12,7 +12,8 @@ if {![info exists eco_threshold_swap]} {
     set eco_threshold_swap 0
 }
 foreach {name value} {eco_setup_swap_rounds 0 eco_setup_target 0.0 eco_setup_reserve {} eco_fast_spares {}
-    eco_upsize_slew_drivers 0 eco_buffer_block_drivers 0 eco_hold_buffers_at_load 0 eco_clock_slew_limit 0} {
+    eco_upsize_slew_drivers 0 eco_buffer_block_drivers 0 eco_hold_buffers_at_load 0 eco_clock_slew_limit 0
+    eco_late_balance_tolerance 0 eco_route_again {}} {
     if {![info exists $name]} {
         set $name $value
     }
@@ -361,6 +362,81 @@ proc clock_buffer_upsizes {limit} {
     return $upsizes
 }
 
+# Balance buffers in front of subtrees that end late on the routed wires.
+# The tree stage balances on placement estimates, and once routed a few
+# gated subtrees behind an SLVT balance buffer land 8 to 15 ps after the
+# level's median at ss, where the routed trim has no faster threshold left.
+# Such a buffer goes, and its loads join its input net, where every sink
+# below it stays no earlier than the level's earliest sink at ss and ff.
+# Of two nested buffers only the later goes. Returns the names of the nets
+# that the removals change.
+proc take_out_late_balance {tolerance} {
+    set block [ord::get_db_block]
+    set ss [sink_latencies clk ss]
+    set ff [sink_latencies clk ff]
+    set sorted [lsort -real [dict values $ss]]
+    set median [lindex $sorted [expr {[llength $sorted] / 2}]]
+    set floor_ss [lindex $sorted 0]
+    set floor_ff [tcl::mathfunc::min {*}[dict values $ff]]
+    set spans [dict create]
+    subtree_spans [[$block findBTerm clk] getNet] $ss $ff spans
+
+    set candidates {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match clock_balance_* $name] || ![dict exists $spans $name]} continue
+        if {[dict get $spans $name] eq ""} continue
+        lassign [dict get $spans $name] ss_early ss_late ff_early ff_late
+        if {$ss_early <= $median + $tolerance} continue
+        lassign [pin_arrivals $name/A] in_ss in_ff
+        lassign [pin_arrivals $name/Y] out_ss out_ff
+        set delay_ss [expr {$out_ss - $in_ss}]
+        set delay_ff [expr {$out_ff - $in_ff}]
+        if {$ss_early - $delay_ss < $floor_ss || $ff_early - $delay_ff < $floor_ff} continue
+        lappend candidates [list $inst $ss_late $delay_ss]
+    }
+
+    # Tree cells above each candidate, up to the clock pin
+    set above [dict create]
+    foreach candidate $candidates {
+        set inst [lindex $candidate 0]
+        set chain {}
+        set net [[$inst findITerm A] getNet]
+        while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+            set driver [[$net getFirstOutput] getInst]
+            lappend chain [$driver getName]
+            set input [$driver findITerm A]
+            if {$input eq "NULL"} {
+                set input [$driver findITerm CLK]
+            }
+            if {$input eq "NULL"} break
+            set net [$input getNet]
+        }
+        dict set above [$inst getName] $chain
+    }
+
+    set changed {}
+    set gone {}
+    foreach candidate [lsort -real -decreasing -index 1 $candidates] {
+        lassign $candidate inst ss_late delay_ss
+        set name [$inst getName]
+        set nested 0
+        foreach other $gone {
+            if {[lsearch -exact [dict get $above $name] $other] >= 0
+                || [lsearch -exact [dict get $above $other] $name] >= 0} {
+                set nested 1
+            }
+        }
+        if {$nested} continue
+        puts [format "ECO: balance buffer %s taken out, its subtree %.1f ps at ss against the median %.1f, %.1f ps sooner" \
+            $name $ss_late $median $delay_ss]
+        lappend gone $name
+        lappend changed [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]
+        remove_buffer $inst
+    }
+    return $changed
+}
+
 # Worst slew in ps at tt over the clock pins behind every clock buffer
 proc worst_clock_pin_slew_tt {} {
     set worst 0.0
@@ -423,10 +499,43 @@ proc setup_cells_short {} {
 # The extracted wires stay valid through a threshold swap, and are read
 # again because the resizer drops a swapped cell's nets to estimates
 proc read_eco_parasitics {} {
-    global build_dir eco_corners
+    global eco_spef eco_corners
     foreach corner $eco_corners {
-        read_spef -corner $corner $build_dir/eco_before.spef
+        read_spef -corner $corner $eco_spef
     }
+}
+
+# A copy of a SPEF without the given nets, whose wires no longer match their
+# pins. Read in place of the whole, it leaves those nets to the resizer's
+# estimates, like the nets that the repair changes.
+proc spef_without {spef nets copy} {
+    set names [dict create]
+    foreach name $nets {
+        dict set names $name 1
+    }
+    set drop [dict create]
+    set in [open $spef]
+    set out [open $copy w]
+    set skipping 0
+    set dropped 0
+    while {[gets $in line] >= 0} {
+        if {[regexp {^\*(\d+) (\S+)$} $line -> id name]} {
+            if {[dict exists $names [string map {\\ {}} $name]]} {
+                dict set drop *$id 1
+            }
+        } elseif {[regexp {^\*D_NET (\S+)} $line -> net]} {
+            set skipping [expr {[dict exists $drop $net] || [dict exists $names [string map {\\ {}} $net]]}]
+            incr dropped $skipping
+        }
+        if {!$skipping} {
+            puts $out $line
+        } elseif {$line eq "*END"} {
+            set skipping 0
+        }
+    }
+    close $in
+    close $out
+    return $dropped
 }
 
 # Cells on setup paths short of their target move to a faster threshold
@@ -518,6 +627,7 @@ proc speed_up_spares {types} {
 # which crashed in setup repair.
 estimate_parasitics -placement
 extract_and_report $build_dir/clock_trim.odb before
+set eco_spef $build_dir/eco_before.spef
 
 if {$eco_threshold_swap} {
     set swaps [swap_slew_drivers]
@@ -549,14 +659,24 @@ foreach inst [$block getInsts] {
 }
 set cells_before [llength [$block getInsts]]
 
+# Late balance buffers go ahead of the repair, which then sees the clock
+# as it will be. Their nets keep no extracted wires.
+set balance_nets {}
+if {$eco_late_balance_tolerance > 0} {
+    set balance_nets [take_out_late_balance $eco_late_balance_tolerance]
+    if {[llength $balance_nets]} {
+        set eco_spef $build_dir/eco_before_kept.spef
+        set dropped [spef_without $build_dir/eco_before.spef $balance_nets $eco_spef]
+        puts "ECO: [expr {[llength $balance_nets] / 2}] late balance buffers taken out, $dropped nets left to estimates"
+    }
+}
+
 # The repair follows the threshold swaps, whose cells lost their
 # parasitics. The incremental global route would then estimate those nets
 # and stop (EST-0104), so the extracted parasitics are read again first.
-if {$eco_repair eq "hold" || $eco_threshold_swap || $eco_setup_swap_rounds > 0} {
+if {$eco_repair eq "hold" || $eco_threshold_swap || $eco_setup_swap_rounds > 0 || [llength $balance_nets]} {
     estimate_parasitics -placement
-    foreach corner $eco_corners {
-        read_spef -corner $corner $build_dir/eco_before.spef
-    }
+    read_eco_parasitics
 }
 
 # A clock buffer that keeps its size changes at once: its outline, pins and
@@ -648,6 +768,14 @@ set changed 0
 dict for {name shapes} [net_pins] {
     if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $shapes} continue
     destroy_wire [$block findNet $name]
+    incr changed
+}
+foreach name $eco_route_again {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "net $name, listed to be routed again, is not in the design"
+    }
+    destroy_wire $net
     incr changed
 }
 puts "ECO: [expr {[llength [$block getInsts]] - $cells_before}] cells added, $changed nets to route"

@@ -19,3 +19,17 @@ set eco_setup_reserve {
 # and M6 straps, where 34 router violations stayed (route-16). They go
 # beside their loads instead.
 set eco_hold_buffers_at_load 1
+
+# A few gated subtrees of the values staging, each behind an SLVT balance
+# buffer, end 8 to 15 ps after the median at ss once routed (route-16: the
+# latest 343.2 ps against 328.0), and in flat timing they set the block's
+# latest clock pin. Their balance buffers go, where that keeps every sink
+# within the level's span.
+set eco_late_balance_tolerance 5.0
+
+# Nets routed again from their guides along with the ECO's own. With the
+# balance buffers above taken out, the router took the scan enable net5504
+# along M3 straight through a stub of this clock leaf at (6.165, 33.6) um
+# and reported no violation; sign-off's routing and LVS checks found the
+# short. Routed together, the two nets keep apart.
+set eco_route_again {clknet_3_1__leaf_u_values_staging.gclk_hold0 net5504}
