@@ -132,11 +132,11 @@ route: gds
 
 # A partition's LEF and Liberty views for the top, from its final database
 abstract: gds
-	$(STAGE) $(BUILD)/$(LEVEL)_ss.lib $(LOGS)/abstract_ss.log flow/abstract.tcl $(SETTINGS) $(SDC) \
+	$(STAGE) $(BUILD)/$(LEVEL)_ss.lib $(LOGS)/abstract_ss.log flow/abstract.tcl flow/view_budget.tcl $(SETTINGS) $(SDC) \
 		$(BUILD)/final.odb $(BUILD)/final.spef -- env CORNER=ss $(OPENROAD) flow/abstract.tcl
-	$(STAGE) $(BUILD)/$(LEVEL)_ff.lib $(LOGS)/abstract_ff.log flow/abstract.tcl $(SETTINGS) $(SDC) \
+	$(STAGE) $(BUILD)/$(LEVEL)_ff.lib $(LOGS)/abstract_ff.log flow/abstract.tcl flow/view_budget.tcl $(SETTINGS) $(SDC) \
 		$(BUILD)/final.odb $(BUILD)/final.spef -- env CORNER=ff $(OPENROAD) flow/abstract.tcl
-	$(STAGE) $(BUILD)/$(LEVEL)_tt.lib $(LOGS)/abstract_tt.log flow/abstract.tcl $(SETTINGS) $(SDC) \
+	$(STAGE) $(BUILD)/$(LEVEL)_tt.lib $(LOGS)/abstract_tt.log flow/abstract.tcl flow/view_budget.tcl $(SETTINGS) $(SDC) \
 		$(BUILD)/final.odb $(BUILD)/final.spef -- env CORNER=tt $(OPENROAD) flow/abstract.tcl
 
 partitions:

@@ -83,16 +83,15 @@ set clock_tree_options {-macro_clustering_size 4 -macro_clustering_max_diameter 
 set setup_margin 5
 set setup_repair_share 100
 # The top's tree reaches each partition pin in 230 to 240 ps, and its own
-# registers, in three groups, land in 528 to 553 ps. The lanes' latest
-# registers reach 583.0 ps with the late derate (route-16), so for the 100 ps
-# skew limit the earliest register may come no sooner than 483.0 ps with
+# registers, in three groups, land in 524 to 553 ps. The lanes' latest
+# registers reach 582.7 ps with the late derate (route-8), so for the 100 ps
+# skew limit the earliest register may come no sooner than 482.7 ps with
 # the early one. The flow measures the late arrival over the late derate,
-# which at the top's registers reads 12 to 15 ps above the early arrival
-# over the early derate: at 524 the earliest read 512.0 ps, 486.4 with the
-# derate, 3.4 ps from that bound (route-16), and 528 leaves about 7. At 553
-# the top's latest register stays below the lanes' latest.
+# which at the top's registers read 12 to 14 ps above the early arrival over
+# the early derate in route-8: hence 524. At 553 the top's latest register
+# stays below the lanes' latest.
 set clock_partition_window {230 240}
-set clock_register_window {528 553}
+set clock_register_window {524 553}
 # A lane's tree reaches its registers 282 to 319 ps after its pin, and the
 # manager's now 283 to 320 ps (route-13's trial at SS; 273 to 310 ps in
 # route-8). With the derates, the skew across the partitions is then 70 ps
@@ -100,8 +99,12 @@ set clock_register_window {528 553}
 # another, so every partition pin goes to 231 ps, trimmed to within 1.5 ps.
 # With the manager's pin at 240 ps its latest registers read 560.3 ps and
 # the flat skew 102.6 ps. Trimmed to within 3 ps, the lanes' pins landed
-# 6 ps apart and the flat skew read 99.9 ps (trial E2 of top-3).
-set clock_pin_targets {u_lane0/clk 231 u_lane1/clk 231 u_lane2/clk 231 u_lane3/clk 231 u_manager/clk 231}
+# 6 ps apart and the flat skew read 99.9 ps (trial E2 of top-3). The
+# manager's pin aims 2 ps sooner. Its tree now reaches as late as a lane's
+# (321.5 against 321.8 ps after the pin), and the trim's coarse steps left
+# its pin 2.7 ps late in one build, where its registers then set the
+# block's latest clock pin (559.3 ps nominal) and the skew missed.
+set clock_pin_targets {u_lane0/clk 231 u_lane1/clk 231 u_lane2/clk 231 u_lane3/clk 231 u_manager/clk 229}
 set clock_pin_tolerance 1.5
 # The top's long wires, clock and signal, cross the partitions, where only
 # M7 is free

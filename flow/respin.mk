@@ -98,7 +98,7 @@ gds: route
 
 # Liberty at each corner, one corner a session, and the LEF, as the base
 # lane's abstract stage writes them
-VIEWS_INPUTS := flow/respin_views.tcl flow/platform.tcl flow/load.tcl flow/pme_lane.tcl $(SDC) \
+VIEWS_INPUTS := flow/respin_views.tcl flow/view_budget.tcl flow/platform.tcl flow/load.tcl flow/pme_lane.tcl $(SDC) \
 	$(LANE)/final.odb $(LANE)/final.spef
 views: route
 	$(foreach corner,ss ff tt,$(STAGE) $(LANE)/pme_lane_$(corner).lib $(LANE)/logs/views_$(corner).log $(VIEWS_INPUTS) \
