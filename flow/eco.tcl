@@ -642,6 +642,15 @@ if {$eco_setup_swap_rounds > 0} {
     puts [format "ECO setup swaps: %d cells, setup %.1f ps, hold %.1f ps at ff and %.1f ps at ss, %d slew violations" \
         $swaps [sta::worst_slack -corner ss -max] [sta::worst_slack -corner ff -min] \
         [sta::worst_slack -corner ss -min] [sta::max_slew_violation_count]]
+
+    # A cell that the setup swaps put back for hold can leave its load over
+    # the slew limit: in a clean build of the lane five pins ended at 320.6
+    # to 321.1 ps at FF. A level that swaps for slew does so again.
+    if {$eco_threshold_swap && [sta::max_slew_violation_count] > 0} {
+        set swaps [swap_slew_drivers]
+        puts [format "ECO threshold swaps after the setup swaps: %d, setup %.1f ps, hold %.1f ps, %d slew violations" \
+            $swaps [sta::worst_slack -corner ss -max] [sta::worst_slack -corner ff -min] [sta::max_slew_violation_count]]
+    }
 }
 if {$eco_repair eq "0" && $eco_clock_slew_limit <= 0} {
     report_utilization "after the ECO"
