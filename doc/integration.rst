@@ -173,6 +173,12 @@ view is written, and the top's model is read from its functional SDC with
 those lines dropped. With the BUFx4 left in, the top's ``clk`` to
 ``m_res_tvalid`` arc at SS grows by about 40 ps.
 
+The partitions' ``rst_n`` pins carry a ``max_transition`` of 150 ps in every
+model, so that the parent's repair and timing hold the reset's transition
+near the BUFx4 that the partitions were signed off with (about 55 ps). The
+other input pins carry no limit, and the parent must keep their transitions
+near that figure too, since the arcs in the models assume it.
+
 The clock tree's insertion is in each model as a ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arc on each clock pin, and STA adds it only to a
 propagated clock. For example, the lane's ``clk`` to ``res_valid`` path at SS

@@ -644,8 +644,8 @@ if {$eco_setup_swap_rounds > 0} {
         [sta::worst_slack -corner ss -min] [sta::max_slew_violation_count]]
 
     # A cell that the setup swaps put back for hold can leave its load over
-    # the slew limit: in a clean build of the lane five pins ended at 320.6
-    # to 321.1 ps at FF. A level that swaps for slew does so again.
+    # the slew limit. A level that swaps for slew does so again, and a
+    # driver that is already SLVT can take a larger drive below.
     if {$eco_threshold_swap && [sta::max_slew_violation_count] > 0} {
         set swaps [swap_slew_drivers]
         puts [format "ECO threshold swaps after the setup swaps: %d, setup %.1f ps, hold %.1f ps, %d slew violations" \
@@ -709,7 +709,9 @@ if {[llength $upsizes]} {
         [expr {[llength $resized] / 2}] of them larger"
 }
 # A level without the routed repair stops here unless a clock buffer grows
-if {$eco_repair eq "0" && ![llength $resized]} {
+# or a slew driver must
+set upsize_only [expr {$eco_repair eq "0" && $eco_upsize_slew_drivers && [sta::max_slew_violation_count] > 0}]
+if {$eco_repair eq "0" && ![llength $resized] && !$upsize_only} {
     report_utilization "after the ECO"
     save_checkpoint $build_dir/eco.odb
     exit
@@ -721,6 +723,9 @@ global_route -start_incremental
 
 foreach {inst master} $resized {
     $inst swapMaster [[ord::get_db] findMaster $master]
+}
+if {$upsize_only} {
+    puts "ECO: [upsize_slew_drivers] slew drivers made larger"
 }
 
 if {$eco_repair ne "0"} {

@@ -26,3 +26,9 @@ set eco_fast_spares {XOR2xp5 XNOR2xp5}
 # its own size first, which keeps its outline and wires. A larger size is
 # placed and routed by the ECO; the ECO's other repairs stay out of the lane.
 set eco_clock_slew_limit 58.5
+
+# A clean build of the lane, whose tree differs from run to run at 6
+# threads, left five pins at 320.6 to 321.1 ps of slew at FF after the setup
+# swaps, each behind an SLVT driver. Such a driver takes the next larger
+# drive, placed and routed by the ECO.
+set eco_upsize_slew_drivers 1
