@@ -16,6 +16,28 @@ along the south edge. The light lines over the partitions are the top's M7
 wires and straps, the only layer on which it may cross them, and the dark
 bands are the channels that hold the top's own cells.
 
+**Status (end of session, route-17): `make signoff SIGNOFF_FLAGS=--record`
+at 3061a62 rebuilt the manager's ECO (five late clock balance buffers taken
+out), gave the partitions' views a 150 ps budget on `rst_n`, and rebuilt the
+top.** Lane and manager: SIGNOFF PASS, 28 checks each (lane setup +3.4 ps,
+hold +2.4 ps FF; manager +22.3 / +8.2 ps). Top: 27 passed, FAIL on one slew
+pin (`request_wdata[15]$_DFF_P_/D`, 330 ps at SS, limit 320; listed) and
+OPEN on the drop check's point load (tool); setup +46.4 ps, hold +8.4 ps FF.
+Respin lane OPEN (frozen, tool); respin top FAIL on the same slew pin.
+Flat timing (scripts/flat_timing.tcl on route-17): `clk` skew 94.1 ps at SS
+and 93.9 at FF (pass; route-16 105.8), insertion 581.0 ps, setup +3.2 ps,
+hold +21.2 ps SS / +2.4 ps FF; it still fails the partition-pin slew (46
+pins, worst 663.3 ps) and the plan's window checks. Mutant proofs: 0 missed
+(one assertion per comparison, 8053252). `make ci` in a fresh clone of
+3061a62 with an empty HOME: 13 passed, 0 failed (1181 s). The chunk turns
+stay a listed miss with a new failing test (`make chunk-turns`,
+`runs/chunk-turns-1.rst`). A clean-checkout build of ecff642 reproduced the
+manager byte for byte but not the lane (its tree stage differs from run to
+run at 6 threads), whose ECO then left five FF slew pins at 320.6 to 321.1
+ps; 3061a62 upsizes such drivers, but its rerun on that lane was stopped by
+the memory limit and not repeated. Records route-17 and the README's tables
+below are not yet rewritten from route-16.
+
 **Status: route-16 (`runs/route-16.rst`) is the layout of the head's RTL,
 built and signed off by `make signoff SIGNOFF_FLAGS=--record` at 69a6a16.**
 The lane and the manager pass sign-off, 28 checks each. The top passes 28
